@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------
+// ram_256x64.sv
+// Single-port SRAM wrapper around fakeram_256x64
+// ----------------------------------------------------------------------
+
+module ram_256x64 (
+  input  logic           clk,
+  input  logic           scan_en,
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]     addr,
+  input  logic [63:0]    wdata,
+  output logic [63:0]    rdata
+);
+
+  // The macro is kept idle during scan shift so that shift patterns never write it.
+  logic ce_gated;
+
+  assign ce_gated = ce & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_gated),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
