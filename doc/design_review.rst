@@ -1,0 +1,195 @@
+=======================
+Adwa-SRCH design review
+=======================
+
+1 Architecture review
+=====================
+
+The architecture of Adwa-SRCH was reviewed against its requirements before
+design work started. Each finding was shown with a concrete failing case and
+led to a fix in the specification. High findings break the function or the
+floorplan. Medium findings break a goal, a rare case or a margin. The findings
+are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - B = 2, hypothesis 0, word 0 of ``u_profile_ram0``. In the first burst
+       offset 1 writes the word with its own slot alone and loses slot 0 of
+       offset 0, because the macro has no write mask. The second burst then
+       adds to wrong values in 7 of 8 offsets.
+     - high
+     - Every write-back merges the word as read and replaces only slot
+       j mod 8. In the first burst only that slot's old value counts as zero.
+     - r1_profile
+     - planned
+   * - R2
+     - The sums of offset j reach the candidate list 263 to 294 cycles after
+       period j starts, while the offset counter and CORDIC result move to
+       j + 1 about 276 cycles in. Hypotheses 13 to 31 would take the next
+       offset and angle. A strobe accepted in the tail of a burst (B = 2,
+       W = 1) would flip the burst flags under sums in flight.
+     - high
+     - A tag (offset, angle, first, last, final) is latched with the snapshot
+       and travels with the hypotheses. The list is cleared by the first sum
+       tagged last.
+     - r2_tail, workload
+     - planned
+   * - R3
+     - B = 2, W = 256 gives a mean of 384 cycles between offset results
+       because of the 255-period fill, so a correct design would miss a
+       throughput goal taken as a mean.
+     - medium
+     - The figure ``offset_cycles`` is the largest gap between consecutive
+       offsets of one burst, at a constant latency L.
+     - workload
+     - planned
+   * - R4
+     - With shift 31 or a silent antenna every energy is 0. A new zero never
+       beats a cleared zero entry, so eight cleared entries are streamed, and
+       a real sum for hypothesis 0 matches all eight of them.
+     - medium
+     - Each entry has a valid bit. An invalid entry never matches a hypothesis
+       and loses every compare.
+     - r4_zero, list_sat
+     - planned
+   * - R5
+     - Req for an ARM rises at 0 ns and ``rst_n`` is low from 2 to 14 ns. The
+       core leaves reset with req still high, arms and acknowledges, while the
+       ring side reports the ARM as failed. A 3 ns core reset between two
+       ``ring_clk`` edges is not seen by the ring side at all.
+     - medium
+     - The ring-side copy of the core reset is cleared asynchronously by
+       ``rst_n``. The ring side then drops req and discards the command with
+       DISCARD. After its reset the core executes a request only after seeing
+       req low.
+     - r5_core_reset
+     - planned
+   * - R6
+     - A free-running status refresh holds the single channel about 85 % of
+       the time. Most command frames are answered busy, and a 256-word
+       reference load needs about 1,700 frames.
+     - medium
+     - A one-entry command register is filled by any frame that finds it
+       empty. A refresh starts only when no command waits.
+     - r6_refload
+     - planned
+   * - R7
+     - B = 8 and the timer stops after three bursts. The only exit is a new
+       ARM, which restarts the NCO and the delay line under a running window
+       with a new W.
+     - medium
+     - ARM is refused with ARM_REFUSED while a search is in progress or
+       results wait. ABORT returns to IDLE from every state and drops the
+       offsets in flight.
+     - r7_arm_abort
+     - planned
+   * - R8
+     - The window banks and the reference memory are each 42 um tall. Stacked
+       they need 126 um in a 117 um core.
+     - high
+     - The window banks sit back to back (R0 and MY) in one 42 um tier with
+       the reference memory above, 84 um in all.
+     - floorplan check script
+     - planned
+   * - R9
+     - Four 16.72 um profile macros with four 15 um channels need 127 um in an
+       89 um region. Without channels the 267 pins and their hold buffers get
+       5.5 um each.
+     - high
+     - Two pairs (MY, channel, R0) with pins facing each other across two
+       18 um channels that hold the read, add and write-back logic, 103 um in
+       all, taken from the array region.
+     - placement congestion map
+     - planned
+   * - R10
+     - A 13.3 um gap between the delay line and the sources column leaves
+       9.3 um rows, which receive no tap cells, so cells there break the
+       30 um tap rule.
+     - medium
+     - Every macro gap is zero or at least 18 um.
+     - floorplan check script, ``signoff run --early`` (taps)
+     - planned
+   * - R11
+     - 20 mW of SRAM under 89 x 84 um is 2.7 W/mm2. With one source point per
+       bump at a 50 um pitch the drop there is about 4.5 %, above the 3 %
+       limit.
+     - medium
+     - The specification states a bump pitch of 50 um and a pad width of
+       16 um. The analysis feeds each rail along its M9 straps under each pad,
+       and the M9 pitch over the profile row is tightened.
+     - ``signoff run --only power,ir``
+     - planned
+
+Two low findings are kept as notes. Hold buffering at the 784 SRAM inputs can
+add 1,600 to 3,900 cells beyond the buffer estimate, and the area estimate of
+the Adwa-SRCH specification, section 6.1, allows for them. The kit's fakeram simulation model ORs a write into
+the stored word, so the project simulates the macros with its own models.
+
+2 Control review
+================
+
+The command channel and the abort rules were reviewed again after the fixes of
+R5 to R7. The four cases found are listed in the next table. Each was accepted
+into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R12
+     - ABORT arrives while entry 0 is offered on ``res_valid`` with
+       ``res_ready`` low. Clearing the result port drops ``res_valid``
+       without a transfer, which breaks the valid/ready rule, and the sink
+       holds a stream that never ends with ``res_last``.
+     - medium
+     - A stream whose first entry was offered runs on to ``res_last``
+       without setting ``done_irq``, and ARM is refused until it ends.
+     - r7_arm_abort
+     - planned
+   * - R13
+     - The ring-side copy of the core reset falls asynchronously to
+       ``ring_clk`` when ``rst_n`` falls. Read directly, it can reach the
+       command register, req and DISCARD on different edges, so req drops
+       while the command stays, or DISCARD is set while the command register
+       stays full.
+     - high
+     - The copy passes two plain ``ring_clk`` flops after its reset
+       synchronizer before any ring logic reads it.
+     - r5_core_reset, resets
+     - planned
+   * - R14
+     - A short core reset clears the req synchronizer to 0 while the ring side
+       still holds req high for an old command. The core takes the reset value
+       as req seen low, then sees req high and executes a command that the
+       ring side reports as discarded.
+     - high
+     - The req synchronizer has no reset, and the ack synchronizer likewise.
+       After a core reset the core executes a request only after it has seen
+       the synchronized req low.
+     - r5_core_reset
+     - planned
+   * - R15
+     - A REF_WRITE is accepted while a refresh is in flight and waits behind
+       it. Firmware then writes REF_DATA_LO for the next word, and the waiting
+       command would write the new data when its req rises.
+     - medium
+     - The command register takes a copy of the complete payload (code,
+       CFG_NCO, CFG_SEARCH, REF_ADDR and REF_DATA) at acceptance, apart from
+       the staging registers.
+     - r6_refload
+     - planned

@@ -1,0 +1,423 @@
+===================
+Adwa-SRCH interface
+===================
+
+1 Ports
+=======
+
+Adwa-SRCH takes samples and a window strobe on the west edge, sends its
+results and interrupt on the east edge, and is controlled over a register
+ring on the north edge. Every output comes straight from a register. The
+ports of ``adwa_srch`` are listed in the next table. Sample buses are signed
+two's complement.
+
+=================== === ===== ============ ===== =====================================================
+Port                Dir Width Clock        Edge  Function
+=================== === ===== ============ ===== =====================================================
+``clk``             in  1                  south core clock
+``rst_n``           in  1     async        south core reset, active low
+``rx_valid``        in  1     ``clk``      west  sample valid, one-cycle pulse
+``rx_ant0_i``       in  12    ``clk``      west  antenna 0, I
+``rx_ant0_q``       in  12    ``clk``      west  antenna 0, Q
+``rx_ant1_i``       in  12    ``clk``      west  antenna 1, I
+``rx_ant1_q``       in  12    ``clk``      west  antenna 1, Q
+``tmr_win_start``   in  1     ``clk``      west  search-window start strobe, one-cycle pulse
+``res_valid``       out 1     ``clk``      east  result entry valid
+``res_ready``       in  1     ``clk``      east  result entry accepted by the sink
+``res_last``        out 1     ``clk``      east  eighth entry of the stream
+``res_energy``      out 16    ``clk``      east  accumulated energy, unsigned
+``res_hyp``         out 6     ``clk``      east  hypothesis, 0 to 31
+``res_offset``      out 8     ``clk``      east  window offset j
+``res_angle``       out 16    ``clk``      east  CP angle of the offset, full circle = 2^16
+``done_irq``        out 1     ``clk``      east  search done, level
+``ring_clk``        in  1                  north ring clock, 100 MHz
+``ring_rst_n``      in  1     async        north ring reset, active low
+``ring_in_valid``   in  1     ``ring_clk`` north frame valid from the previous node
+``ring_in_data``    in  48    ``ring_clk`` north frame from the previous node
+``ring_out_valid``  out 1     ``ring_clk`` north frame valid to the next node
+``ring_out_data``   out 48    ``ring_clk`` north frame to the next node
+``scan_en``         in  1                  south scan shift enable, 0 in func
+``scan_in``         in  9                  south chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+``scan_out``        out 9                  south chain outputs, tied to 0 in the RTL
+=================== === ===== ============ ===== =====================================================
+
+The control outputs take the values below while their domain is in reset.
+The data outputs ``res_energy``, ``res_hyp``, ``res_offset``, ``res_angle``
+and ``ring_out_data`` have no reset and are meaningful only while their valid
+is 1.
+
+==================== ============== =====
+Output               Reset          Value
+==================== ============== =====
+``res_valid``        ``rst_n``      0
+``res_last``         ``rst_n``      0
+``done_irq``         ``rst_n``      0
+``ring_out_valid``   ``ring_rst_n`` 0
+==================== ============== =====
+
+2 Samples and strobe
+====================
+
+A sample is presented with a one-cycle ``rx_valid`` pulse, at most one every
+256 cycles. The block accepts samples only while a search is in progress, from
+an accepted ARM until the eighth result transfer or an ABORT, and ignores them
+otherwise without a flag. The first sample after an ARM is always accepted. An
+``rx_valid`` less than 256 cycles after the previous accepted sample is
+dropped and sets OVERRUN.
+
+``tmr_win_start`` starts one burst when the search is armed and no burst is
+running. Elsewhere it is ignored and sets STROBE_IGNORED. The first sample
+accepted after the strobe is sample t0 of the burst. The strobe must reach the
+port at least 2 cycles before the ``rx_valid`` of sample t0 and at least 10
+cycles after the ``rx_valid`` of the sample before it. For a strobe closer to
+an ``rx_valid`` than that, t0 may be either of the two neighbouring samples.
+
+Because an ARM crosses from ``ring_clk``, the sample that becomes n = 0 is
+not defined by the ring frame alone. Samples of a search must start after
+STATUS has shown ARMED = 1 or CMD_PENDING = 0 following the ARM.
+
+3 Result stream and interrupt
+=============================
+
+After the last burst the result port sends the eight candidate entries in list
+order, strongest first, with ``res_last`` on the eighth. The stream follows
+these rules:
+
+* An entry is transferred on a ``clk`` edge at which ``res_valid`` and
+  ``res_ready`` are both 1.
+* Once ``res_valid`` is 1 it stays 1, and ``res_last``, ``res_energy``,
+  ``res_hyp``, ``res_offset`` and ``res_angle`` stay constant, until the
+  entry is transferred. A core reset is the one exception.
+* ``res_valid`` does not wait for ``res_ready``, and ``res_ready`` may be 1 at
+  any time. No output depends on ``res_ready`` within the same cycle.
+* The block can leave idle cycles between entries, and the sink may hold
+  ``res_ready`` at 0 for any number of cycles.
+* A stream always contains eight entries, unless it is cleared by an ABORT
+  before its first entry is offered or cut by a core reset.
+
+``done_irq`` is set by the eighth transfer of a search that was not aborted.
+It stays set until an accepted ARM, an IRQ_CLEAR or a core reset clears it.
+
+4 Control ring
+==============
+
+4.1 Frame
+---------
+
+A ring frame has 48 bits, laid out as the next table shows.
+
+======= ====== ===================================================================
+Bits    Field  Content
+======= ====== ===================================================================
+47      WRITE  1 for a write, 0 for a read
+46:40   NODE   node address, this block answers 0x15
+39:34   REG    register address
+33:32   RESP   sent as 00, filled in by the addressed node
+31:0    DATA   write data, or the register value filled in by the node for a read
+======= ====== ===================================================================
+
+4.2 Node
+--------
+
+On every ``ring_clk`` edge ``ring_out_valid`` takes ``ring_in_valid`` and
+``ring_out_data`` takes the frame on ``ring_in_data``, one cycle of latency.
+A frame is modified only when ``ring_in_valid`` is 1 and NODE is 0x15. The
+node then fills RESP, and for a successful read also DATA. Other frames pass
+unchanged, including their RESP field. Frames may arrive in every cycle, and
+the node answers each one in the cycle it passes. The responses are listed
+below.
+
+==== ======== ========================================================================
+RESP Name     Meaning
+==== ======== ========================================================================
+01   OK       read or write done, or command accepted into the command register
+10   BUSY     command not accepted, with no effect
+11   ERROR    unknown register, write to a read-only register, read of COMMAND, or
+              COMMAND write with an invalid code
+==== ======== ========================================================================
+
+DATA passes unchanged on writes and on every ERROR answer.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers live in the ``ring_clk`` domain. Addresses 0x0A to 0x3F are
+unknown registers. Bits outside the listed fields read as 0, and writes to
+them are ignored. The map is given in the next table.
+
+===== ============= ====== ============ ===============================================
+REG   Name          Access Reset        Fields
+===== ============= ====== ============ ===============================================
+0x00  ID            R      0xAD5A0001   constant
+0x01  COMMAND       W                   [2:0] command code
+0x02  CFG_NCO       RW     0            [23:0] NCO increment, signed
+0x03  CFG_SEARCH    RW     0            [7:0] W - 1, [10:8] B - 1, [15:11] energy shift
+0x04  REF_ADDR      RW     0            [7:0] reference word address
+0x05  REF_DATA_LO   RW     0            [31:0] reference word bits 31:0
+0x06  REF_DATA_HI   RW     0            [31:0] reference word bits 63:32
+0x07  STATUS        R      0            see section 5.2
+0x08  TIMING        R      0            [7:0] offset, [31:16] angle
+0x09  TIMING_MAG    R      0            [21:0] magnitude
+===== ============= ====== ============ ===============================================
+
+CFG_NCO, CFG_SEARCH, REF_ADDR, REF_DATA_LO and REF_DATA_HI are staging
+registers. A command takes the copy made when it is accepted, so a write to
+them affects only later commands. REF_ADDR is incremented by 1, modulo 256,
+whenever a REF_WRITE command is accepted, whether or not the core later
+executes it. TIMING and TIMING_MAG hold the symbol-timing estimate of the
+Adwa-SRCH specification, section 3.9.
+
+5.2 STATUS
+----------
+
+STATUS combines live bits of the ring side with a shadow of the core status.
+Bits 0 to 2 are read live from the ring side.
+The shadow is replaced on a single ``ring_clk`` edge when the acknowledge of
+each handshake of the command channel is seen, so a read never mixes two
+handshakes. The
+bits are listed in the next table.
+
+======= ================ ========= ===========================================================
+Bit     Name             Source    Meaning
+======= ================ ========= ===========================================================
+0       CORE_IN_RESET    ring      the ring side sees the core in reset
+1       CMD_PENDING      ring      the command register holds a command
+2       DISCARD          ring      sticky, a waiting command was discarded by a core reset
+3       ARMED            shadow    a search is in progress
+4       IN_BURST         shadow    a burst is running
+5       STREAMING        shadow    a result stream is in progress
+6       DONE_IRQ         shadow    ``done_irq``
+10:8    BURSTS_DONE      shadow    bursts completed in this search, modulo 8
+11      OVERRUN          shadow    sticky, a sample was dropped
+12      STROBE_IGNORED   shadow    sticky, a strobe was ignored
+13      ARM_REFUSED      shadow    sticky, an ARM was refused
+14      REF_REFUSED      shadow    sticky, a REF_WRITE was refused
+======= ================ ========= ===========================================================
+
+The core flags (bits 11 to 14) are cleared by FLAG_CLEAR and by a core reset.
+DISCARD is cleared when a FLAG_CLEAR command is accepted into the command
+register, and by a ring reset. A burst counts as completed when the sample
+that starts its offset W - 1 is accepted. STREAMING stays 1 for a stream that
+continues after an ABORT. While CORE_IN_RESET is 1, bits 3 to 14 read 0, and
+TIMING and TIMING_MAG keep their last values until the first handshake after
+the core reset.
+
+While no command waits, the ring side runs status refreshes back to back, so
+the shadow lags the core by at most about two handshakes. When CMD_PENDING
+returns to 0 after a command, the shadow already shows the state after that
+command was executed.
+
+6 Commands
+==========
+
+A write to COMMAND is answered by the ring side alone. The codes are listed
+in the next table. The conditions under which the core executes each command,
+and its effect, are given in the Adwa-SRCH specification, section 4.2.
+
+===== ============ ==================================================================
+Code  Name         Effect in the core
+===== ============ ==================================================================
+0     REFRESH      status only, issued by the ring side, ERROR when written
+1     ARM          starts a search with the copied CFG_NCO and CFG_SEARCH
+2     ABORT        ends the search and clears the result port
+3     IRQ_CLEAR    clears ``done_irq``
+4     REF_WRITE    writes the copied REF_DATA at the copied REF_ADDR
+5     FLAG_CLEAR   clears the core flags (and DISCARD on the ring side)
+6, 7               ERROR
+===== ============ ==================================================================
+
+A COMMAND write with a valid code is answered OK when the command register is
+empty and the core is not in reset. The complete payload (code, CFG_NCO,
+CFG_SEARCH, REF_ADDR and both halves of REF_DATA) is then copied into the
+command register. Otherwise the write is answered BUSY and has no effect. The
+answer shows only acceptance. Whether the core executes or refuses the
+command shows in the STATUS flags once CMD_PENDING is 0.
+
+The ring side raises the channel request for a waiting command whenever the
+channel is idle, and for a status refresh only when no command waits, so a
+command waits behind at most one refresh. The command register empties when
+the acknowledge of its own handshake is seen, on the edge that also loads the
+shadow.
+
+7 Channel handshake
+===================
+
+The command channel between the ring side and the core is a four-phase req/ack
+handshake, described in the Adwa-SRCH specification, section 2.4. Its steps
+are listed below for reference when reading waveforms.
+
+==== ====== ==========================================================================
+Step Side   Action
+==== ====== ==========================================================================
+1    ring   With the channel idle (req low, synchronized ack low), raises req with the
+            payload of the waiting command, or of a refresh when none waits.
+2    core   Seeing synchronized req high after it has seen it low since its reset,
+            samples the payload once, executes, loads the status register and
+            raises ack.
+3    ring   Seeing synchronized ack high, captures the status into the shadow,
+            empties the command register and drops req.
+4    core   Seeing synchronized req low, drops ack.
+5    ring   Seeing synchronized ack low, treats the channel as idle.
+==== ====== ==========================================================================
+
+8 Concurrent requests and resets
+================================
+
+Where two requests meet on one address or resource, the outcome is given
+below, or their order is stated to be free. Commands cross from
+``ring_clk``, so no frame can aim a command at a given ``clk`` cycle. The
+same-cycle outcomes below fix the logic, and a testbench accepts either order
+wherever the order is free.
+
+8.1 Commands against the search
+-------------------------------
+
+The outcomes for commands and strobes that meet a search are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Command during a running search
+     - The COMMAND write is answered OK or BUSY by the ring side as in section
+       6. The core then executes or refuses it by the rules of the Adwa-SRCH
+       specification, section 4.2. Writes to the staging registers during a
+       search change only later commands, and the search keeps the
+       configuration captured at its ARM.
+   * - REF_WRITE during a burst
+     - Refused with REF_REFUSED, and the reference memory is unchanged. The
+       burst counts from the accepted strobe to the end of the feed period of
+       offset W - 1. REF_ADDR has already advanced, so firmware rewrites
+       REF_ADDR before it repeats the word.
+   * - REF_WRITE between bursts
+     - Executed in ARMED once the last feed period of the previous burst has
+       ended, and the next burst uses the new word. Executed also in IDLE,
+       TAIL after the last feed period, and STREAM.
+   * - Strobe during a burst
+     - Ignored with STROBE_IGNORED.
+   * - Strobe in the tail of a burst
+     - Accepted when bursts remain and the strobe comes at least 10 cycles
+       after the ``rx_valid`` of the sample that starts offset W - 1, even
+       though the last offsets are still in the pipeline. A strobe within
+       those 10 cycles may be ignored with STROBE_IGNORED, and that order is
+       free.
+   * - Strobe in IDLE, TAIL or STREAM
+     - Ignored with STROBE_IGNORED.
+   * - ARM during a search
+     - Refused with ARM_REFUSED in ARMED, BURST, TAIL and STREAM. The search
+       continues unchanged, and ``done_irq`` is not cleared.
+   * - ARM after an ABORT while a stream continues
+     - Refused with ARM_REFUSED until ``res_last`` is transferred. An ARM
+       executed in the cycle of that transfer is also refused.
+   * - ARM right after an ABORT with no stream
+     - Executed, and the new search starts as after any other ARM.
+   * - ABORT in IDLE
+     - No effect. A stream that continues after an earlier ABORT runs on.
+   * - ABORT in ARMED
+     - Returns to IDLE, drops the offsets of the previous burst that are still
+       in the pipeline and stops accepting samples. No stream follows.
+   * - ABORT in BURST
+     - Returns to IDLE and drops every offset in the pipeline. No stream
+       follows.
+   * - ABORT in TAIL
+     - Returns to IDLE, drops the sums in flight and clears the candidate
+       list. No stream follows.
+   * - ABORT in STREAM before the first entry is offered
+     - Returns to IDLE and clears the result port. ``res_valid`` does not rise.
+   * - ABORT in STREAM after the first entry is offered
+     - Returns to IDLE. The stream continues to ``res_last`` with unchanged
+       entries, ``done_irq`` is not set at its end, and ARM is refused until
+       then.
+   * - Result back-pressure across the next strobe
+     - While the sink holds ``res_ready`` at 0 the search stays in STREAM and
+       the entries hold still. Strobes are ignored with STROBE_IGNORED, and
+       samples are still accepted and checked for OVERRUN. The next search
+       needs a new ARM after the eighth transfer.
+   * - IRQ_CLEAR against the eighth transfer
+     - In the same cycle ``done_irq`` ends set. Otherwise the later of the two
+       wins, and the order is free.
+   * - FLAG_CLEAR against a new flag event
+     - In the same cycle the flag ends set. Otherwise the later of the two
+       wins, and the order is free.
+
+8.2 Ring accesses
+-----------------
+
+The outcomes for ring accesses that meet the command channel are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Two commands in a row
+     - The second COMMAND write is answered BUSY while CMD_PENDING is 1, and
+       has no effect. A write after CMD_PENDING has returned to 0 is
+       accepted. Commands are executed in the order of acceptance.
+   * - Command while a refresh is in flight
+     - Accepted if the command register is empty. The request for it rises
+       once the refresh handshake has ended.
+   * - STATUS read while a refresh is in flight
+     - Returns the shadow of the last completed handshake. The new shadow
+       appears on one edge.
+   * - Staging-register write while a command waits
+     - Changes the staging register only. The waiting command keeps the
+       payload copied at its acceptance.
+   * - REF_ADDR write and a REF_WRITE acceptance
+     - Frames are handled one per cycle, so they never meet in one cycle. A
+       REF_WRITE copies the address before its increment.
+
+8.3 Resets
+----------
+
+Each domain leaves reset on the second edge of its own clock after its reset
+input rises. The outcomes of a reset of one domain alone are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Core reset during a search
+     - The search stops, ``res_valid`` and ``done_irq`` fall, and
+       ``rx_valid`` and ``tmr_win_start`` are ignored without flags. After the
+       reset the core is in IDLE with zero configuration and flags, and the
+       reference memory keeps its contents.
+   * - Core reset during a result transfer
+     - ``res_valid`` falls without a transfer and ``res_last`` is not sent. The
+       sink discards a partial stream.
+   * - Core reset during a command handshake
+     - The ring side sees the reset through its copy even for a pulse between
+       two ``ring_clk`` edges. It drops req, discards a waiting command with
+       DISCARD = 1 and answers COMMAND writes BUSY while CORE_IN_RESET is 1.
+       A discarded command may or may not have executed before the reset,
+       and that order is free. Its effects are undone by the reset, except a
+       REF_WRITE, whose word may or may not be written. The core never
+       executes a request raised before its reset.
+   * - First access after a core reset
+     - CORE_IN_RESET stays 1 for up to 5 ``ring_clk`` cycles after ``rst_n``
+       rises, and COMMAND writes are answered BUSY until it falls. The first
+       COMMAND write after that is accepted, and the core executes it once it
+       has seen req low. A strobe in the first ``clk`` cycle after the core
+       leaves reset sets STROBE_IGNORED.
+   * - Ring reset during a search
+     - The register bank, the shadow and DISCARD return to their reset
+       values, the command register empties and ``ring_out_valid`` is 0. The
+       search finishes with the configuration captured at its ARM, and
+       ``done_irq`` is set at its end as usual.
+   * - Ring reset during a command handshake
+     - The payload has no reset and stays stable, so a command whose request
+       the core has already seen executes completely, and one it has not seen
+       is lost. That order is free, and neither case is reported. The ring
+       side raises no new request until it sees ack low.
+   * - First access after a ring reset
+     - Frames arriving before the ring domain leaves reset are lost. A frame in
+       the first cycle after it is answered from the reset values, and STATUS
+       shows the core state after the first refresh.

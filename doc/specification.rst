@@ -1,0 +1,748 @@
+=======================
+Adwa-SRCH specification
+=======================
+
+1 Design
+========
+
+Adwa-SRCH is the sync searcher of a 5G non-terrestrial handset modem. It takes
+two receive antennas of 12-bit I/Q samples at 3.84 Msps, derotates them by a
+programmed frequency, and in every sample period correlates one timing offset
+against all frequency hypotheses on both antennas. Energies are accumulated
+over up to eight SSB bursts in a profile. The eight strongest pairs of
+hypothesis and offset leave on a valid/ready stream together with the
+fractional-offset angle from a cyclic-prefix (CP) autocorrelator, and a done
+interrupt follows the last entry. Firmware controls the block over a register
+ring on its own clock.
+
+The block is one flat level, ``adwa_srch``, in ASAP7. The core clock runs at
+256 times the sample rate, so a sample period contains 256 core cycles. Every
+throughput argument in this specification counts cycles of that period. The
+port list, the ring frames and the register map are given in the Adwa-SRCH
+interface.
+
+1.1 Data flow
+-------------
+
+Samples pass through the units below in order, and the floorplan places them
+in the same order from the west edge to the east edge.
+
+==== ================== =========================================================
+Step Unit               Work per sample period
+==== ================== =========================================================
+1    Sample input       registers one sample of both antennas
+2    Derotator          advances the NCO, rotates and rounds to 8-bit I/Q
+3    CP autocorrelator  forms the lag-256 product and the moving sum over the CP
+4    CORDIC             turns the moving sum into an angle and a magnitude
+5    Sample window      writes the idle bank, reads 256 samples from the other
+6    Reference store    reads one 64-bit reference word per cycle
+7    Correlator array   accumulates 256 sign-only products in each of 64 lanes
+8    Energy unit        takes one hypothesis per cycle from the lane snapshots
+9    Profile            accumulates one 16-bit sum per hypothesis and offset
+10   Candidate list     inserts one sum per cycle into a sorted list of eight
+11   Result port        streams the list after the last burst
+==== ================== =========================================================
+
+1.2 Sizing parameter
+--------------------
+
+The number of hypotheses per pass is set by the parameter ``HYPOTHESES``. The
+accepted range is 24 to 40, and the design is planned and built at 32. Lanes
+number 2 x ``HYPOTHESES``. Hypothesis h stands for a shift of the reference by
+h - ``HYPOTHESES``/2 subcarriers of 15 kHz, which at 32 gives -16 to +15
+subcarriers. The sample rate does not depend on the parameter.
+
+The memories of section 5 hold 24 to 32 hypotheses. From 33 to 40 the
+reference word needs 2 x ``HYPOTHESES`` bits and the profile needs more than
+256 words per macro, so both memories must be widened before the parameter is
+raised.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other in both modes.
+
+============ ================================= ==============================
+Clock        Frequency                         Use
+============ ================================= ==============================
+``clk``      983.04 MHz in func, 100 MHz in    datapath and search control
+             shift
+``ring_clk`` 100 MHz in both modes             ring node, register bank
+============ ================================= ==============================
+
+Lanes, lane snapshots and the candidate list have their own clock gates. The
+lane gate is enabled only while the feed of a burst can be valid.
+
+2.2 Resets
+----------
+
+Each domain has its own reset input, ``rst_n`` for ``clk`` and ``ring_rst_n``
+for ``ring_clk``, both active low. A reset is asserted asynchronously and
+released through a two-flop reset synchronizer in its own domain, and the logic
+behind it uses a synchronous active-high reset from the synchronizer output.
+Registers that hold only data have no reset. ASAP7 has no scan flop with an
+asynchronous clear, which is why the synchronizer flops are the only
+registers with one.
+
+A reset of the core domain alone stops any search and clears ``res_valid`` and
+``done_irq``. While it is asserted ``rx_valid`` and ``tmr_win_start`` are
+ignored, the acknowledge of the command channel is dropped, and the
+configuration captured by the last ARM returns to zero. The reference memory
+and the profile keep their contents. The ring side sees the core reset through
+its own copy of it and discards a waiting command with the sticky DISCARD flag.
+
+A reset of the ring domain alone returns the register bank to its reset
+values, empties the command register and drops the request of the command
+channel. While it is asserted ``ring_out_valid`` is 0 and arriving frames are
+lost. The core is not affected, and a search in progress finishes with the
+configuration captured at its ARM.
+
+The outcome of each reset against traffic in flight is specified in the
+Adwa-SRCH interface, section 8.
+
+2.3 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and both clocks run at 100 MHz. Clock gates pass the clock while ``scan_en`` is
+1, and every SRAM wrapper holds its chip enable low, so shift patterns never
+write a macro.
+
+2.4 Clock-domain crossings
+--------------------------
+
+Every request from the ring to the core uses one four-phase req/ack channel.
+The ring side raises req with a payload held in ``ring_clk`` registers that
+have no reset and do not change from before req rises until ack falls. The
+core samples the payload once, while its synchronized req is high, executes
+the command, loads its status register and raises ack. The ring side captures
+that status into its shadow when its synchronized ack is high, and then drops
+req. The core drops ack when it sees req low.
+
+The crossings are listed in the next table.
+
+====================== ============== =======================================================
+Signal                 Into           Scheme
+====================== ============== =======================================================
+req                    ``clk``        two-flop synchronizer without reset
+command payload        ``clk``        held, qualified by the synchronized req
+ack                    ``ring_clk``   two-flop synchronizer without reset
+status                 ``ring_clk``   held, qualified by the synchronized ack
+``rst_n``              ``clk``        reset synchronizer
+``ring_rst_n``         ``ring_clk``   reset synchronizer
+``rst_n`` (core copy)  ``ring_clk``   reset synchronizer cleared by ``rst_n``, then two
+                                      plain flops
+====================== ============== =======================================================
+
+The copy of the core reset in the ring domain is asserted asynchronously, so
+even a core reset pulse between two ``ring_clk`` edges is seen. Its assertion
+edge is asynchronous to ``ring_clk``, which is why two plain flops follow the
+synchronizer before any ring logic reads it. The req synchronizer has no
+reset, and after its own reset the core executes a request only after it has
+seen the synchronized req low. A request raised before a core reset is
+therefore never executed after it.
+
+3 Signal processing
+===================
+
+3.1 Sample input and overrun
+----------------------------
+
+``rx_valid`` and the four sample buses are registered at the port before any
+logic. Samples are accepted only while a search is in progress, from an
+accepted ARM until the eighth result transfer or an ABORT. The sample index n
+counts accepted samples from 0 after each ARM. The first sample after an ARM
+is always accepted. A later ``rx_valid`` less than 256 cycles after the
+previous accepted sample, counted from rising edge to rising edge, is dropped
+and sets the sticky OVERRUN flag.
+
+3.2 NCO and derotator
+---------------------
+
+The NCO increment ``inc`` is the signed 24-bit field of CFG_NCO. The phase of
+sample n and the table address are::
+
+   phase[n] = (n * inc) mod 2^24          (phase[0] = 0 after every ARM)
+   p        = phase[n][23:16]
+   q        = p[7:6]                      (quadrant)
+   k        = p[5:0]                      (table index)
+
+The quarter-wave sine table holds 65 unsigned entries, rounded half away from
+zero::
+
+   T[k] = floor(2047 * sin(2 * pi * k / 256) + 1/2),   k = 0 .. 64
+
+(T[0] = 0, T[32] = 1447, T[64] = 2047.) With s0 = T[k] and c0 = T[64 - k], the
+quadrant selects the cosine c and sine s as the following table shows.
+
+== ======= =======
+q  c       s
+== ======= =======
+0  c0      s0
+1  -s0     c0
+2  -c0     -s0
+3  s0      -c0
+== ======= =======
+
+Both antennas use the same c and s. A sample x = a + jb (a and b signed 12 bits)
+is rotated by exp(-j phi), with phi = 2 pi phase[n] / 2^24, and rounded half up
+with saturation. The products are
+exact in signed 25 bits, and >>> is an arithmetic shift::
+
+   yi = a*c + b*s
+   yq = b*c - a*s
+   di = sat8((yi + 2^14) >>> 15)
+   dq = sat8((yq + 2^14) >>> 15)          (sat8 clamps to -128 .. 127)
+
+The derotated sample of antenna a is d_a[n] = di + j dq.
+
+3.3 CP autocorrelator
+---------------------
+
+The lag-256 product is summed over both antennas, with d_a[m] = 0 for m < 0
+(entries of the delay line not written since the ARM read as zero)::
+
+   pi[n] = sum_a ( di_a[n]*di_a[n-256] + dq_a[n]*dq_a[n-256] )
+   pq[n] = sum_a ( dq_a[n]*di_a[n-256] - di_a[n]*dq_a[n-256] )
+
+Both components are exact in signed 18 bits. They are rounded half up to 16
+bits, p16 = (p18 + 2) >>> 2, and stored beside the sample in the delay line.
+The moving sum runs over the CP length of 18 samples::
+
+   S[n] = S[n-1] + p16[n] - p16[n-18]     (p16[m] = 0 for m < 0, S[-1] = 0)
+
+S adds and subtracts the same stored values, so it is exact in signed 20 bits
+and never drifts. The delay line, the moving sum and the sample index restart
+at every ARM.
+
+The delay-line word at address n mod 256 is laid out as the next table shows.
+
+======= ===============
+Bits    Content
+======= ===============
+7:0     di, antenna 0
+15:8    dq, antenna 0
+23:16   di, antenna 1
+31:24   dq, antenna 1
+47:32   p16, I
+63:48   p16, Q
+======= ===============
+
+3.4 CORDIC
+----------
+
+A vectoring CORDIC runs once per accepted sample on S[n]. x and y are signed 23
+bits, and z is 16 bits modulo 2^16 (full circle = 2^16)::
+
+   if S_I < 0:  x = -S_I, y = -S_Q, z = 0x8000
+   else:        x =  S_I, y =  S_Q, z = 0
+   for i = 0 .. 15 (right-hand sides use the old x and y):
+      if y >= 0:  x = x + (y >>> i), y = y - (x >>> i), z = z + A[i]
+      else:       x = x - (y >>> i), y = y + (x >>> i), z = z - A[i]
+
+   A[i] = floor(atan(2^-i) * 65536 / (2 * pi) + 1/2)
+
+The angle is z, and the magnitude is x as an unsigned 22-bit value. The
+magnitude contains the CORDIC gain of about 1.647. The angle constants are
+listed below.
+
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+A[0]  A[1]  A[2]  A[3]  A[4]  A[5]  A[6]  A[7]  A[8]  A[9]  A[10] A[11] A[12] A[13] A[14] A[15]
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+8192  4836  2555  1297  651   326   163   81    41    20    10    5     3     1     1     0
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The angle and magnitude of offset j are those of sample n = t0 + j + 255, the
+newest sample of that offset's window.
+
+3.5 Bursts, window and correlation
+----------------------------------
+
+Each accepted ``tmr_win_start`` starts one burst of W offsets, j = 0 to W - 1.
+The burst's t0 is the index of the first sample accepted after the strobe has
+been accepted. The strobe must reach the port at least 2 cycles before the
+``rx_valid`` of sample t0 and at least 10 cycles after the ``rx_valid`` of the
+sample before it. Samples t0 to t0 + 254 only fill the window. Sample
+t0 + 255 + j starts the period of offset j, and the burst ends with the
+sample that starts offset W - 1. A burst therefore takes W + 255 sample
+periods, and the next burst can start at sample t0 + W + 255.
+
+The window of offset j holds w_a[k] = d_a[t0 + j + k] for k = 0 to 255 and both
+antennas. Reference word k (address k of the reference memory) holds two sign
+bits for each hypothesis h, sI in bit 2h and sQ in bit 2h + 1, where 1 stands
+for -1 and 0 for +1. Lane (h, a) accumulates, with x = w_a[k] = a + jb::
+
+   I = I + a*sI + b*sQ
+   Q = Q + b*sI - a*sQ                    (k = 0 loads instead of adding)
+
+Each term is at most 256 in magnitude and there are 256 terms, so I and Q are
+exact in signed 18 bits. At the end of the period both accumulators are copied
+to a snapshot. The same edge latches the offset's tag, which travels with the
+hypotheses through the energy unit, the profile and the candidate list. The
+tag fields are given in the next table.
+
+======== ===========================================
+Field    Value
+======== ===========================================
+offset   j
+angle    CORDIC angle of offset j
+first    burst index = 0
+last     burst index = B - 1
+final    last, and j = W - 1
+======== ===========================================
+
+3.6 Energy
+----------
+
+The energy of hypothesis h at offset j is formed from the four snapshot values
+and the shift field of CFG_SEARCH (0 to 31)::
+
+   E = min(65535, (I0^2 + Q0^2 + I1^2 + Q1^2) >> shift)
+
+The sum is an unsigned 35-bit value, and the shift is logical, which truncates
+toward zero.
+
+3.7 Profile
+-----------
+
+The profile holds one 16-bit sum per hypothesis and offset. Sum (h, j) lies in
+profile memory h mod 4, at address (h div 4) * 32 + (j div 8), in slot j mod 8,
+which is bits 16 * slot + 15 to 16 * slot. The new sum is
+min(65535, old + E), where old is taken as 0 when the tag marks the first
+burst. The macro has no write mask, so every write-back replaces only the slot
+of offset j and writes the other seven slots back as they were read.
+
+3.8 Candidate list
+------------------
+
+The list has eight entries, each with a valid bit, energy (16 bits), hypothesis
+(6 bits), offset (8 bits) and angle (16 bits). It is kept sorted with entry 0
+the strongest. Only profile sums tagged as the last burst enter it, in order of
+offset and, within an offset, of hypothesis from 0 upwards. The first such sum
+clears the list and is then inserted into the empty list in the same
+cycle. A new sum N with energy e and hypothesis h is handled by these rules:
+
+1. If a valid entry holds hypothesis h and e is strictly larger than its
+   energy, that entry is removed and N is inserted at its sorted place among
+   the remaining entries. If e is equal or smaller, N is dropped.
+2. Otherwise N is inserted before the first valid entry whose energy is
+   strictly smaller than e, or into the first invalid entry if there is none.
+   Entries behind it move down one place and the eighth drops out. If all
+   eight entries are valid and none is smaller than e, N is dropped.
+3. Between equal energies the entry that was listed first stays ahead.
+4. An invalid entry never matches a hypothesis and loses every compare, so a
+   sum of zero still enters a list that is not full.
+
+The entries leave in list order, entry 0 first, with ``res_last`` on entry 7.
+All eight are valid at the end because at least 24 hypotheses enter.
+
+3.9 Symbol-timing estimate
+--------------------------
+
+For each burst the block keeps the offset with the largest CORDIC magnitude,
+with its angle and magnitude. The estimate is set to offset 0, angle 0 and
+magnitude 0 when an ARM or a strobe is accepted. An offset replaces it only
+when its magnitude is strictly larger, so the earliest offset wins a tie.
+The TIMING and TIMING_MAG registers show the estimate of the current burst,
+or of the last burst when none is running.
+
+4 Search control
+================
+
+4.1 States
+----------
+
+The search control of the core has the states listed below. The STATUS bits
+are defined in the Adwa-SRCH interface, section 5.
+
+============ ===================================================== ======================
+State        Meaning                                               STATUS bits set
+============ ===================================================== ======================
+IDLE         no search                                             none
+ARMED        search in progress, bursts remain, no burst running   ARMED
+BURST        fill and evaluation of one burst                      ARMED, IN_BURST
+TAIL         all bursts issued, last sums still in the pipeline    ARMED
+STREAM       result port sends the eight entries                   ARMED, STREAMING
+============ ===================================================== ======================
+
+An accepted ARM moves IDLE to ARMED and captures the NCO increment, W, B and
+the energy shift from the command. It clears ``done_irq`` and restarts the NCO,
+the sample index, the delay line, the moving sum, the timing estimate and the
+burst counter. A strobe accepted in ARMED moves to BURST. The sample that
+starts offset W - 1 ends the burst and moves to ARMED if bursts remain, or
+to TAIL after the B-th burst. TAIL ends when the last hypothesis of the offset
+tagged final has entered the candidate list. STREAM ends with the eighth
+transfer, which sets ``done_irq`` and returns to IDLE.
+
+A strobe is accepted in ARMED alone. In every other state it is ignored and
+sets the sticky STROBE_IGNORED flag. A strobe that comes after the sample that
+starts offset W - 1, while the last offsets of that burst are still in the
+pipeline, is accepted because the tags keep the two bursts apart.
+
+4.2 Commands
+------------
+
+The commands reach the core over the command channel of the ring. The next
+table gives the condition under which the core executes each command and the
+flag it sets otherwise. The command codes are listed in the Adwa-SRCH
+interface, section 6.
+
+============ ================================================ ================
+Command      Executed when                                    Refused with
+============ ================================================ ================
+ARM          state IDLE and no result stream in progress      ARM_REFUSED
+ABORT        always                                           none
+IRQ_CLEAR    always                                           none
+REF_WRITE    no burst runs and no feed period reads the       REF_REFUSED
+             reference memory
+FLAG_CLEAR   always                                           none
+REFRESH      always (status only, issued by the ring side)    none
+============ ================================================ ================
+
+ABORT returns the state to IDLE from every state and drops the offsets in the
+pipeline. It also clears the candidate list and the result port, unless the
+first entry of a stream has already been offered on ``res_valid``. Such a
+stream runs on to ``res_last``, and ARM is refused until it ends. An aborted
+search never sets ``done_irq``, and ABORT changes neither ``done_irq`` nor the
+flags.
+
+A refused REF_WRITE leaves the reference memory unchanged. The reference
+memory is read from the first feed period of a burst to the end of the feed
+period of offset W - 1, which ends up to 272 cycles after the sample that
+ends the burst.
+
+When a flag is set and cleared in the same cycle, it ends set. When the eighth
+transfer and an IRQ_CLEAR meet in one cycle, ``done_irq`` ends set. An ARM
+executed in the cycle of the eighth transfer is refused.
+
+4.3 Latency
+-----------
+
+The front end starts the feed period of an offset at most 16 cycles after the
+``rx_valid`` of the sample that starts it, and the feed period lasts 256
+cycles. The sums of an offset enter the candidate list at most 80 cycles after
+the last feed cycle. No state depends on sample data, so the first
+``res_valid`` of a search rises a constant number of cycles L after the
+``rx_valid`` of the sample that starts offset W - 1 of the last burst.
+The value of L is set from the first RTL.
+
+5 Memories
+==========
+
+All memories are single-port ASAP7 fakeram macros behind one wrapper per size.
+Read data is valid in the cycle after a cycle with the chip enable set, and no
+macro is read and written in the same cycle. The next table lists every
+instance and its traffic per sample period.
+
+================== =================== =========== ================================ ====================================
+Instance           Macro               Size (um)   Content                          Accesses per sample period
+================== =================== =========== ================================ ====================================
+``u_delay_ram``    ``fakeram_256x64``  16.72 x 42  d[n] and p16[n], address n mod   3 (read d[n-256], read p16[n-18],
+                                                   256                              write)
+``u_window_ram0``  ``fakeram7_256x32`` 8.36 x 42   d[n] of both antennas, address   256 reads when active, 2 writes
+                                                   n mod 256                        when idle
+``u_window_ram1``  ``fakeram7_256x32`` 8.36 x 42   as ``u_window_ram0``             as ``u_window_ram0``
+``u_ref_ram``      ``fakeram_256x64``  16.72 x 42  reference word k for all         256 reads during a burst, ring
+                                                   hypotheses                       writes outside bursts
+``u_profile_ram0`` ``fakeram_256x128`` 16.72 x 84  profile, hypotheses h mod 4 = 0  8 reads, 8 writes
+``u_profile_ram1`` ``fakeram_256x128`` 16.72 x 84  profile, hypotheses h mod 4 = 1  8 reads, 8 writes
+``u_profile_ram2`` ``fakeram_256x128`` 16.72 x 84  profile, hypotheses h mod 4 = 2  8 reads, 8 writes
+``u_profile_ram3`` ``fakeram_256x128`` 16.72 x 84  profile, hypotheses h mod 4 = 3  8 reads, 8 writes
+================== =================== =========== ================================ ====================================
+
+The window banks swap roles every period. During period j the active bank
+supplies the 255 older samples of the window and the newest sample
+d[t0 + j + 255] comes from a holding register. The idle bank is written with
+the newest sample of the previous period and of this one, so each bank holds
+all but the newest sample of its window when it becomes active. During the
+fill both banks are written.
+
+Hypotheses leave the energy unit in order 0 to 31, so each profile memory sees
+one hypothesis every four cycles. For each hypothesis the word is read two
+cycles before its energy arrives, the saturating sum is formed in the arrival
+cycle and passed to the candidate list, and the word is written back in the
+next cycle. No profile word is touched twice within a period, so there is no
+read-after-write hazard.
+
+The fakeram timing views are typical only. Timing figures on paths to and from
+the macros are estimates, and those paths carry a 10 % derate.
+
+6 Size and floorplan
+====================
+
+6.1 Area
+--------
+
+The cell counts below are estimates, and the first synthesis replaces them.
+
+============================================================ ========= ======
+Unit                                                         Registers Cells
+============================================================ ========= ======
+Correlator array (64 lanes, accumulators and snapshots)      4,600     24,000
+Energy unit                                                  300       4,000
+Derotator, CP autocorrelator, CORDIC                         450       6,000
+Profile control and accumulate                               300       2,500
+Candidate list and result port                               420       3,300
+Window, reference and broadcast registers                    500       1,200
+Ring node, register bank, crossings, search control          900       4,000
+Clock gates, repair, hold and tree buffers                   0         5,000
+Total                                                        7,500     50,000
+============================================================ ========= ======
+
+A scan flop (SDFHx1) takes 0.36 um2 and other cells average about 0.09 um2,
+so the cells take 7,500 x 0.36 + 42,500 x 0.09 = 6,500 um2. The eight macros
+take 7,725 um2. At the starting utilization of 53 %, counting cells and
+macros, the core needs 14,225 / 0.53 = 26,840 um2, which at 2:1 is 232 x
+116 um, rounded up to the planned 234 x 117 um. Hold buffering at the 784
+SRAM inputs can add 1,600 to 3,900 cells (150 to 350 um2) beyond the
+estimate.
+
+6.2 Outline
+-----------
+
+The outline is set from the first synthesis. It is rectangular with a 2:1
+aspect ratio, wide in x, sized for 53 % utilization, and fixed at RTL freeze.
+The planned figures are listed below.
+
+=================== ================
+Figure              Planned value
+=================== ================
+Core width          234 um
+Core height         117 um
+Core area           27,378 um2
+Utilization         52 %
+=================== ================
+
+6.3 Regions and macros
+----------------------
+
+The floorplan follows the data flow from west to east. Every gap between a
+macro and another macro or the core edge is either zero or at least 18 um, so
+each row segment beside a macro is 14 um or longer and receives tap cells. The
+x ranges below are those of the planned outline.
+
+============ ============ ===================================================================
+Region       x (um)       Content
+============ ============ ===================================================================
+Input        0 to 36      ``u_delay_ram`` flush with the west edge at mid-height, pins facing
+                          east (MY), with the input registers, derotator, CP autocorrelator
+                          and CORDIC in the channel east of it
+Sources      36 to 53     ``u_window_ram0`` (R0) and ``u_window_ram1`` (MY) back to back in
+                          one 42 um tier, ``u_ref_ram`` (MY) in the tier above, 84 um of the
+                          117 um height
+Array        53 to 116    64 lanes in four groups of eight hypotheses, both antennas of a
+                          hypothesis side by side, broadcast registers at the group centres,
+                          snapshot chain running east
+Energy       116 to 131   energy unit and the tag pipeline
+Profile      131 to 234   ``u_profile_ram0`` to ``u_profile_ram3`` flush with the south edge
+                          as two pairs (MY, channel, R0, MY, channel, R0) with pins facing
+                          each other across two 18 um channels that hold the read, add and
+                          write-back logic of each pair, and the candidate list and result
+                          port in the 30 um strip above them
+============ ============ ===================================================================
+
+The macro pins lie on the west edge of the R0 view, so MY turns them east. The
+window bank in R0 faces the input channel that writes it, and its 32 read bits
+run around it to the broadcast registers. Each SRAM input needs about 50 ps of
+hold at every corner, and the channels leave room for those buffers.
+
+Pins are placed by interface. Samples and the strobe are on the west edge, the
+result stream and ``done_irq`` on the east edge, and the ring on the north edge
+above the ring node. ``clk`` enters at the centre of the south edge, next to
+``rst_n`` and the scan ports.
+
+7 Timing
+========
+
+7.1 Clock budget
+----------------
+
+The core clock period is 1,017 ps at the SS corner (0.63 V, 100 C) with 5 %
+OCV. The next table derives the logic budget of
+a register-to-register path whose launch and capture clocks share only the
+root of the tree. The flop figures are those of a DFFHQNx1 (RVT, SS) at a 40 ps
+slew and a light load.
+
+====================================================== ========
+Item                                                   ps
+====================================================== ========
+Period                                                 1,017
+Setup uncertainty                                      -30
+Clock OCV (5 % late launch, 5 % early capture, 350 ps) -35
+Clock to output                                        -100
+Setup                                                  -20
+Remaining for logic and wire                           832
+Logic and wire before the 5 % data derate              792
+====================================================== ========
+
+At 20 to 25 ps per simple gate this is 30 to 40 gate levels. Hold uses 10 ps
+of uncertainty and is met at SS and FF.
+
+The paths at risk are cut where they leave their unit, as the next table shows.
+
+================================== ==================================================================
+Path                               Pipelining
+================================== ==================================================================
+Window and reference RAM outputs   register at the RAM pins, one broadcast register per lane group
+to 64 lanes                        (four copies kept apart in synthesis), then the lane adder
+Lane add into 18 bits              one cycle, carry-save then an 18-bit adder
+Snapshot gather                    neighbour-to-neighbour shift chain, one hypothesis per cycle
+Energy squares and sum             four to five stages
+Profile read, add and write-back   read two cycles ahead, add and saturate in one, write in the next
+Candidate-list loop                one cycle with eight 16-bit compares, repeat match and shift
+                                   select, the new sum taken from a register
+Derotator multiply                 several stages, one result per sample period
+================================== ==================================================================
+
+SLVT cells are allowed on at most 25 % of the cells, about 12,500 at the
+planned size. Synthesis maps to LVT and RVT first and uses SLVT only where a
+path needs it. The worst path of the candidate-list loop is reported at SS and
+FF with its slack and the threshold voltage of every cell on it.
+
+The block is one flat level, so timing across a hierarchy of separately
+hardened partitions does not apply.
+
+7.2 Clock tree
+--------------
+
+The insertion delay of ``clk`` is at most 350 ps at SS, and the front end and
+the L1 controller balance their own trees to it. The root is at the centre of
+the south edge, so the farthest sink is about 234 um of Manhattan wire away. The
+tree runs on M5 and above with strong buffers. ``ring_clk`` has no insertion
+target beyond its port budgets.
+
+7.3 Port budgets
+----------------
+
+External delays are counted from the mean clock arrival at the block's
+registers. The next table gives each budget and what remains inside the block
+at SS, after the 30 ps setup uncertainty, 18 ps of clock OCV, the flop figures
+of section 7.1 and the 5 % data derate.
+
+============================ ============ ======== ========= ===============================
+Ports                        Clock        Input    Output    Left inside the block
+============================ ============ ======== ========= ===============================
+``rx_*``, ``tmr_win_start``  ``clk``      460 ps             465 ps from pin to port flop
+``res_ready``                ``clk``      510 ps             418 ps from pin to flops
+``res_*``, ``done_irq``      ``clk``               510 ps    342 ps from flop to pin
+``ring_in_*``                ``ring_clk`` 4 ns               5.6 ns from pin to flops
+``ring_out_*``               ``ring_clk``          4 ns      5.6 ns from flop to pin
+every port in ``shift``      own clock    4 ns     4 ns      5.6 ns
+============================ ============ ======== ========= ===============================
+
+The minimum external delay is 0 on every port, so a port flop relies on its
+input buffer and wire for hold. Samples and the strobe are registered at the
+port before any logic, every output comes straight from a register, and
+``res_ready`` feeds only a few gates. The ring node forms its answer from
+``ring_in_data`` within the same ``ring_clk`` cycle.
+
+8 Power
+=======
+
+8.1 Power grid
+--------------
+
+Signal routing uses M1 to M7, and M8 and M9 carry only the power mesh. The
+cell rails on M1 and M2 connect through the lower straps and via stacks to
+the M8 and M9 mesh, which also reaches the power pins of every macro. The
+clock gates of section 2.1 keep the lanes idle outside the evaluation periods
+of a burst.
+
+8.2 Feed and IR drop
+--------------------
+
+The static IR drop must stay within 3 % of the supply on each rail, about
+21 mV at the nominal 0.7 V. The block is flat and is fed directly from the
+parent's bumps, so the whole 3 % applies from the bump to the cell, and drops
+in the package and bumps lie outside it. This specification assumes the
+following feed:
+
+* bumps on a 50 um pitch with pads 16 um wide, alternating VDD and VSS, which
+  gives each rail one pad per 5,000 um2,
+* each rail fed along its M9 straps for the full 16 um under each of its pads,
+  not at single points, because M9 is thin and point feeds dominate the drop,
+* 5 mW for every SRAM macro, 40 mW in all, and the logic at the power of the
+  workload run.
+
+The four profile macros draw 20 mW within about 103 x 84 um, or 2.3 W/mm2,
+which is about 3.3 A/mm2 per rail at 0.7 V. Each pad of a rail there supplies
+about 16 mA. The profile row is therefore the worst region for the drop, and
+the M9 pitch over it is tightened until each rail is within 3 %.
+
+9 Test
+======
+
+The design has full scan. Synthesis maps the flops to ``DFFHQNx*`` cells, which
+are swapped to ``SDFHx*`` cells after the floorplan, and the chains are stitched by
+location after the first global placement. There are eight chains on ``clk``
+(``scan_in[7:0]``, ``scan_out[7:0]``) and one on ``ring_clk`` (``scan_in[8]``,
+``scan_out[8]``), so no chain crosses a domain and no lockup latch is needed.
+The eight ``clk`` chains are balanced in length. Clock gates are ICGx1 cells
+with SE tied to ``scan_en``. The reset synchronizer flops stay off the chains,
+and no chain ends on the first stage of a synchronizer. The RTL ties
+``scan_out`` to 0.
+
+10 Verification
+===============
+
+10.1 Testbench runs
+-------------------
+
+A bit-exact reference model writes the test vectors, and a self-checking
+testbench drives the block through its ports only. The simulations use the
+project's own macro models, because the kit's fakeram model ORs a write into
+the stored word. The next table lists the runs and what each one checks.
+
+===================== ===========================================================================
+Run                   Checks
+===================== ===========================================================================
+workload              multi-burst search at the full sample rate, reference load over the ring,
+                      bit-exact results and timing estimate, throughput figure
+r1_profile            profile accumulation with B = 2, W = 11 and B = 8, W = 3
+r2_tail               strobe in the tail of the previous burst
+r4_zero               all energies zero, fewer than eight distinct non-zero sums, shift 31
+r5_core_reset         core reset shorter than one ``ring_clk`` period and one spanning a
+                      handshake, a command in the first cycle after each, DISCARD
+r6_refload            256 reference words back to back, busy answers counted
+r7_arm_abort          ARM during a search, ABORT in each state, a new search right after an
+                      ABORT, ABORT during a stream whose first entry was offered
+ring_regs             every register, reset values, errors, other nodes' frames, REF_ADDR
+                      increment
+resets                each reset alone in mid-traffic, an access in the first cycle after each
+flags_backpressure    OVERRUN, STROBE_IGNORED, REF_REFUSED, random ``res_ready`` stalls across
+                      the next strobe
+list_sat              candidate-list ties and repeats, energy and profile saturation
+cordic                CORDIC quadrants and the timing estimate
+===================== ===========================================================================
+
+The testbench also asserts the valid/ready rules of the result port and that
+no output is unknown after reset. A scan shift simulation passes a pattern
+through all nine chains, and a four-state simulation checks that no control
+output is unknown after reset.
+
+10.2 Throughput figure
+----------------------
+
+The requirement is one offset for every hypothesis and both antennas in every
+sample period. The testbench cannot observe the offsets inside the block, so
+the workload run records the ``rx_valid`` cycle of every sample that starts an
+offset (t0 + 255 + j). It checks that no OVERRUN flag is raised, that the
+results are bit-exact, and that the latency L of section 4.3 is the same for
+every search of the run, since a backlog would make L grow with W. Each
+offset's result then lies L cycles after its sample. The figure
+``offset_cycles`` is the largest gap in cycles between the start samples of
+consecutive offsets of one burst, and it must be 256 or less. The fill periods
+and the gaps between bursts are not counted, because the window must fill
+before offset 0. The workload drives ``rx_valid`` every 256 cycles.
+
+10.3 Layout checks
+------------------
+
+The floorplan check script holds the placed design to the floorplan and scan
+targets: utilization, macro positions, orientations and gaps, pin sides,
+routing layers and the nine chains. The early sign-off run checks the
+constraints and the tap rule on the placed design, and the power and IR checks
+run on the routed design with the feed of section 8.2.
