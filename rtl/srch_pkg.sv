@@ -11,6 +11,12 @@ package srch_pkg;
   localparam int CP_LENGTH  = 18;
   localparam int PERIOD     = 256;
 
+  // Back end
+  localparam int GROUP_SIZE   = 8;
+  localparam int GROUPS       = HYPOTHESES / GROUP_SIZE;
+  localparam int HYP_BITS     = $clog2(HYPOTHESES);
+  localparam int LIST_ENTRIES = 8;
+
   // Ring node
   localparam logic [6:0]  NODE_ID  = 7'h15;
   localparam logic [31:0] BLOCK_ID = 32'hAD5A_0001;
@@ -40,5 +46,29 @@ package srch_pkg;
   localparam logic [2:0] CMD_IRQ_CLEAR  = 3'd3;
   localparam logic [2:0] CMD_REF_WRITE  = 3'd4;
   localparam logic [2:0] CMD_FLAG_CLEAR = 3'd5;
+
+  // Command payload, copied from the staging registers when a command is accepted
+  typedef struct packed {
+    logic [63:0] ref_data;
+    logic [7:0]  ref_addr;
+    logic [15:0] cfg_search;
+    logic [23:0] cfg_nco;
+  } command_payload_t;
+
+  // Core status word, returned on every handshake
+  typedef struct packed {
+    logic [21:0] timing_mag;
+    logic [15:0] timing_angle;
+    logic [7:0]  timing_offset;
+    logic        ref_refused;
+    logic        arm_refused;
+    logic        strobe_ignored;
+    logic        overrun;
+    logic [2:0]  bursts_done;
+    logic        done_irq;
+    logic        streaming;
+    logic        in_burst;
+    logic        armed;
+  } core_status_t;
 
 endpackage
