@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build, check and sign-off targets of the searcher
+# ----------------------------------------------------------------------
+
+TOP     := adwa_srch
+THREADS ?= 4
+BUILD   := build
+
+# A fresh checkout builds into a plain folder. A long-lived work tree may
+# make build/ a link to a cache folder by hand; nothing here depends on it.
+$(shell mkdir -p $(BUILD))
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+# design.json is the one list of sources, bench files and runs.
+DESIGN_KEY = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+RTL_FILES   := $(call DESIGN_KEY," ".join(d["files"]))
+BENCH_TOP   := $(call DESIGN_KEY,d["bench"]["top"])
+BENCH_FILES := $(call DESIGN_KEY," ".join(d["bench"]["files"]))
+BENCH_INC   := $(call DESIGN_KEY," ".join(d["bench"]["inc"]))
+PERIOD_NS   := $(call DESIGN_KEY,d["clocks"][0]["period_ns"])
+
+SIM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/fakeram_256x128.sv
+
+# The clock gate cell is simulated with the kit's own model.
+CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SDC_FUNC   := constraints/adwa_srch_func.sdc
+SIGNOFF    := signoff/adwa_srch.toml
+
+include tools/flow.mk
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: synth floorplan place ci-flow eq early bench floorplan-check model-check script-cases check
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+floorplan: $(PNR_DIR)/2_2_pdn.def
+
+place: $(PNR_DIR)/3_place.def
+
+# Synthesis through placement, with the netlist that the equivalence proof reads
+ci-flow: $(PNR_DIR)/3_place.v
+
+eq: $(BUILD)/eq.pass
+
+early: $(PNR_DIR)/3_place.def
+	signoff run $(SIGNOFF) --early $<
+
+floorplan-check: $(PNR_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $<
+
+# Every run of the bench, each with the core clock's period added last
+bench: $(BENCH_DIR)/V$(BENCH_TOP)
+	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  log=$(BENCH_DIR)/run_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 120 $(BENCH_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$plusargs"; \
+	  else \
+	    echo "FAIL $$plusargs (see $$log)"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# The reference model's self-checks, and the committed vectors against their generator
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# Each of the project's own checks rejects its bad input
+script-cases:
+	python3 scripts/vt_share.py tests/cases/vt_share_slvt.v | grep -q 'vt_share: FAIL'
+	python3 scripts/utilization.py --expect 53 tests/cases/utilization_crowded.def | grep -q 'utilization: FAIL'
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --expect-fail macro_gaps,orientation,pin_sides,chains,layers
+	@echo "script cases: every bad input rejected"
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+
+# What CI runs: the model and script checks, the bench under sign-off, the
+# flow through placement, the equivalence proof, the early sign-off and the
+# floorplan check. Make stops at the first failure.
+check: tools-present
+	$(MAKE) model-check
+	$(MAKE) script-cases
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) eq
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	@echo "7 passed, 0 failed"

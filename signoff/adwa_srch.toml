@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------
+# adwa_srch.toml
+# Sign-off configuration of the searcher block
+# ----------------------------------------------------------------------
+
+include = "signoff/adwa_srch.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/adwa_srch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/adwa_srch_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# In shift every port gets 4 ns against its 100 MHz clock
+[[timing.port]]
+name      = ["rx_*", "tmr_*", "res_*", "done_irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In func the chain ends take the budgets of their neighbours: chain 8 those of the ring
+[[timing.port]]
+name      = ["scan_in[8]", "scan_out[8]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# and chains 0 to 7 those of the samples and results
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.460]
+output_ns = [0.0, 0.510]
+
+# Outside driver and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The kit's fakeram models OR a write into the stored word, so the project's own models stand in.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/synth/adwa_srch.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the nine chains are stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "outside pins, asserted asynchronously and released through a two-flop reset synchronizer in each domain they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_ring.req$*"]
+reason = "four-phase request level from the ring, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_core.ack$*"]
+reason = "four-phase acknowledge level from the core, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_ring.req_code*", "u_reg_bank.cmd_payload*"]
+reason = "command code and payload, held from before the request rises until the acknowledge falls and sampled behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_core.status_held*"]
+reason = "status word, loaded before the acknowledge rises and held until the next request, taken into the shadow behind the acknowledge synchronizer"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The parent feeds each rail from 16 um bump pads at 50 um pitch, VDD
+# centred at (25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um
+# of the die. Each pad feeds the M9 straps of its rail under it, at its
+# centre row and 6 um above and below. The points follow the straps of
+# the 230.04 x 117.18 um outline.
+[power]
+sources.VDD = [
+  ["M9",   20.36,  19.00], ["M9",   20.36,  25.00], ["M9",   20.36,  31.00],
+  ["M9",   31.16,  19.00], ["M9",   31.16,  25.00], ["M9",   31.16,  31.00],
+  ["M9",   20.36,  69.00], ["M9",   20.36,  75.00], ["M9",   20.36,  81.00],
+  ["M9",   31.16,  69.00], ["M9",   31.16,  75.00], ["M9",   31.16,  81.00],
+  ["M9",   74.36,  19.00], ["M9",   74.36,  25.00], ["M9",   74.36,  31.00],
+  ["M9",   74.36,  69.00], ["M9",   74.36,  75.00], ["M9",   74.36,  81.00],
+  ["M9",  117.56,  19.00], ["M9",  117.56,  25.00], ["M9",  117.56,  31.00],
+  ["M9",  128.36,  19.00], ["M9",  128.36,  25.00], ["M9",  128.36,  31.00],
+  ["M9",  117.56,  69.00], ["M9",  117.56,  75.00], ["M9",  117.56,  81.00],
+  ["M9",  128.36,  69.00], ["M9",  128.36,  75.00], ["M9",  128.36,  81.00],
+  ["M9",  171.56,  19.00], ["M9",  171.56,  25.00], ["M9",  171.56,  31.00],
+  ["M9",  182.36,  19.00], ["M9",  182.36,  25.00], ["M9",  182.36,  31.00],
+  ["M9",  171.56,  69.00], ["M9",  171.56,  75.00], ["M9",  171.56,  81.00],
+  ["M9",  182.36,  69.00], ["M9",  182.36,  75.00], ["M9",  182.36,  81.00],
+  ["M9",  225.56,  19.00], ["M9",  225.56,  25.00], ["M9",  225.56,  31.00],
+  ["M9",  225.56,  69.00], ["M9",  225.56,  75.00], ["M9",  225.56,  81.00],
+]
+sources.VSS = [
+  ["M9",   47.36,  44.00], ["M9",   47.36,  50.00], ["M9",   47.36,  56.00],
+  ["M9",   47.36,  94.00], ["M9",   47.36, 100.00], ["M9",   47.36, 106.00],
+  ["M9",  101.36,  44.00], ["M9",  101.36,  50.00], ["M9",  101.36,  56.00],
+  ["M9",  101.36,  94.00], ["M9",  101.36, 100.00], ["M9",  101.36, 106.00],
+  ["M9",  144.56,  44.00], ["M9",  144.56,  50.00], ["M9",  144.56,  56.00],
+  ["M9",  155.36,  44.00], ["M9",  155.36,  50.00], ["M9",  155.36,  56.00],
+  ["M9",  144.56,  94.00], ["M9",  144.56, 100.00], ["M9",  144.56, 106.00],
+  ["M9",  155.36,  94.00], ["M9",  155.36, 100.00], ["M9",  155.36, 106.00],
+  ["M9",  198.56,  44.00], ["M9",  198.56,  50.00], ["M9",  198.56,  56.00],
+  ["M9",  198.56,  94.00], ["M9",  198.56, 100.00], ["M9",  198.56, 106.00],
+]
