@@ -98,6 +98,61 @@ $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.def tools/write_netlist.tcl
 	  $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(PNR_DIR)/3_place_netlist.log tools/write_netlist.tcl > /dev/null
 
 # ----------------------------------------------------------------------
+# Clock tree, routing, ECO and hand-off views
+# ----------------------------------------------------------------------
+
+# Messages that the stages after placement raise on correct input, and
+# that would otherwise stop a run under --no-guess:
+#   STA-1140  the SRAM views have one typical corner and are read for both
+#   STA-1122  the kit's FF RVT library lacks some XOR and XNOR arcs
+#   STA-1556  the final check with two corners loaded names none of them
+#   STA-9764  scan_out and the chain heads have no timing in func
+#   DRT-9890  the kit's density rules, which the router does not enforce
+PNR_LATE_ALLOW := STA-1140 STA-1122 STA-1556 STA-9764 DRT-9890
+
+# The tree builder's bound on skew is an option of this router alone.
+export CTS_ARGS := -max_skew 40
+
+PNR_RUN_LATE = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
+  $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit --no-guess $(addprefix --allow ,$(PNR_LATE_ALLOW)) \
+  --run-record $(PNR_DIR)/$(1).run.json -log $(PNR_DIR)/$(1).log $(2) > /dev/null \
+  || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
+
+VIEW_DIR := $(BUILD)/views
+
+$(eval $(call content_stamp,4_cts,$(PNR_DIR)/3_place.def $(PNR_SETUP) flow/cts.tcl))
+$(PNR_DIR)/4_cts.def: $(STAMPS)/4_cts.sha
+	$(call PNR_RUN_LATE,4_cts,flow/cts.tcl)
+
+$(eval $(call content_stamp,5_route,$(PNR_DIR)/4_cts.def $(PNR_SETUP) flow/route.tcl))
+$(PNR_DIR)/5_3_fill.def: $(STAMPS)/5_route.sha
+	$(call PNR_RUN_LATE,5_route,flow/route.tcl)
+
+$(eval $(call content_stamp,6_1_eco,$(PNR_DIR)/5_3_fill.def $(PNR_SETUP) flow/eco.tcl))
+$(PNR_DIR)/6_1_eco.def: $(STAMPS)/6_1_eco.sha
+	$(call PNR_RUN_LATE,6_1_eco,flow/eco.tcl)
+
+$(eval $(call content_stamp,6_final,$(PNR_DIR)/6_1_eco.def $(PNR_SETUP) flow/finish.tcl))
+$(PNR_DIR)/6_final.def: $(STAMPS)/6_final.sha
+	@mkdir -p $(VIEW_DIR)
+	$(call PNR_RUN_LATE,6_final,flow/finish.tcl)
+
+# Each timing view is written in a session with its corner alone.
+$(VIEW_DIR)/$(TOP)_SS.lib: $(PNR_DIR)/6_final.def flow/timing_view.tcl
+	VIEW_CORNER=slow $(call PNR_RUN_LATE,6_view_ss,flow/timing_view.tcl)
+
+$(VIEW_DIR)/$(TOP)_FF.lib: $(PNR_DIR)/6_final.def flow/timing_view.tcl
+	VIEW_CORNER=fast $(call PNR_RUN_LATE,6_view_ff,flow/timing_view.tcl)
+
+$(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(PNR_DIR)/6_final.def --out $@ > $(PNR_DIR)/6_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/6_gds.log; exit 1; }
+
+$(BUILD)/reports/clock_report.txt: $(PNR_DIR)/6_final.def scripts/clock_report.tcl
+	CLOCK_REPORT=$(abspath $@) $(call PNR_RUN_LATE,6_clock_report,scripts/clock_report.tcl)
+	@cat $@
+
+# ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
 
