@@ -24,6 +24,8 @@ BENCH_FILES := $(call DESIGN_KEY," ".join(d["bench"]["files"]))
 BENCH_INC   := $(call DESIGN_KEY," ".join(d["bench"]["inc"]))
 PERIOD_NS   := $(call DESIGN_KEY,d["clocks"][0]["period_ns"])
 
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 SIM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/fakeram_256x128.sv
 
 # The clock gate cell is simulated with the kit's own model.
@@ -37,13 +39,24 @@ include tools/flow.mk
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-flow eq early bench floorplan-check model-check script-cases check
+.PHONY: synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check model-check script-cases check signoff
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
 floorplan: $(PNR_DIR)/2_2_pdn.def
 
 place: $(PNR_DIR)/3_place.def
+
+cts: $(PNR_DIR)/4_cts.def
+
+route: $(PNR_DIR)/5_3_fill.def
+
+eco: $(PNR_DIR)/6_1_eco.def
+
+final: $(PNR_DIR)/6_final.def
+
+# Hand-off views: GDS, LEF, Liberty at SS and FF, the scan-inserted netlist, SPEF and SDC
+views: $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP)_SS.lib $(VIEW_DIR)/$(TOP)_FF.lib
 
 # Synthesis through placement, with the netlist that the equivalence proof reads
 ci-flow: $(PNR_DIR)/3_place.v

@@ -63,7 +63,10 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------
 
-# Nets of the tree below one clock net that drive register clock pins.
+# Leaf nets of the tree below one clock net: they drive register clock
+# pins and no further tree cells. Clock gates count as neither, so an
+# ungated macro never lands on a gated branch or beside a gate near the
+# root of the tree.
 proc leaf_nets {net_name} {
   set leaves {}
   set pending [list [[ord::get_db_block] findNet $net_name]]
@@ -71,22 +74,24 @@ proc leaf_nets {net_name} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set drives_register 0
+    set drives_tree     0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isSequential]} {
-        set drives_register 1
-      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        set drives_tree 1
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set drives_register 1
       }
     }
-    if {$drives_register} {
+    if {$drives_register && !$drives_tree} {
       lappend leaves $net
     }
   }

@@ -92,16 +92,19 @@ set channel       18.0
 set delay_y [expr {$core_y0 + 0.048 * round(($core_height - $ram64_height) / 2.0 / 0.048)}]
 place_macro -macro_name [$delay_ram getName] -location [list $core_x0 $delay_y] -orientation MY
 
-# Window banks back to back in the south tier, reference RAM above them.
-# The input channel takes 36/234 of the core width, and never less than
-# the minimum gap between macros.
+# Window banks back to back in the south tier, reference RAM flush north
+# above them. The pins of the upper window bank and of a reference RAM
+# resting on it come too close on M4, so the two tiers stand apart. The
+# input channel takes 36/234 of the core width, and never less than the
+# minimum gap between macros.
 set sources_x [expr {$core_x0 + 0.432 * ceil(max($ram64_width + $channel, $core_width * 36.0 / 234.0) / 0.432)}]
 place_macro -macro_name [$window_ram0 getName] \
   -location [list $sources_x $core_y0] -orientation R0
 place_macro -macro_name [$window_ram1 getName] \
   -location [list [expr {$sources_x + $ram32_width}] $core_y0] -orientation MY
+set ref_y [expr {$core_y0 + 0.048 * floor(($core_height - $ram64_height) / 0.048)}]
 place_macro -macro_name [$ref_ram getName] \
-  -location [list $sources_x [expr {$core_y0 + $ram64_height}]] -orientation MY
+  -location [list $sources_x $ref_y] -orientation MY
 
 # Profile RAMs flush south and east as two pairs. Each pair faces its
 # pins across one channel, which holds the read-modify-write logic.
@@ -139,9 +142,10 @@ set sources_low [expr {$sources_x - 1.0}]
 set sources_end [expr {$sources_x + $ram64_width + 1.0}]
 set profile_top [expr {$core_y0 + $profile_height + 1.0}]
 
-# The clock enters at the centre of the south edge.
+# The clock enters at the centre of the south edge. M5 takes only the
+# widths 0.024 and 0.120 um, and the narrow one breaks the minimum area.
 place_pin -pin_name clk -layer M5 -location [list $centre_x 0] \
-  -pin_size {0.048 0.48} -force_to_die_boundary
+  -pin_size {0.120 0.48} -force_to_die_boundary
 
 set_io_pin_constraint -pin_names [port_names {rx_* tmr_win_start}] \
   -region left:*

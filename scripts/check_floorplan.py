@@ -275,8 +275,9 @@ def check_macros(report, layout, core, boxes, sizes):
         ("delay line at mid-height", abs((delay[1] + delay[3]) / 2.0 - centre) < 0.5),
         ("window banks back to back on the south edge",
          abs(window0[1] - core[1]) < 0.001 and abs(window1[0] - window0[2]) < 0.001),
-        ("reference RAM above the window banks",
-         abs(reference[1] - window0[3]) < 0.001 and abs(reference[0] - window0[0]) < 0.001),
+        ("reference RAM flush north above the window banks",
+         abs(reference[3] - core[3]) < 0.05 and abs(reference[0] - window0[0]) < 0.001
+         and reference[1] - window0[3] >= MIN_GAP),
         ("profile RAMs flush south", all(abs(ram[1] - core[1]) < 0.001 for ram in profile)),
         ("profile pairs across 18 um channels",
          abs(profile[1][0] - profile[0][2] - MIN_GAP) < 0.01 and abs(profile[2][0] - profile[1][2]) < 0.001
