@@ -108,13 +108,15 @@ $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.def tools/write_netlist.tcl
 #   STA-1556  the final check with two corners loaded names none of them
 #   STA-9764  scan_out and the chain heads have no timing in func
 #   DRT-9890  the kit's density rules, which the router does not enforce
+#   LPN-0006  a timing view leaves out the crossings' internal exceptions
+#             (views only: no path at the block's pins runs through them)
 PNR_LATE_ALLOW := STA-1140 STA-1122 STA-1556 STA-9764 DRT-9890
 
 # The tree builder's bound on skew is an option of this router alone.
 export CTS_ARGS := -max_skew 40
 
 PNR_RUN_LATE = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
-  $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit --no-guess $(addprefix --allow ,$(PNR_LATE_ALLOW)) \
+  $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit --no-guess $(addprefix --allow ,$(PNR_LATE_ALLOW) $(3)) \
   --run-record $(PNR_DIR)/$(1).run.json -log $(PNR_DIR)/$(1).log $(2) > /dev/null \
   || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 
@@ -139,10 +141,10 @@ $(PNR_DIR)/6_final.def: $(STAMPS)/6_final.sha
 
 # Each timing view is written in a session with its corner alone.
 $(VIEW_DIR)/$(TOP)_SS.lib: $(PNR_DIR)/6_final.def flow/timing_view.tcl
-	VIEW_CORNER=slow $(call PNR_RUN_LATE,6_view_ss,flow/timing_view.tcl)
+	VIEW_CORNER=slow $(call PNR_RUN_LATE,6_view_ss,flow/timing_view.tcl,LPN-0006)
 
 $(VIEW_DIR)/$(TOP)_FF.lib: $(PNR_DIR)/6_final.def flow/timing_view.tcl
-	VIEW_CORNER=fast $(call PNR_RUN_LATE,6_view_ff,flow/timing_view.tcl)
+	VIEW_CORNER=fast $(call PNR_RUN_LATE,6_view_ff,flow/timing_view.tcl,LPN-0006)
 
 $(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.def flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py --def $(PNR_DIR)/6_final.def --out $@ > $(PNR_DIR)/6_gds.log 2>&1 \
