@@ -34,12 +34,13 @@ SDC_FUNC   := constraints/adwa_srch_func.sdc
 SIGNOFF    := signoff/adwa_srch.toml
 
 include tools/flow.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check model-check script-cases check signoff
+.PHONY: own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -85,6 +86,14 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
+# Supply feed points of sign-off, regenerated from the grid; the check form
+# fails when the committed file no longer matches the floorplan
+power-sources: $(PNR_DIR)/2_2_pdn.def
+	python3 scripts/power_sources.py $< signoff/adwa_srch_power.toml
+
+power-sources-check: $(PNR_DIR)/2_2_pdn.def
+	python3 scripts/power_sources.py $< signoff/adwa_srch_power.toml --check
+
 # The reference model's self-checks, and the committed vectors against their generator
 model-check:
 	python3 model/test_model.py
@@ -95,7 +104,27 @@ script-cases:
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt.v | grep -q 'vt_share: FAIL'
 	python3 scripts/utilization.py --expect 53 tests/cases/utilization_crowded.def | grep -q 'utilization: FAIL'
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --expect-fail macro_gaps,orientation,pin_sides,chains,layers
+	! python3 scripts/power_sources.py tests/cases/utilization_crowded.def $(BUILD)/power_bad.toml
 	@echo "script cases: every bad input rejected"
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The project's own checks of what the sign-off command does not measure:
+# no unknown control output after reset (four-state, synthesized and final
+# netlists), a pattern through every scan chain of the final netlist, the
+# SLVT share, the starting utilization and the clock insertion delay.
+own-checks: views $(BUILD)/reports/clock_report.txt
+	$(MAKE) reset-x-synth
+	$(MAKE) reset-x-final FINAL_NETLIST=$(VIEW_DIR)/$(TOP).v
+	$(MAKE) scan-shift SCAN_NETLIST=$(VIEW_DIR)/$(TOP).v
+	python3 scripts/vt_share.py --limit 25 $(PNR_DIR)/6_final.def
+	python3 scripts/utilization.py --expect 53 --tolerance 1.0 $(PNR_DIR)/2_2_pdn.def
+
+# Every level from a clean checkout to GDS, then the sign-off command
+signoff: own-checks
+	signoff run $(SIGNOFF)
 
 # ----------------------------------------------------------------------
 # Check
@@ -112,4 +141,5 @@ check: tools-present
 	$(MAKE) eq
 	$(MAKE) early
 	$(MAKE) floorplan-check
-	@echo "7 passed, 0 failed"
+	$(MAKE) power-sources-check
+	@echo "8 passed, 0 failed"

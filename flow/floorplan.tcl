@@ -30,10 +30,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is twice as wide as it is tall, with a whole number of rows.
+# The core is twice as wide as it is tall. Its height is a whole number
+# of 16-row groups (4.32 um, a multiple of both the 0.27 um row and the
+# 48 nm M4 pitch), so that a macro flush with the north edge has its pins
+# on the M4 grid, like one flush with the south edge.
 set utilization 0.53
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set step        0.27
+set step        4.32
 set core_height [expr {$step * round(sqrt($core_target / 2.0) / $step)}]
 set core_width  [expr {2.0 * $core_height}]
 
@@ -102,7 +105,7 @@ place_macro -macro_name [$window_ram0 getName] \
   -location [list $sources_x $core_y0] -orientation R0
 place_macro -macro_name [$window_ram1 getName] \
   -location [list [expr {$sources_x + $ram32_width}] $core_y0] -orientation MY
-set ref_y [expr {$core_y0 + 0.048 * floor(($core_height - $ram64_height) / 0.048)}]
+set ref_y [expr {$core_y0 + $core_height - $ram64_height}]
 place_macro -macro_name [$ref_ram getName] \
   -location [list $sources_x $ref_y] -orientation MY
 

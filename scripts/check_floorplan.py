@@ -16,7 +16,9 @@ PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 0.5
+# The core height moves in steps of 4.32 um (16 rows), which moves the
+# starting utilization by up to about a point either side of 53 %.
+UTILIZATION_TOLERANCE = 1.0
 MIN_GAP = 18.0
 HALO_X = 1.62
 HALO_Y = 1.08

@@ -3,7 +3,7 @@
 # Sign-off configuration of the searcher block
 # ----------------------------------------------------------------------
 
-include = "signoff/adwa_srch.limits.toml"
+include = ["signoff/adwa_srch.limits.toml", "signoff/adwa_srch_power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------
@@ -72,8 +72,8 @@ model = ["sim/fakeram_256x128.sv"]
 
 [files]
 synth = "build/synth/adwa_srch.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "build/pnr/6_final.def"
+gds   = "build/views/adwa_srch.gds"
 
 # ----------------------------------------------------------------------
 # Scan
@@ -113,44 +113,3 @@ reason = "command code and payload, held from before the request rises until the
 scheme = "qualified"
 from   = ["u_cmd_core.status_held*"]
 reason = "status word, loaded before the acknowledge rises and held until the next request, taken into the shadow behind the acknowledge synchronizer"
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-# The parent feeds each rail from 16 um bump pads at 50 um pitch, VDD
-# centred at (25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um
-# of the die. Each pad feeds the M9 straps of its rail under it, at its
-# centre row and 6 um above and below. The points follow the straps of
-# the 230.04 x 117.18 um outline.
-[power]
-sources.VDD = [
-  ["M9",   20.36,  19.00], ["M9",   20.36,  25.00], ["M9",   20.36,  31.00],
-  ["M9",   31.16,  19.00], ["M9",   31.16,  25.00], ["M9",   31.16,  31.00],
-  ["M9",   20.36,  69.00], ["M9",   20.36,  75.00], ["M9",   20.36,  81.00],
-  ["M9",   31.16,  69.00], ["M9",   31.16,  75.00], ["M9",   31.16,  81.00],
-  ["M9",   74.36,  19.00], ["M9",   74.36,  25.00], ["M9",   74.36,  31.00],
-  ["M9",   74.36,  69.00], ["M9",   74.36,  75.00], ["M9",   74.36,  81.00],
-  ["M9",  117.56,  19.00], ["M9",  117.56,  25.00], ["M9",  117.56,  31.00],
-  ["M9",  128.36,  19.00], ["M9",  128.36,  25.00], ["M9",  128.36,  31.00],
-  ["M9",  117.56,  69.00], ["M9",  117.56,  75.00], ["M9",  117.56,  81.00],
-  ["M9",  128.36,  69.00], ["M9",  128.36,  75.00], ["M9",  128.36,  81.00],
-  ["M9",  171.56,  19.00], ["M9",  171.56,  25.00], ["M9",  171.56,  31.00],
-  ["M9",  182.36,  19.00], ["M9",  182.36,  25.00], ["M9",  182.36,  31.00],
-  ["M9",  171.56,  69.00], ["M9",  171.56,  75.00], ["M9",  171.56,  81.00],
-  ["M9",  182.36,  69.00], ["M9",  182.36,  75.00], ["M9",  182.36,  81.00],
-  ["M9",  225.56,  19.00], ["M9",  225.56,  25.00], ["M9",  225.56,  31.00],
-  ["M9",  225.56,  69.00], ["M9",  225.56,  75.00], ["M9",  225.56,  81.00],
-]
-sources.VSS = [
-  ["M9",   47.36,  44.00], ["M9",   47.36,  50.00], ["M9",   47.36,  56.00],
-  ["M9",   47.36,  94.00], ["M9",   47.36, 100.00], ["M9",   47.36, 106.00],
-  ["M9",  101.36,  44.00], ["M9",  101.36,  50.00], ["M9",  101.36,  56.00],
-  ["M9",  101.36,  94.00], ["M9",  101.36, 100.00], ["M9",  101.36, 106.00],
-  ["M9",  144.56,  44.00], ["M9",  144.56,  50.00], ["M9",  144.56,  56.00],
-  ["M9",  155.36,  44.00], ["M9",  155.36,  50.00], ["M9",  155.36,  56.00],
-  ["M9",  144.56,  94.00], ["M9",  144.56, 100.00], ["M9",  144.56, 106.00],
-  ["M9",  155.36,  94.00], ["M9",  155.36, 100.00], ["M9",  155.36, 106.00],
-  ["M9",  198.56,  44.00], ["M9",  198.56,  50.00], ["M9",  198.56,  56.00],
-  ["M9",  198.56,  94.00], ["M9",  198.56, 100.00], ["M9",  198.56, 106.00],
-]
