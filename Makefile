@@ -70,7 +70,8 @@ early: $(PNR_DIR)/3_place.def
 floorplan-check: $(PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $<
 
-# Every run of the bench, each with the core clock's period added last
+# Every run of the bench, each with the core clock's period added last. The
+# simulator's own closing lines start with '- ' and are not the run's.
 bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	  > $(BENCH_DIR)/runs.txt
@@ -78,7 +79,7 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	while read -r plusargs; do \
 	  log=$(BENCH_DIR)/run_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
 	  timeout 120 $(BENCH_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS $$plusargs"; \
 	  else \
 	    echo "FAIL $$plusargs (see $$log)"; failed=1; \

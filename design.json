@@ -64,9 +64,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=r1_profile",
+      "+test=r2_tail",
+      "+test=r4",
+      "+test=r5_core_reset",
+      "+test=r6_refload",
+      "+test=r7_arm_abort",
+      "+test=ring_regs",
+      "+test=resets",
+      "+test=flags_backpressure",
+      "+test=list_sat",
+      "+test=cordic"
     ]
   },
   "spec": "doc/specification.rst",

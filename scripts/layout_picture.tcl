@@ -32,4 +32,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1000 $image_file
+set image_width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1000}]
+save_image -width $image_width $image_file
