@@ -260,9 +260,16 @@ module srch_derotator (
 
   // rot_sample also serves the window as its holding register. Byte 0 of the next
   // sample is written five cycles after that sample is taken.
+  // The byte is picked by a case, not by a computed part-select on the left,
+  // which one reader of the sign-off flow narrowed to byte 0.
   always_ff @(posedge clk) begin
     if (round_valid) begin
-      rot_sample[8*round_slot +: 8] <= saturated;
+      case (round_slot)
+        2'd0:    rot_sample[7:0]   <= saturated;
+        2'd1:    rot_sample[15:8]  <= saturated;
+        2'd2:    rot_sample[23:16] <= saturated;
+        default: rot_sample[31:24] <= saturated;
+      endcase
     end
   end
 

@@ -113,9 +113,16 @@ module srch_profile
   end
 
   // Write-back with one slot replaced
+  // Slots are chosen by a loop of constant selects, not by a computed
+  // part-select on the left, which one reader of the sign-off flow narrows.
   always_comb begin
-    write_word = held_word;
-    write_word[16*offset[2:0] +: 16] = sum;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (offset[2:0] == 3'(slot)) begin
+        write_word[16*slot +: 16] = sum;
+      end else begin
+        write_word[16*slot +: 16] = held_word[16*slot +: 16];
+      end
+    end
   end
 
 endmodule
