@@ -29,8 +29,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # Straps. The M5 offset keeps every strap clear of the ends of the
 # delay line's supply bars, where a strap that only grazes a bar gets
-# no via.
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.700
+# no via. M5 takes no width above 0.12 um, and it alone joins the SRAMs'
+# M4 bars to the grid, so it runs at 2.7 um: at 5.4 um the narrow window
+# banks drew their 5 mW through too few vias and VSS dropped 3.7 %.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.700
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 

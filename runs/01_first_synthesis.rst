@@ -26,12 +26,12 @@ Result port                    308         52        48.1
 Derotator                    1,510        195       202.4
 CORDIC                       1,005        115       133.1
 CP autocorrelator              803        132       113.8
-Window, input, reference       502        215        93.0
+Window, input, reference       727        215       109.9
 Register bank                  740        286       126.8
 Core command channel           464        185        82.0
 Search control                 250         73        38.4
 Ring node                      204         49        32.2
-Other (top, synchronizers)     832         15        58.6
+Other (top, synchronizers)     808         15        43.7
 Macros                           8          0     7,567.7
 Total                       37,561      7,155    12,843.0
 =========================  =======  =========  ==========

@@ -23,7 +23,7 @@ The first trial route left three router violations. Two came from the
 clock pin, drawn 0.048 um wide on M5, where the kit allows 0.024 or
 0.120 um. The third was an M4 spacing marker where the upper window bank
 and the reference RAM touched, pin edge to pin edge. The clock pin is now
-0.120 um wide, and the reference RAM stands flush north, 28.9 um above the
+0.120 um wide, and the reference RAM stands flush north, 28.3 um above the
 window banks. A macro flush north lands on the 48 nm M4 grid only when the
 core height is a multiple of 4.32 um, so the outline now moves in 16-row
 steps, which put the starting utilization at 53.6 %.
