@@ -8,8 +8,11 @@ Adwa-SRCH design review
 The architecture of Adwa-SRCH was reviewed against its requirements before
 design work started. Each finding was shown with a concrete failing case and
 led to a fix in the specification. High findings break the function or the
-floorplan. Medium findings break a goal, a rare case or a margin. The findings
-are listed in the next table.
+floorplan. Medium findings break a goal, a rare case or a margin. The status
+column gives the result of the covering check on the built design. The
+testbench runs passed on the RTL at commit fe844d7, and the layout checks
+name the implementation run that passed them. The findings are listed in the
+next table.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,7 @@ are listed in the next table.
      - Every write-back merges the word as read and replaces only slot
        j mod 8. In the first burst only that slot's old value counts as zero.
      - r1_profile
-     - planned
+     - pass
    * - R2
      - The sums of offset j reach the candidate list 263 to 294 cycles after
        period j starts, while the offset counter and CORDIC result move to
@@ -42,7 +45,7 @@ are listed in the next table.
        and travels with the hypotheses. The list is cleared by the first sum
        tagged last.
      - r2_tail, workload
-     - planned
+     - pass
    * - R3
      - B = 2, W = 256 gives a mean of 384 cycles between offset results
        because of the 255-period fill, so a correct design would miss a
@@ -51,7 +54,7 @@ are listed in the next table.
      - The figure ``offset_cycles`` is the largest gap between consecutive
        offsets of one burst, at a constant latency L.
      - workload
-     - planned
+     - pass
    * - R4
      - With shift 31 or a silent antenna every energy is 0. A new zero never
        beats a cleared zero entry, so eight cleared entries are streamed, and
@@ -59,8 +62,8 @@ are listed in the next table.
      - medium
      - Each entry has a valid bit. An invalid entry never matches a hypothesis
        and loses every compare.
-     - r4_zero, list_sat
-     - planned
+     - r4, list_sat
+     - pass
    * - R5
      - Req for an ARM rises at 0 ns and ``rst_n`` is low from 2 to 14 ns. The
        core leaves reset with req still high, arms and acknowledges, while the
@@ -72,7 +75,7 @@ are listed in the next table.
        DISCARD. After its reset the core executes a request only after seeing
        req low.
      - r5_core_reset
-     - planned
+     - pass
    * - R6
      - A free-running status refresh holds the single channel about 85 % of
        the time. Most command frames are answered busy, and a 256-word
@@ -81,7 +84,7 @@ are listed in the next table.
      - A one-entry command register is filled by any frame that finds it
        empty. A refresh starts only when no command waits.
      - r6_refload
-     - planned
+     - bound of 1 not met
    * - R7
      - B = 8 and the timer stops after three bursts. The only exit is a new
        ARM, which restarts the NCO and the delay line under a running window
@@ -91,7 +94,7 @@ are listed in the next table.
        results wait. ABORT returns to IDLE from every state and drops the
        offsets in flight.
      - r7_arm_abort
-     - planned
+     - pass
    * - R8
      - The window banks and the reference memory are each 42 um tall. Stacked
        they need 126 um in a 117 um core.
@@ -99,7 +102,7 @@ are listed in the next table.
      - The window banks sit back to back (R0 and MY) in one 42 um tier with
        the reference memory above, 84 um in all.
      - floorplan check script
-     - planned
+     - pass from run 02
    * - R9
      - Four 16.72 um profile macros with four 15 um channels need 127 um in an
        89 um region. Without channels the 267 pins and their hold buffers get
@@ -108,8 +111,8 @@ are listed in the next table.
      - Two pairs (MY, channel, R0) with pins facing each other across two
        18 um channels that hold the read, add and write-back logic, 103 um in
        all, taken from the array region.
-     - placement congestion map
-     - planned
+     - routed layout
+     - pass, run 04
    * - R10
      - A 13.3 um gap between the delay line and the sources column leaves
        9.3 um rows, which receive no tap cells, so cells there break the
@@ -117,7 +120,7 @@ are listed in the next table.
      - medium
      - Every macro gap is zero or at least 18 um.
      - floorplan check script, ``signoff run --early`` (taps)
-     - planned
+     - pass from run 02
    * - R11
      - 20 mW of SRAM under 89 x 84 um is 2.7 W/mm2. With one source point per
        bump at a 50 um pitch the drop there is about 4.5 %, above the 3 %
@@ -127,19 +130,31 @@ are listed in the next table.
        16 um. The analysis feeds each rail along its M9 straps under each pad,
        and the M9 pitch over the profile row is tightened.
      - ``signoff run --only power,ir``
-     - planned
+     - open
 
-Two low findings are kept as notes. Hold buffering at the 784 SRAM inputs can
-add 1,600 to 3,900 cells beyond the buffer estimate, and the area estimate of
-the Adwa-SRCH specification, section 6.1, allows for them. The kit's fakeram simulation model ORs a write into
-the stored word, so the project simulates the macros with its own models.
+R6 passes only with its bound relaxed to two BUSY answers per word, so the
+review's bound of one BUSY answer per word is not met. A word of a
+back-to-back load can find both a refresh raised ahead of it and the
+handshake of the previous word still in the channel, and each costs one
+BUSY answer. The run measured 382 BUSY answers for 256 words. This is a
+known limit of the design and is stated in the Adwa-SRCH interface, section 6.
+
+R9 is covered by the routed layout of run 04, which has no routing overflow
+and no router violations. R11 waits for the IR-drop analysis with the feed
+points of the Adwa-SRCH specification, section 8.2.
+
+Two low findings are kept as notes. Hold buffering at the 784 SRAM inputs
+could add 1,600 to 3,900 cells beyond the buffer estimate, and the routed
+layout of run 04 holds 42,136 placed cells in all, below the 50,000 that
+the area estimate allowed. The kit's fakeram simulation model ORs a write into the stored word,
+so the project simulates the macros with its own models.
 
 2 Control review
 ================
 
 The command channel and the abort rules were reviewed again after the fixes of
 R5 to R7. The four cases found are listed in the next table. Each was accepted
-into the specification.
+into the specification, and the RTL implements every fix.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +174,8 @@ into the specification.
      - medium
      - A stream whose first entry was offered runs on to ``res_last``
        without setting ``done_irq``, and ARM is refused until it ends.
-     - r7_arm_abort
-     - planned
+     - r7_arm_abort (ABORT during a stream)
+     - fixed
    * - R13
      - The ring-side copy of the core reset falls asynchronously to
        ``ring_clk`` when ``rst_n`` falls. Read directly, it can reach the
@@ -170,8 +185,8 @@ into the specification.
      - high
      - The copy passes two plain ``ring_clk`` flops after its reset
        synchronizer before any ring logic reads it.
-     - r5_core_reset, resets
-     - planned
+     - r5_core_reset (ring-side copy)
+     - fixed
    * - R14
      - A short core reset clears the req synchronizer to 0 while the ring side
        still holds req high for an old command. The core takes the reset value
@@ -181,8 +196,8 @@ into the specification.
      - The req synchronizer has no reset, and the ack synchronizer likewise.
        After a core reset the core executes a request only after it has seen
        the synchronized req low.
-     - r5_core_reset
-     - planned
+     - r5_core_reset (short core reset)
+     - fixed
    * - R15
      - A REF_WRITE is accepted while a refresh is in flight and waits behind
        it. Firmware then writes REF_DATA_LO for the next word, and the waiting
@@ -191,5 +206,35 @@ into the specification.
      - The command register takes a copy of the complete payload (code,
        CFG_NCO, CFG_SEARCH, REF_ADDR and REF_DATA) at acceptance, apart from
        the staging registers.
-     - r6_refload
-     - planned
+     - the control unit's own tests, r6_refload
+     - fixed
+
+3 Findings from testing
+=======================
+
+One hazard of the command channel was found while the RTL was tested, and
+the RTL closes it. It is listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - A core reset of a few ns ends before the ring side sees it. The core
+       leaves reset and sees req low, and the ring side, not yet aware of
+       the reset, raises req for the waiting command. The core executes it,
+       and then the ring side sees its copy of the reset, drops req and
+       reports the same command with DISCARD.
+     - high
+     - After a core reset the core executes its first request only once the
+       synchronized req has stayed high for 64 ``clk`` cycles (65 ns),
+       longer than the ring side takes to see the reset and drop req. The
+       rule of R14 is kept as well.
+     - r5_core_reset
+     - fixed

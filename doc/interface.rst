@@ -59,18 +59,19 @@ Output               Reset          Value
 ====================
 
 A sample is presented with a one-cycle ``rx_valid`` pulse, at most one every
-256 cycles. The block accepts samples only while a search is in progress, from
-an accepted ARM until the eighth result transfer or an ABORT, and ignores them
-otherwise without a flag. The first sample after an ARM is always accepted. An
-``rx_valid`` less than 256 cycles after the previous accepted sample is
-dropped and sets OVERRUN.
+256 cycles. The block takes samples from the cycle after an accepted ARM
+until the sample that ends the last burst of the search, and ignores them
+otherwise without a flag. A sample in the cycle of an ARM or an ABORT is
+ignored as well. The first sample after an ARM is always accepted. An
+``rx_valid`` less than 256 cycles after that of the previous accepted sample
+is dropped and sets OVERRUN. A dropped sample does not restart the count.
 
 ``tmr_win_start`` starts one burst when the search is armed and no burst is
-running. Elsewhere it is ignored and sets STROBE_IGNORED. The first sample
-accepted after the strobe is sample t0 of the burst. The strobe must reach the
-port at least 2 cycles before the ``rx_valid`` of sample t0 and at least 10
-cycles after the ``rx_valid`` of the sample before it. For a strobe closer to
-an ``rx_valid`` than that, t0 may be either of the two neighbouring samples.
+running. Elsewhere it is ignored and sets STROBE_IGNORED. Sample t0 of the
+burst is the first accepted sample whose ``rx_valid`` comes in the cycle of
+the strobe or later. The strobe for a chosen t0 must therefore reach the port
+after the cycle of the ``rx_valid`` of sample t0 - 1 and no later than the
+cycle of the ``rx_valid`` of sample t0.
 
 Because an ARM crosses from ``ring_clk``, the sample that becomes n = 0 is
 not defined by the ring frame alone. Samples of a search must start after
@@ -90,13 +91,21 @@ these rules:
   entry is transferred. A core reset is the one exception.
 * ``res_valid`` does not wait for ``res_ready``, and ``res_ready`` may be 1 at
   any time. No output depends on ``res_ready`` within the same cycle.
-* The block can leave idle cycles between entries, and the sink may hold
-  ``res_ready`` at 0 for any number of cycles.
+* ``res_valid`` stays 1 from the first entry until the entry with
+  ``res_last`` is transferred, so the block leaves no idle cycles between
+  entries. The sink may hold ``res_ready`` at 0 for any number of cycles.
 * A stream always contains eight entries, unless it is cleared by an ABORT
   before its first entry is offered or cut by a core reset.
 
-``done_irq`` is set by the eighth transfer of a search that was not aborted.
-It stays set until an accepted ARM, an IRQ_CLEAR or a core reset clears it.
+An ABORT executed while ``res_valid`` is still 0 cancels the stream, and
+``res_valid`` does not rise. An ABORT executed once ``res_valid`` is 1 lets
+the stream run on to ``res_last`` with unchanged entries.
+
+The first ``res_valid`` of a search rises on the 300th ``clk`` edge after
+the edge that samples the ``rx_valid`` of the sample that starts offset
+W - 1 of the last burst. ``done_irq`` rises on the edge after the edge that
+transfers the eighth entry of a search that was not aborted. It stays set
+until an accepted ARM, an IRQ_CLEAR or a core reset clears it.
 
 4 Control ring
 ==============
@@ -121,6 +130,8 @@ Bits    Field  Content
 
 On every ``ring_clk`` edge ``ring_out_valid`` takes ``ring_in_valid`` and
 ``ring_out_data`` takes the frame on ``ring_in_data``, one cycle of latency.
+``ring_out_data`` follows ``ring_in_data`` also while ``ring_in_valid`` is
+0.
 A frame is modified only when ``ring_in_valid`` is 1 and NODE is 0x15. The
 node then fills RESP, and for a successful read also DATA. Other frames pass
 unchanged, including their RESP field. Frames may arrive in every cycle, and
@@ -136,7 +147,8 @@ RESP Name     Meaning
               COMMAND write with an invalid code
 ==== ======== ========================================================================
 
-DATA passes unchanged on writes and on every ERROR answer.
+ERROR takes precedence over BUSY. DATA passes unchanged on writes and on
+every BUSY or ERROR answer.
 
 5 Registers
 ===========
@@ -145,8 +157,9 @@ DATA passes unchanged on writes and on every ERROR answer.
 ----------------
 
 The registers live in the ``ring_clk`` domain. Addresses 0x0A to 0x3F are
-unknown registers. Bits outside the listed fields read as 0, and writes to
-them are ignored. The map is given in the next table.
+unknown registers. Bits outside the listed fields, including the reserved
+bits of STATUS, read as 0, and writes to them are ignored. The map is given
+in the next table.
 
 ===== ============= ====== ============ ===============================================
 REG   Name          Access Reset        Fields
@@ -165,20 +178,19 @@ REG   Name          Access Reset        Fields
 
 CFG_NCO, CFG_SEARCH, REF_ADDR, REF_DATA_LO and REF_DATA_HI are staging
 registers. A command takes the copy made when it is accepted, so a write to
-them affects only later commands. REF_ADDR is incremented by 1, modulo 256,
-whenever a REF_WRITE command is accepted, whether or not the core later
-executes it. TIMING and TIMING_MAG hold the symbol-timing estimate of the
+them affects only later commands. REF_ADDR steps by 1 whenever a REF_WRITE
+command is answered OK, whether or not the core later executes it, and wraps
+from 255 to 0. TIMING and TIMING_MAG hold the symbol-timing estimate of the
 Adwa-SRCH specification, section 3.9.
 
 5.2 STATUS
 ----------
 
 STATUS combines live bits of the ring side with a shadow of the core status.
-Bits 0 to 2 are read live from the ring side.
-The shadow is replaced on a single ``ring_clk`` edge when the acknowledge of
-each handshake of the command channel is seen, so a read never mixes two
-handshakes. The
-bits are listed in the next table.
+Bits 0 to 2 are read live from the ring side. The shadow is replaced on a
+single ``ring_clk`` edge when the acknowledge of each handshake of the
+command channel is seen, so a read never mixes two handshakes. The bits are
+listed in the next table.
 
 ======= ================ ========= ===========================================================
 Bit     Name             Source    Meaning
@@ -186,11 +198,12 @@ Bit     Name             Source    Meaning
 0       CORE_IN_RESET    ring      the ring side sees the core in reset
 1       CMD_PENDING      ring      the command register holds a command
 2       DISCARD          ring      sticky, a waiting command was discarded by a core reset
-3       ARMED            shadow    a search is in progress
+3       ARMED            shadow    the search control is not in IDLE
 4       IN_BURST         shadow    a burst is running
-5       STREAMING        shadow    a result stream is in progress
+5       STREAMING        shadow    the state is STREAM, or a stream runs on after an ABORT
 6       DONE_IRQ         shadow    ``done_irq``
-10:8    BURSTS_DONE      shadow    bursts completed in this search, modulo 8
+7       reserved                   reads 0
+10:8    BURSTS_DONE      shadow    bursts completed since the last ARM, modulo 8
 11      OVERRUN          shadow    sticky, a sample was dropped
 12      STROBE_IGNORED   shadow    sticky, a strobe was ignored
 13      ARM_REFUSED      shadow    sticky, an ARM was refused
@@ -200,15 +213,17 @@ Bit     Name             Source    Meaning
 The core flags (bits 11 to 14) are cleared by FLAG_CLEAR and by a core reset.
 DISCARD is cleared when a FLAG_CLEAR command is accepted into the command
 register, and by a ring reset. A burst counts as completed when the sample
-that starts its offset W - 1 is accepted. STREAMING stays 1 for a stream that
-continues after an ABORT. While CORE_IN_RESET is 1, bits 3 to 14 read 0, and
-TIMING and TIMING_MAG keep their last values until the first handshake after
-the core reset.
+that starts its offset W - 1 is accepted. ARM clears BURSTS_DONE, and ABORT
+leaves it. After an ABORT of a stream whose first entry was offered, STATUS
+shows ARMED = 0, STREAMING = 1 and DONE_IRQ = 0 until the stream ends. While
+CORE_IN_RESET is 1, bits 3 to 14 read 0, and TIMING and TIMING_MAG keep their
+last values until the first handshake after the core reset.
 
-While no command waits, the ring side runs status refreshes back to back, so
-the shadow lags the core by at most about two handshakes. When CMD_PENDING
-returns to 0 after a command, the shadow already shows the state after that
-command was executed.
+While no command waits, the ring side runs a status refresh about every 6
+``ring_clk`` cycles, so the shadow lags the core by at most about two
+handshakes. CMD_PENDING falls on the edge that loads the shadow of the
+command's own handshake, so the shadow then already shows the state after
+that command was executed.
 
 6 Commands
 ==========
@@ -229,18 +244,28 @@ Code  Name         Effect in the core
 6, 7               ERROR
 ===== ============ ==================================================================
 
-A COMMAND write with a valid code is answered OK when the command register is
-empty and the core is not in reset. The complete payload (code, CFG_NCO,
-CFG_SEARCH, REF_ADDR and both halves of REF_DATA) is then copied into the
-command register. Otherwise the write is answered BUSY and has no effect. The
-answer shows only acceptance. Whether the core executes or refuses the
-command shows in the STATUS flags once CMD_PENDING is 0.
+Bits 31:3 of a COMMAND write are ignored. A write with a valid code is
+answered OK when the command register is empty and the core is not in reset.
+The complete payload (code, CFG_NCO, CFG_SEARCH, REF_ADDR and both halves of
+REF_DATA) is then copied into the command register. Otherwise the write is
+answered BUSY and has no effect. The answer shows only acceptance. Whether
+the core executes or refuses the command shows in the STATUS flags once
+CMD_PENDING is 0.
 
 The ring side raises the channel request for a waiting command whenever the
 channel is idle, and for a status refresh only when no command waits, so a
 command waits behind at most one refresh. The command register empties when
 the acknowledge of its own handshake is seen, on the edge that also loads the
 shadow.
+
+A reference load sends three frames per word (REF_DATA_LO, REF_DATA_HI and
+COMMAND). When the words follow back to back, the COMMAND frame of a word
+can find the command register still full, because the handshake of the
+previous word has not ended or a refresh was raised ahead of it. A word can
+therefore be answered BUSY up to two times. A load of 256 words in the
+testbench received 382 BUSY answers. Once the frames of the next word have
+been sent, the staging registers hold that word, so a refused word is sent
+again from its REF_DATA_LO frame.
 
 7 Channel handshake
 ===================
@@ -255,8 +280,9 @@ Step Side   Action
 1    ring   With the channel idle (req low, synchronized ack low), raises req with the
             payload of the waiting command, or of a refresh when none waits.
 2    core   Seeing synchronized req high after it has seen it low since its reset,
-            samples the payload once, executes, loads the status register and
-            raises ack.
+            samples the payload once and executes. One cycle later it loads the
+            status register and raises ack. The first request after a core reset
+            must stay high for 64 ``clk`` cycles before it is sampled.
 3    ring   Seeing synchronized ack high, captures the status into the shadow,
             empties the command register and drops req.
 4    core   Seeing synchronized req low, drops ack.
@@ -301,11 +327,12 @@ The outcomes for commands and strobes that meet a search are listed below.
    * - Strobe during a burst
      - Ignored with STROBE_IGNORED.
    * - Strobe in the tail of a burst
-     - Accepted when bursts remain and the strobe comes at least 10 cycles
-       after the ``rx_valid`` of the sample that starts offset W - 1, even
-       though the last offsets are still in the pipeline. A strobe within
-       those 10 cycles may be ignored with STROBE_IGNORED, and that order is
-       free.
+     - Accepted when bursts remain and the strobe comes in the cycle after the
+       ``rx_valid`` of the sample that starts offset W - 1 or later, even
+       though the last offsets are still in the pipeline. A strobe in the
+       cycle of that ``rx_valid`` is ignored with STROBE_IGNORED.
+   * - Strobe and ABORT in the same cycle
+     - The ABORT wins, and the strobe is ignored with STROBE_IGNORED.
    * - Strobe in IDLE, TAIL or STREAM
      - Ignored with STROBE_IGNORED.
    * - ARM during a search
@@ -328,7 +355,8 @@ The outcomes for commands and strobes that meet a search are listed below.
      - Returns to IDLE, drops the sums in flight and clears the candidate
        list. No stream follows.
    * - ABORT in STREAM before the first entry is offered
-     - Returns to IDLE and clears the result port. ``res_valid`` does not rise.
+     - Returns to IDLE and clears the result port. ``res_valid`` does not
+       rise, also for an ABORT in the cycle just before it would.
    * - ABORT in STREAM after the first entry is offered
      - Returns to IDLE. The stream continues to ``res_last`` with unchanged
        entries, ``done_irq`` is not set at its end, and ARM is refused until
@@ -336,10 +364,11 @@ The outcomes for commands and strobes that meet a search are listed below.
    * - Result back-pressure across the next strobe
      - While the sink holds ``res_ready`` at 0 the search stays in STREAM and
        the entries hold still. Strobes are ignored with STROBE_IGNORED, and
-       samples are still accepted and checked for OVERRUN. The next search
-       needs a new ARM after the eighth transfer.
+       samples are ignored without a flag. The next search needs a new ARM
+       after the eighth transfer.
    * - IRQ_CLEAR against the eighth transfer
-     - In the same cycle ``done_irq`` ends set. Otherwise the later of the two
+     - An IRQ_CLEAR executed in the cycle of the eighth transfer or in the
+       next cycle leaves ``done_irq`` set. Otherwise the later of the two
        wins, and the order is free.
    * - FLAG_CLEAR against a new flag event
      - In the same cycle the flag ends set. Otherwise the later of the two
@@ -397,16 +426,21 @@ input rises. The outcomes of a reset of one domain alone are listed below.
      - The ring side sees the reset through its copy even for a pulse between
        two ``ring_clk`` edges. It drops req, discards a waiting command with
        DISCARD = 1 and answers COMMAND writes BUSY while CORE_IN_RESET is 1.
-       A discarded command may or may not have executed before the reset,
-       and that order is free. Its effects are undone by the reset, except a
-       REF_WRITE, whose word may or may not be written. The core never
-       executes a request raised before its reset.
+       A discarded command never takes effect after the reset. It may or may
+       not have executed before the reset, and that order is free. Its
+       effects are undone by the reset, except a REF_WRITE, whose word may or
+       may not be written. When the acknowledge and the ring-side copy of the
+       reset arrive on the same ``ring_clk`` edge, the acknowledge wins, the
+       command counts as executed and DISCARD stays 0.
    * - First access after a core reset
      - CORE_IN_RESET stays 1 for up to 5 ``ring_clk`` cycles after ``rst_n``
        rises, and COMMAND writes are answered BUSY until it falls. The first
        COMMAND write after that is accepted, and the core executes it once it
-       has seen req low. A strobe in the first ``clk`` cycle after the core
-       leaves reset sets STROBE_IGNORED.
+       has seen req low and then high for 64 ``clk`` cycles. The ring side
+       sees a short core reset a few ``ring_clk`` edges late, so a command
+       answered OK during or just after such a reset, before CORE_IN_RESET
+       has risen, can still be discarded with DISCARD. A strobe in the first ``clk`` cycle after the core leaves
+       reset sets STROBE_IGNORED.
    * - Ring reset during a search
      - The register bank, the shadow and DISCARD return to their reset
        values, the command register empties and ``ring_out_valid`` is 0. The
@@ -415,9 +449,11 @@ input rises. The outcomes of a reset of one domain alone are listed below.
    * - Ring reset during a command handshake
      - The payload has no reset and stays stable, so a command whose request
        the core has already seen executes completely, and one it has not seen
-       is lost. That order is free, and neither case is reported. The ring
-       side raises no new request until it sees ack low.
+       is lost. That order is free, and neither case is reported. A command
+       never executes twice, because the ring side raises no new request
+       until it sees ack low.
    * - First access after a ring reset
-     - Frames arriving before the ring domain leaves reset are lost. A frame in
-       the first cycle after it is answered from the reset values, and STATUS
-       shows the core state after the first refresh.
+     - Frames arriving while ``ring_rst_n`` is low, and in the two
+       ``ring_clk`` cycles after it rises, are lost with ``ring_out_valid``
+       at 0. A frame in the next cycle is answered from the reset values, and
+       STATUS shows the core state after the first refresh.

@@ -74,7 +74,10 @@ Clock        Frequency                         Use
 ============ ================================= ==============================
 
 Lanes, lane snapshots and the candidate list have their own clock gates. The
-lane gate is enabled only while the feed of a burst can be valid.
+lane gate is enabled while the feed or the broadcast registers hold a valid
+word, the snapshot gate for the load and the 32 shift edges of each offset,
+and the list gate for a reset, an ABORT that clears the list, and every
+accepted insertion.
 
 2.2 Resets
 ----------
@@ -96,9 +99,9 @@ its own copy of it and discards a waiting command with the sticky DISCARD flag.
 
 A reset of the ring domain alone returns the register bank to its reset
 values, empties the command register and drops the request of the command
-channel. While it is asserted ``ring_out_valid`` is 0 and arriving frames are
-lost. The core is not affected, and a search in progress finishes with the
-configuration captured at its ARM.
+channel. Until the ring domain leaves reset ``ring_out_valid`` is 0 and
+arriving frames are lost. The core is not affected, and a search in progress
+finishes with the configuration captured at its ARM.
 
 The outcome of each reset against traffic in flight is specified in the
 Adwa-SRCH interface, section 8.
@@ -117,10 +120,12 @@ write a macro.
 Every request from the ring to the core uses one four-phase req/ack channel.
 The ring side raises req with a payload held in ``ring_clk`` registers that
 have no reset and do not change from before req rises until ack falls. The
-core samples the payload once, while its synchronized req is high, executes
-the command, loads its status register and raises ack. The ring side captures
-that status into its shadow when its synchronized ack is high, and then drops
-req. The core drops ack when it sees req low.
+core samples the payload once, while its synchronized req is high, and
+executes the command. One cycle later it loads its status register on the
+edge that raises ack. A status refresh carries no payload, and the core does
+not sample one for it. The ring side captures that status into its shadow
+when its synchronized ack is high, and then drops req. The core drops ack
+when it sees req low.
 
 The crossings are listed in the next table.
 
@@ -145,6 +150,18 @@ reset, and after its own reset the core executes a request only after it has
 seen the synchronized req low. A request raised before a core reset is
 therefore never executed after it.
 
+The ring side sees a core reset up to three ``ring_clk`` cycles late and can
+raise req in that time for a command that it then withdraws and reports with
+DISCARD. After a short core reset the core could see req low, then high, and
+execute that command as well. The core therefore executes its first request
+after a reset only once the synchronized req has stayed high for 64 ``clk``
+cycles (65 ns), which is longer than the ring side takes to see the reset and
+drop req. Later requests execute without the wait.
+
+Every crossing path of the table, and the path from each reset input, is
+constrained to one ``clk`` period (1,017 ps) without clock latency and has no
+hold check. This keeps each held word ahead of its synchronized qualifier.
+
 3 Signal processing
 ===================
 
@@ -152,12 +169,15 @@ therefore never executed after it.
 ----------------------------
 
 ``rx_valid`` and the four sample buses are registered at the port before any
-logic. Samples are accepted only while a search is in progress, from an
-accepted ARM until the eighth result transfer or an ABORT. The sample index n
-counts accepted samples from 0 after each ARM. The first sample after an ARM
-is always accepted. A later ``rx_valid`` less than 256 cycles after the
-previous accepted sample, counted from rising edge to rising edge, is dropped
-and sets the sticky OVERRUN flag.
+logic. Samples are taken in the states ARMED and BURST of section 4.1, from
+the cycle after an accepted ARM until the sample that ends the last burst.
+In every other state they are ignored without a flag, and so is a sample
+whose registered ``rx_valid`` falls in the cycle of an ARM or an ABORT. The
+sample index n counts accepted samples from 0 after each ARM. The first
+sample after an ARM is always accepted. A later ``rx_valid`` less than 256
+cycles after that of the previous accepted sample, counted from rising edge
+to rising edge, is dropped and sets the sticky OVERRUN flag. A dropped sample
+does not restart the count.
 
 3.2 NCO and derotator
 ---------------------
@@ -262,12 +282,14 @@ newest sample of that offset's window.
 ----------------------------------
 
 Each accepted ``tmr_win_start`` starts one burst of W offsets, j = 0 to W - 1.
-The burst's t0 is the index of the first sample accepted after the strobe has
-been accepted. The strobe must reach the port at least 2 cycles before the
-``rx_valid`` of sample t0 and at least 10 cycles after the ``rx_valid`` of the
-sample before it. Samples t0 to t0 + 254 only fill the window. Sample
-t0 + 255 + j starts the period of offset j, and the burst ends with the
-sample that starts offset W - 1. A burst therefore takes W + 255 sample
+The strobe passes two registers, as many as ``rx_valid`` passes before a
+sample is accepted. The burst's t0 is therefore the first accepted sample
+whose ``rx_valid`` comes in the cycle of the strobe or later. For a chosen
+t0 the strobe must reach the port after the cycle of the ``rx_valid`` of
+sample t0 - 1 and no later than the cycle of the ``rx_valid`` of sample t0.
+Samples t0 to t0 + 254 only fill the window. Sample t0 + 255 + j starts the
+period of offset j, and the burst ends with the sample that starts offset
+W - 1. A burst therefore takes W + 255 sample
 periods, and the next burst can start at sample t0 + W + 255.
 
 The window of offset j holds w_a[k] = d_a[t0 + j + k] for k = 0 to 255 and both
@@ -344,10 +366,13 @@ All eight are valid at the end because at least 24 hypotheses enter.
 
 For each burst the block keeps the offset with the largest CORDIC magnitude,
 with its angle and magnitude. The estimate is set to offset 0, angle 0 and
-magnitude 0 when an ARM or a strobe is accepted. An offset replaces it only
-when its magnitude is strictly larger, so the earliest offset wins a tie.
-The TIMING and TIMING_MAG registers show the estimate of the current burst,
-or of the last burst when none is running.
+magnitude 0 when an ARM or a strobe is accepted, and ABORT leaves it as it
+is. An offset replaces it only when its magnitude is strictly larger, so the
+earliest offset wins a tie and a silent burst reports offset 0, angle 0 and
+magnitude 0. A CORDIC result still in flight when a strobe is accepted
+belongs to the previous burst and does not enter the new estimate. The
+TIMING and TIMING_MAG registers show the estimate of the current burst, or
+of the last burst when none is running.
 
 4 Search control
 ================
@@ -378,9 +403,14 @@ tagged final has entered the candidate list. STREAM ends with the eighth
 transfer, which sets ``done_irq`` and returns to IDLE.
 
 A strobe is accepted in ARMED alone. In every other state it is ignored and
-sets the sticky STROBE_IGNORED flag. A strobe that comes after the sample that
-starts offset W - 1, while the last offsets of that burst are still in the
-pipeline, is accepted because the tags keep the two bursts apart.
+sets the sticky STROBE_IGNORED flag two cycles after it reaches the port. A
+strobe in the cycle after the ``rx_valid`` of the sample that starts offset
+W - 1, or later, finds ARMED when bursts remain and is accepted while the
+last offsets of that burst are still in the pipeline, because the tags keep
+the two bursts apart.
+A strobe in the cycle of that ``rx_valid`` still falls in the burst and is
+ignored. An ABORT executed in the cycle that would accept a strobe wins, and
+the strobe counts as ignored.
 
 4.2 Commands
 ------------
@@ -402,32 +432,57 @@ FLAG_CLEAR   always                                           none
 REFRESH      always (status only, issued by the ring side)    none
 ============ ================================================ ================
 
-ABORT returns the state to IDLE from every state and drops the offsets in the
-pipeline. It also clears the candidate list and the result port, unless the
-first entry of a stream has already been offered on ``res_valid``. Such a
-stream runs on to ``res_last``, and ARM is refused until it ends. An aborted
-search never sets ``done_irq``, and ABORT changes neither ``done_irq`` nor the
-flags.
+ABORT returns the state to IDLE from every state and drops the work in the
+pipeline. A feed period that started at or before the ABORT is never
+snapshotted, and no sum enters the candidate list from the ABORT cycle on. A
+profile write-back already scheduled in the ABORT cycle still takes place,
+which is harmless because the first burst of the next search rewrites every
+slot that it reads. ABORT also clears the candidate list and the result
+port, unless ``res_valid`` is already 1. Such a stream runs on to
+``res_last``, and ARM is refused until it ends. An aborted search never sets
+``done_irq``, and ABORT changes neither ``done_irq`` nor the flags.
 
 A refused REF_WRITE leaves the reference memory unchanged. The reference
-memory is read from the first feed period of a burst to the end of the feed
-period of offset W - 1, which ends up to 272 cycles after the sample that
-ends the burst.
+memory is read in cycles 3 to 258 of section 4.3 for every offset, so it is
+busy up to 258 cycles after the ``rx_valid`` of the sample that ends a burst.
 
-When a flag is set and cleared in the same cycle, it ends set. When the eighth
-transfer and an IRQ_CLEAR meet in one cycle, ``done_irq`` ends set. An ARM
-executed in the cycle of the eighth transfer is refused.
+A new flag event and a FLAG_CLEAR in the same cycle leave the flag set.
+``done_irq`` is set only by the eighth transfer of a search in STREAM, on
+the next edge, and a set and an IRQ_CLEAR in one cycle leave it set. An ARM
+executed in the cycle of the eighth transfer is refused because the stream
+is still in progress.
 
 4.3 Latency
 -----------
 
-The front end starts the feed period of an offset at most 16 cycles after the
-``rx_valid`` of the sample that starts it, and the feed period lasts 256
-cycles. The sums of an offset enter the candidate list at most 80 cycles after
-the last feed cycle. No state depends on sample data, so the first
-``res_valid`` of a search rises a constant number of cycles L after the
-``rx_valid`` of the sample that starts offset W - 1 of the last burst.
-The value of L is set from the first RTL.
+Every step of the pipeline takes a fixed number of cycles. The next table
+counts them from the cycle in which the ``rx_valid`` of a sample that starts
+an offset is 1 (cycle 0). Hypotheses leave the snapshot chain one per cycle,
+h = 0 to 31.
+
+=========== =================================================================
+Cycle       Step
+=========== =================================================================
+2           sample accepted, delay-line word of n - 256 read
+3 to 258    reference memory read
+5           first feed cycle (k = 0)
+21, 22      delay-line word of n - 18 read, word of n written
+41          end of the CORDIC, timing estimate updated
+260         last feed cycle (k = 255)
+262         accumulators copied to the snapshots with the tag
+263 + h     hypothesis h at the head of the snapshot chain
+265 + h     profile word of hypothesis h read
+267 + h     energy of hypothesis h, saturating profile sum
+268 + h     profile word written back, sum inserted into the candidate list
+301         ``res_valid`` is 1, after the offset tagged final
+=========== =================================================================
+
+The front end therefore takes 5 cycles from ``rx_valid`` to the first feed
+cycle, and the back end 41 cycles from the last feed cycle to ``res_valid``.
+For the sample that starts offset W - 1 of the last burst, ``res_valid``
+rises on the 300th ``clk`` edge after the edge that samples its
+``rx_valid``. This latency, L = 300 cycles, does not depend on the data, W, B
+or the configuration.
 
 5 Memories
 ==========
@@ -453,8 +508,8 @@ Instance           Macro               Size (um)   Content                      
 ``u_profile_ram3`` ``fakeram_256x128`` 16.72 x 84  profile, hypotheses h mod 4 = 3  8 reads, 8 writes
 ================== =================== =========== ================================ ====================================
 
-The window banks swap roles every period. During period j the active bank
-supplies the 255 older samples of the window and the newest sample
+The window banks swap roles at every evaluated sample. During period j the
+active bank supplies the 255 older samples of the window and the newest sample
 d[t0 + j + 255] comes from a holding register. The idle bank is written with
 the newest sample of the previous period and of this one, so each bank holds
 all but the newest sample of its window when it becomes active. During the
@@ -464,7 +519,10 @@ Hypotheses leave the energy unit in order 0 to 31, so each profile memory sees
 one hypothesis every four cycles. For each hypothesis the word is read two
 cycles before its energy arrives, the saturating sum is formed in the arrival
 cycle and passed to the candidate list, and the word is written back in the
-next cycle. No profile word is touched twice within a period, so there is no
+next cycle. Read, sum and write-back thus take four cycles, within the five
+that the requirements allow. Each profile memory is read 8 times and written
+8 times per offset, never both in one cycle, and the four memories share one
+write bus. No profile word is touched twice within a period, so there is no
 read-after-write hazard.
 
 The fakeram timing views are typical only. Timing figures on paths to and from
@@ -476,83 +534,103 @@ the macros are estimates, and those paths carry a 10 % derate.
 6.1 Area
 --------
 
-The cell counts below are estimates, and the first synthesis replaces them.
-
-============================================================ ========= ======
-Unit                                                         Registers Cells
-============================================================ ========= ======
-Correlator array (64 lanes, accumulators and snapshots)      4,600     24,000
-Energy unit                                                  300       4,000
-Derotator, CP autocorrelator, CORDIC                         450       6,000
-Profile control and accumulate                               300       2,500
-Candidate list and result port                               420       3,300
-Window, reference and broadcast registers                    500       1,200
-Ring node, register bank, crossings, search control          900       4,000
-Clock gates, repair, hold and tree buffers                   0         5,000
-Total                                                        7,500     50,000
-============================================================ ========= ======
-
-A scan flop (SDFHx1) takes 0.36 um2 and other cells average about 0.09 um2,
-so the cells take 7,500 x 0.36 + 42,500 x 0.09 = 6,500 um2. The eight macros
-take 7,725 um2. At the starting utilization of 53 %, counting cells and
-macros, the core needs 14,225 / 0.53 = 26,840 um2, which at 2:1 is 232 x
-116 um, rounded up to the planned 234 x 117 um. Hold buffering at the 784
-SRAM inputs can add 1,600 to 3,900 cells (150 to 350 um2) beyond the
-estimate.
+The first synthesis (run 01) gave 37,561 cells, of which 7,155 are registers
+and 25,825 belong to the correlator array. The outline counts every flop at
+the size of its scan twin, because the flops are swapped to scan cells after
+the floorplan. On that count the cells take 5,797 um2 and the eight macros
+7,725 um2, 13,521 um2 in all. The routed layout of run 04 holds 42,136
+placed cells, including the clock tree, hold buffers and taps.
 
 6.2 Outline
 -----------
 
-The outline is set from the first synthesis. It is rectangular with a 2:1
-aspect ratio, wide in x, sized for 53 % utilization, and fixed at RTL freeze.
-The planned figures are listed below.
+The outline is rectangular with a 2:1 aspect ratio, wide in x, and sized for
+53 % utilization, counting cells and macros. That target gives a core of
+25,512 um2, or 225.9 x 112.9 um. The core height is then rounded to a whole
+number of 16-row steps of 4.32 um. That step is a multiple of both the
+0.27 um row and the 48 nm pitch of the M4 tracks that meet the SRAM pins, so
+a macro flush with the north edge has its pins on the M4 grid, as one flush
+with the south edge does. The die adds a margin of 2.16 um on every side for
+the pin wires around the outer macros. The resulting figures are listed in
+the next table.
 
-=================== ================
-Figure              Planned value
-=================== ================
-Core width          234 um
-Core height         117 um
-Core area           27,378 um2
-Utilization         52 %
-=================== ================
+=================================== ==================
+Figure                              Value
+=================================== ==================
+Core                                224.64 x 112.32 um
+Core area                           25,232 um2
+Die                                 228.96 x 116.64 um
+Utilization at the floorplan        53.6 %
+=================================== ==================
 
-6.3 Regions and macros
-----------------------
+6.3 Macros
+----------
 
 The floorplan follows the data flow from west to east. Every gap between a
-macro and another macro or the core edge is either zero or at least 18 um, so
-each row segment beside a macro is 14 um or longer and receives tap cells. The
-x ranges below are those of the planned outline.
+macro and another macro or the core edge is either zero or at least 18 um,
+so each row segment beside a macro is 14 um or longer and receives tap
+cells. The macro pins lie on the west edge of the R0 view, so MY turns them
+east. The next table gives the lower-left corner of each placed macro in die
+coordinates.
 
-============ ============ ===================================================================
-Region       x (um)       Content
-============ ============ ===================================================================
-Input        0 to 36      ``u_delay_ram`` flush with the west edge at mid-height, pins facing
-                          east (MY), with the input registers, derotator, CP autocorrelator
-                          and CORDIC in the channel east of it
-Sources      36 to 53     ``u_window_ram0`` (R0) and ``u_window_ram1`` (MY) back to back in
-                          one 42 um tier, ``u_ref_ram`` (MY) in the tier above, 84 um of the
-                          117 um height
-Array        53 to 116    64 lanes in four groups of eight hypotheses, both antennas of a
-                          hypothesis side by side, broadcast registers at the group centres,
-                          snapshot chain running east
-Energy       116 to 131   energy unit and the tag pipeline
-Profile      131 to 234   ``u_profile_ram0`` to ``u_profile_ram3`` flush with the south edge
-                          as two pairs (MY, channel, R0, MY, channel, R0) with pins facing
-                          each other across two 18 um channels that hold the read, add and
-                          write-back logic of each pair, and the candidate list and result
-                          port in the 30 um strip above them
-============ ============ ===================================================================
+================== ============ ================ ================================================
+Instance           Orientation  Corner (um)      Placement
+================== ============ ================ ================================================
+``u_delay_ram``    MY           2.160, 37.344    flush west at mid-height, pins east
+``u_window_ram0``  R0           37.152, 2.160    flush south, pins west towards the input channel
+``u_window_ram1``  MY           45.512, 2.160    back to back with ``u_window_ram0``
+``u_ref_ram``      MY           37.152, 72.480   flush north above the window banks
+``u_profile_ram0`` MY           123.920, 2.160   flush south, pins east
+``u_profile_ram1`` R0           158.640, 2.160   pins west, across an 18 um channel
+``u_profile_ram2`` MY           175.360, 2.160   abutting ``u_profile_ram1``, pins east
+``u_profile_ram3`` R0           210.080, 2.160   flush east, pins west, across an 18 um channel
+================== ============ ================ ================================================
 
-The macro pins lie on the west edge of the R0 view, so MY turns them east. The
-window bank in R0 faces the input channel that writes it, and its 32 read bits
-run around it to the broadcast registers. Each SRAM input needs about 50 ps of
-hold at every corner, and the channels leave room for those buffers.
+The window banks start at 36/234 of the core width, but never less than
+18 um east of the delay line. The second bound governs at this outline and
+leaves an input channel of 18.27 um, which holds the input registers, the
+derotator, the CP autocorrelator and the CORDIC. The window bank in R0 faces
+that channel, and the 32 read bits of both banks run to the broadcast
+registers east of them. The reference memory stands flush
+north, 28.32 um above the window tier. In the first trial route the two
+tiers touched, and the pins of the upper window bank and of the reference
+memory broke the M4 spacing rule.
 
-Pins are placed by interface. Samples and the strobe are on the west edge, the
-result stream and ``done_irq`` on the east edge, and the ring on the north edge
-above the ring node. ``clk`` enters at the centre of the south edge, next to
-``rst_n`` and the scan ports.
+The 70 um wide region between the sources column and the profile memories
+holds the correlator array, with its four lane groups, broadcast registers
+at the group centres and the snapshot chain running east, followed by the
+energy unit and the tag pipeline. The four profile memories stand flush
+south and form two pairs whose pins face each other across an 18 um
+channel. Each channel holds the read, sum
+and write-back logic of its pair, and the candidate list and the result port
+lie in the strip above the profile memories. Each SRAM input needs about
+50 ps of hold at every corner, and the channels leave room for those
+buffers.
+
+Rows are cut 1.62 um beside and 1.08 um above and below every macro, so an
+18 um channel keeps rows of 14.76 um. Tap cells stand every 20 um in a
+checkerboard, and every row segment ends in one.
+
+6.4 Pins
+--------
+
+Pins on the west and east edges use M4, and pins on the north and south
+edges M5. They stay off every stretch of edge that a flush macro covers. The
+next table gives the place of each group.
+
+================================== ======= ===============================================
+Ports                              Edge    Place
+================================== ======= ===============================================
+``rx_*``, ``tmr_win_start``        west    outside the stretch of the delay line
+``res_*``, ``done_irq``            east    above the profile memories
+``ring_*``                         north   middle half of the edge
+``clk``                            south   centre, 0.120 um wide on M5
+``rst_n``                          south   within 4 um of ``clk``
+``scan_*``                         south   between the sources column and the centre
+================================== ======= ===============================================
+
+M5 takes only widths of 0.024 um and 0.120 um, and the narrow width breaks
+the minimum-area rule, so the clock pin is drawn 0.120 um wide.
 
 7 Timing
 ========
@@ -586,21 +664,25 @@ The paths at risk are cut where they leave their unit, as the next table shows.
 ================================== ==================================================================
 Path                               Pipelining
 ================================== ==================================================================
-Window and reference RAM outputs   register at the RAM pins, one broadcast register per lane group
-to 64 lanes                        (four copies kept apart in synthesis), then the lane adder
+Window and reference RAM outputs   register at the RAM pins, then one copy of sample, reference slice
+to 64 lanes                        and first flag per group of eight hypotheses, then the lane adder
 Lane add into 18 bits              one cycle, carry-save then an 18-bit adder
 Snapshot gather                    neighbour-to-neighbour shift chain, one hypothesis per cycle
-Energy squares and sum             four to five stages
+Energy squares and sum             four stages: 9 x 9 partial products, carry-save sum of I^2 + Q^2
+                                   per antenna, sum of the antennas, shift and saturation
 Profile read, add and write-back   read two cycles ahead, add and saturate in one, write in the next
 Candidate-list loop                one cycle with eight 16-bit compares, repeat match and shift
                                    select, the new sum taken from a register
-Derotator multiply                 several stages, one result per sample period
+Derotator multiply                 one 12 x 12 multiplier used in eight steps per sample
+CP autocorrelator product          one 8 x 8 multiplier used in eight steps per sample
 ================================== ==================================================================
 
-SLVT cells are allowed on at most 25 % of the cells, about 12,500 at the
-planned size. Synthesis maps to LVT and RVT first and uses SLVT only where a
-path needs it. The worst path of the candidate-list loop is reported at SS and
-FF with its slack and the threshold voltage of every cell on it.
+SLVT cells are allowed on at most 25 % of the cells. Synthesis maps to LVT
+and RVT first and uses SLVT only where a path needs it, and 7.6 % of the
+cells of run 04 are SLVT. The routed layout of run 04 meets setup at SS with
+a slack of +19.5 ps and hold at FF with a slack of +4.5 ps. The worst path
+of the candidate-list loop is reported at SS and FF with its slack and the
+threshold voltage of every cell on it.
 
 The block is one flat level, so timing across a hierarchy of separately
 hardened partitions does not apply.
@@ -610,9 +692,30 @@ hardened partitions does not apply.
 
 The insertion delay of ``clk`` is at most 350 ps at SS, and the front end and
 the L1 controller balance their own trees to it. The root is at the centre of
-the south edge, so the farthest sink is about 234 um of Manhattan wire away. The
-tree runs on M5 and above with strong buffers. ``ring_clk`` has no insertion
-target beyond its port budgets.
+the south edge, so the farthest sink is about 225 um of Manhattan wire away.
+The tree is built from LVT buffers, a BUFx16f at the root and BUFx12f and
+BUFx16f below it, with a skew bound of 40 ps. Clock nets keep double spacing
+on M4 to M7. They are not widened, because ASAP7 allows only odd multiples
+of the minimum width on those layers.
+
+The tree builder would clock the SRAM macros from a separate tree well ahead
+of the registers. Their clock pins are therefore taken off before the tree is
+built and each is then connected to a copy of the nearest leaf buffer of the
+register tree. ``ring_clk`` has no insertion target beyond its port budgets.
+
+The clock report of run 04 gives the figures below at SS, with derates, from
+the extracted layout.
+
+============ ====== ========== ========= ========= ========= ========= =========
+Clock        Sinks  Early (ps) Late (ps) Mean (ps) Skew (ps) SRAM (ps) Slew (ps)
+============ ====== ========== ========= ========= ========= ========= =========
+``clk``      6,807  181.9      237.3     207.2     18.5      5.6       42.8
+``ring_clk`` 348    69.4       87.6      78.4      2.8                 30.6
+============ ====== ========== ========= ========= ========= ========= =========
+
+Early and late are the first and last arrival at any sink. The SRAM column
+gives the largest distance of a macro clock pin from the mean arrival at the
+registers.
 
 7.3 Port budgets
 ----------------
@@ -630,8 +733,15 @@ Ports                        Clock        Input    Output    Left inside the blo
 ``res_*``, ``done_irq``      ``clk``               510 ps    342 ps from flop to pin
 ``ring_in_*``                ``ring_clk`` 4 ns               5.6 ns from pin to flops
 ``ring_out_*``               ``ring_clk``          4 ns      5.6 ns from flop to pin
+``scan_in[7:0]``             ``clk``      460 ps             465 ps from pin to first flop
+``scan_out[7:0]``            ``clk``               510 ps    342 ps from last flop to pin
+``scan_in[8]``               ``ring_clk`` 4 ns               5.6 ns
+``scan_out[8]``              ``ring_clk``          4 ns      5.6 ns
 every port in ``shift``      own clock    4 ns     4 ns      5.6 ns
 ============================ ============ ======== ========= ===============================
+
+In ``func`` the chain ends carry no data but are live wires, so they take
+the budgets of the neighbouring interfaces on the clock of their chain.
 
 The minimum external delay is 0 on every port, so a port flop relies on its
 input buffer and wire for hold. Samples and the strobe are registered at the
@@ -646,10 +756,24 @@ port before any logic, every output comes straight from a register, and
 --------------
 
 Signal routing uses M1 to M7, and M8 and M9 carry only the power mesh. The
-cell rails on M1 and M2 connect through the lower straps and via stacks to
-the M8 and M9 mesh, which also reaches the power pins of every macro. The
-clock gates of section 2.1 keep the lanes idle outside the evaluation periods
-of a burst.
+grid is made of the straps in the next table. The supply pins of the block
+are its M9 straps, which run vertically.
+
+========== =========== =========== ==============================
+Layer      Width (um)  Pitch (um)  Use
+========== =========== =========== ==============================
+M1, M2     0.018       0.54        rails along the cell rows
+M5         0.120       5.4         strap, crosses every macro
+M6         0.288       5.4         strap
+M7         0.544       10.8        strap
+M8         1.6         10.8        mesh
+M9         1.6         10.8        mesh and supply pins
+========== =========== =========== ==============================
+
+The supplies of every SRAM macro are horizontal M4 bars, and the M5 straps
+that cross the macro connect to them through M4 to M5 vias. The clock gates
+of section 2.1 keep the lanes idle outside the evaluation periods of a
+burst.
 
 8.2 Feed and IR drop
 --------------------
@@ -660,30 +784,42 @@ parent's bumps, so the whole 3 % applies from the bump to the cell, and drops
 in the package and bumps lie outside it. This specification assumes the
 following feed:
 
-* bumps on a 50 um pitch with pads 16 um wide, alternating VDD and VSS, which
-  gives each rail one pad per 5,000 um2,
-* each rail fed along its M9 straps for the full 16 um under each of its pads,
-  not at single points, because M9 is thin and point feeds dominate the drop,
+* bump pads 16 um wide, with VDD pads centred at (25 + 50 i, 25 + 50 j) um
+  and VSS pads at (50 + 50 i, 50 + 50 j) um of the die, which places 10 VDD
+  pads and 8 VSS pads over the block,
+* each rail fed along every M9 strap of its own net that runs under one of
+  its pads, at five points 4 um apart over the pad, because M9 is thin and a
+  single point feed dominates the drop,
 * 5 mW for every SRAM macro, 40 mW in all, and the logic at the power of the
   workload run.
 
-The four profile macros draw 20 mW within about 103 x 84 um, or 2.3 W/mm2,
-which is about 3.3 A/mm2 per rail at 0.7 V. Each pad of a rail there supplies
-about 16 mA. The profile row is therefore the worst region for the drop, and
-the M9 pitch over it is tightened until each rail is within 3 %.
+This gives 80 feed points on VDD and 60 on VSS. The four profile macros draw
+20 mW within about 103 x 84 um, or 2.3 W/mm2, which is about 3.3 A/mm2 per
+rail at 0.7 V. The profile row is therefore the worst region for the drop.
+The static IR-drop analysis with these feed points has not run yet. If a
+rail exceeds 3 % there, the M9 pitch over the profile row is tightened.
 
 9 Test
 ======
 
-The design has full scan. Synthesis maps the flops to ``DFFHQNx*`` cells, which
-are swapped to ``SDFHx*`` cells after the floorplan, and the chains are stitched by
-location after the first global placement. There are eight chains on ``clk``
-(``scan_in[7:0]``, ``scan_out[7:0]``) and one on ``ring_clk`` (``scan_in[8]``,
-``scan_out[8]``), so no chain crosses a domain and no lockup latch is needed.
-The eight ``clk`` chains are balanced in length. Clock gates are ICGx1 cells
-with SE tied to ``scan_en``. The reset synchronizer flops stay off the chains,
-and no chain ends on the first stage of a synchronizer. The RTL ties
-``scan_out`` to 0.
+The design has full scan. Synthesis maps the flops to ``DFFHQNx*`` cells,
+which are swapped to ``SDFHx*`` cells after the floorplan, and the chains are
+stitched by location after the first global placement. The flops of every
+synchronizer (``sync_2ff`` and ``reset_sync``) stay off the chains. The
+chains are listed in the next table.
+
+======= ============ ============ ================================
+Chains  Clock        Flops        Ports
+======= ============ ============ ================================
+0 to 7  ``clk``      850 or 851   ``scan_in[7:0]``, ``scan_out[7:0]``
+8       ``ring_clk`` 342          ``scan_in[8]``, ``scan_out[8]``
+======= ============ ============ ================================
+
+No chain crosses a domain, so no lockup latch is needed. The ``SDFHx*``
+cells have only an inverted output, so the shifted value inverts at every
+flop of a chain. Clock gates are ICGx1 cells with SE tied to ``scan_en``,
+and ``scan_en`` is driven through its own buffer tree. The RTL ties
+``scan_out`` to 0, and the stitched netlist drives it.
 
 10 Verification
 ===============
@@ -703,7 +839,7 @@ workload              multi-burst search at the full sample rate, reference load
                       bit-exact results and timing estimate, throughput figure
 r1_profile            profile accumulation with B = 2, W = 11 and B = 8, W = 3
 r2_tail               strobe in the tail of the previous burst
-r4_zero               all energies zero, fewer than eight distinct non-zero sums, shift 31
+r4                    all energies zero, fewer than eight distinct non-zero sums, shift 31
 r5_core_reset         core reset shorter than one ``ring_clk`` period and one spanning a
                       handshake, a command in the first cycle after each, DISCARD
 r6_refload            256 reference words back to back, busy answers counted
@@ -736,7 +872,8 @@ offset's result then lies L cycles after its sample. The figure
 ``offset_cycles`` is the largest gap in cycles between the start samples of
 consecutive offsets of one burst, and it must be 256 or less. The fill periods
 and the gaps between bursts are not counted, because the window must fill
-before offset 0. The workload drives ``rx_valid`` every 256 cycles.
+before offset 0. The workload drives ``rx_valid`` every 256 cycles, and its
+run measures ``offset_cycles`` = 256 at the constant L = 300.
 
 10.3 Layout checks
 ------------------
