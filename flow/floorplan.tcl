@@ -37,8 +37,16 @@ foreach inst [$block getInsts] {
 set utilization 0.53
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set step        4.32
-set core_height [expr {$step * round(sqrt($core_target / 2.0) / $step)}]
+set derived_height [expr {$step * round(sqrt($core_target / 2.0) / $step)}]
+
+# The outline was frozen at RTL freeze from the first synthesis at 53 %.
+# A netlist that would now derive another height is reported, not taken.
+set core_height 112.32
 set core_width  [expr {2.0 * $core_height}]
+if {abs($derived_height - $core_height) > 0.001} {
+  puts [format "Floorplan: this netlist derives a core height of %.2f um, the frozen outline keeps %.2f um" \
+    $derived_height $core_height]
+}
 
 # The margin leaves room for pin wires around the outer macros.
 set margin 2.16

@@ -20,6 +20,9 @@ UTILIZATION = 53.0
 # starting utilization by up to about a point either side of 53 %.
 UTILIZATION_TOLERANCE = 1.0
 MIN_GAP = 18.0
+
+# Core outline frozen at RTL freeze, in um
+FROZEN_CORE = (224.64, 112.32)
 HALO_X = 1.62
 HALO_Y = 1.08
 CORE_CHAINS = 8
@@ -204,6 +207,8 @@ def check_utilization(report, layout, core, netlist, sizes):
                   f"{start:.1f} % of a {width:.2f} x {height:.2f} um core from the netlist "
                   f"({cells:.0f} um2 cells with scan flops, {macros:.0f} um2 macros)")
     report.result("aspect", abs(width / height - 2.0) <= 0.01, f"width / height = {width / height:.3f}")
+    report.result("outline", abs(width - FROZEN_CORE[0]) < 0.001 and abs(height - FROZEN_CORE[1]) < 0.001,
+                  f"core {width:.2f} x {height:.2f} um, frozen at {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
 
     placed = 0.0
     for master, position in layout.components.values():
