@@ -40,7 +40,7 @@ include tools/checks.mk
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff
+.PHONY: loop-path own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -65,7 +65,7 @@ ci-flow: $(PNR_DIR)/3_place.v
 eq: $(BUILD)/eq.pass
 
 early: $(PNR_DIR)/3_place.def
-	signoff run $(SIGNOFF) --early $<
+	signoff run $(SIGNOFF) --early $< --out $(BUILD)/signoff/early
 
 floorplan-check: $(PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $<
@@ -116,12 +116,19 @@ script-cases:
 # no unknown control output after reset (four-state, synthesized and final
 # netlists), a pattern through every scan chain of the final netlist, the
 # SLVT share, the starting utilization and the clock insertion delay.
-own-checks: views $(BUILD)/reports/clock_report.txt
+own-checks: views $(BUILD)/reports/clock_report.txt loop-path
 	$(MAKE) reset-x-synth
 	$(MAKE) reset-x-final FINAL_NETLIST=$(VIEW_DIR)/$(TOP).v
 	$(MAKE) scan-shift SCAN_NETLIST=$(VIEW_DIR)/$(TOP).v
 	python3 scripts/vt_share.py --limit 25 $(PNR_DIR)/6_final.def
 	python3 scripts/utilization.py --expect 53 --tolerance 1.0 $(PNR_DIR)/2_2_pdn.def
+
+# Worst path of the candidate-list loop at SS and FF, with the Vt of every cell
+loop-path: views
+	mkdir -p $(BUILD)/reports
+	CORNER=SS sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(BUILD)/reports/loop_path_SS.txt
+	CORNER=FF sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(BUILD)/reports/loop_path_FF.txt
+	@grep -h '^Summary' $(BUILD)/reports/loop_path_SS.txt $(BUILD)/reports/loop_path_FF.txt
 
 # Every level from a clean checkout to GDS, then the sign-off command
 signoff: own-checks
@@ -131,13 +138,14 @@ signoff: own-checks
 # Check
 # ----------------------------------------------------------------------
 
-# What CI runs: the model and script checks, the bench under sign-off, the
-# flow through placement, the equivalence proof, the early sign-off and the
-# floorplan check. Make stops at the first failure.
+# What CI runs: the model and script checks, the bench, coverage and
+# mutants under sign-off, the flow through placement, the equivalence
+# proof, the early sign-off, the floorplan check and the feed points.
+# Make stops at the first failure.
 check: tools-present
 	$(MAKE) model-check
 	$(MAKE) script-cases
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) eq
 	$(MAKE) early
