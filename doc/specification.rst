@@ -445,6 +445,8 @@ port, unless ``res_valid`` is already 1. Such a stream runs on to
 A refused REF_WRITE leaves the reference memory unchanged. The reference
 memory is read in cycles 3 to 258 of section 4.3 for every offset, so it is
 busy up to 258 cycles after the ``rx_valid`` of the sample that ends a burst.
+An ABORT ends the reference reads of the feed period in flight at once, so a
+REF_WRITE that follows an ABORT is executed.
 
 A new flag event and a FLAG_CLEAR in the same cycle leave the flag set.
 ``done_irq`` is set only by the eighth transfer of a search in STREAM, on
@@ -562,6 +564,11 @@ Core area                           25,232 um2
 Die                                 228.96 x 116.64 um
 Utilization at the floorplan        53.6 %
 =================================== ==================
+
+The RTL was frozen at commit cf782a1, and the outline above was frozen with
+it. The floorplan keeps these figures for every later netlist, and the
+floorplan check holds the placed core to them. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 6.3 Macros
 ----------
@@ -844,7 +851,8 @@ r5_core_reset         core reset shorter than one ``ring_clk`` period and one sp
                       handshake, a command in the first cycle after each, DISCARD
 r6_refload            256 reference words back to back, busy answers counted
 r7_arm_abort          ARM during a search, ABORT in each state, a new search right after an
-                      ABORT, ABORT during a stream whose first entry was offered
+                      ABORT, ABORT during a stream whose first entry was offered, a
+                      REF_WRITE right after an ABORT during the evaluation
 ring_regs             every register, reset values, errors, other nodes' frames, REF_ADDR
                       increment
 resets                each reset alone in mid-traffic, an access in the first cycle after each

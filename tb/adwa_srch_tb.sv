@@ -1198,6 +1198,21 @@ module adwa_srch_tb;
     drive_samples(case_t0[0] + 20, case_t0[0] + 22);
     status_expect(32'h0, "samples after an abort");
 
+    // during the evaluation, then a reference write at once
+    // The ABORT lands while the feed period of offset 1 would still read the reference
+    // memory. The write repeats the word held at address 0xFF to keep the reference of the
+    // later searches.
+    if (case_window < 2)
+      fail($sformatf("case %s: W %0d has no offset 1 to abort", case_name, case_window));
+    reg_write(REG_REF_ADDR, 32'h0000_00FF);
+    reg_write(REG_REF_DATA_LO, case_ref[255][31:0]);
+    reg_write(REG_REF_DATA_HI, case_ref[255][63:32]);
+    arm_search();
+    drive_samples(0, case_t0[0] + FILL + 2);
+    state_bits = '0;
+    command_issue(CMD_ABORT, busy_answers);
+    command_expect(CMD_REF_WRITE, 32'h0, "REF_WRITE right after an ABORT during the evaluation");
+
     // a new search at once, with an ARM refused in its burst
     done_before = streams_done;
     arm_search();
