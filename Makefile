@@ -131,8 +131,9 @@ loop-path: views
 	@grep -h '^Summary' $(BUILD)/reports/loop_path_SS.txt $(BUILD)/reports/loop_path_FF.txt
 
 # Every level from a clean checkout to GDS, then the sign-off command
+# (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
 signoff: own-checks
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------
 # Check
