@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------
+   integration.rst
+   Integration notes for the parent level
+   ----------------------------------------------------------------------
+
 =============================
 Adwa-SRCH integration notes
 =============================

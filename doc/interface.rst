@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------
+   interface.rst
+   Ports, registers and request ordering
+   ----------------------------------------------------------------------
+
 ===================
 Adwa-SRCH interface
 ===================

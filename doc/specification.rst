@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------
+   specification.rst
+   Specification of the sync searcher block
+   ----------------------------------------------------------------------
+
 =======================
 Adwa-SRCH specification
 =======================
