@@ -10,9 +10,10 @@ Runs
 
 Each row is one run of the flow on a committed state of the design. Slack
 is at the slow corner (SS, 0.63 V, 100 C) in the func mode, in ps. Area is
-the standard-cell area with taps and without fill, macros excluded. A record
-beside this file gives the cause and fix of each run that decided
-something.
+the standard-cell area without fill and macros. Run 02 counts the taps in
+it, and the later runs take it from the sign-off report, which leaves the
+taps out. A record beside this file gives the cause and fix of each run
+that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +51,36 @@ something.
      - 38,841
      - 6,047
      - `02 First placement <02_first_placement.rst>`_
+   * - 03
+     - fe844d7
+     - routed (run 04 layout), candidate-list loop
+     - +184.0 (loop)
+     - 0
+     - +41.7 (loop, FF)
+     - 0
+     - 0
+     - 42,136
+     - 6,242
+     - `03 Candidate-list loop <03_candidate_list_loop.rst>`_
+   * - 04
+     - f65e415
+     - routed, sign-off without the function group
+     - +19.5
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 42,136
+     - 6,242
+     - `04 First route and sign-off run <04_first_route_signoff.rst>`_
+   * - 05
+     - 8017669
+     - routed, whole sign-off, SIGNOFF PASS
+     - +31.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 41,775
+     - 6,217
+     - `05 First passing sign-off <05_first_signoff_pass.rst>`_
