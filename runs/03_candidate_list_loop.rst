@@ -202,3 +202,15 @@ misspelled instance pattern
 loop (``u_back.u_cand_list.list_final*``), on a missing or unknown corner,
 and, in a copy changed to print the summary report format, on the missing
 slack line.
+
+Run 06
+======
+
+The same script, run by ``make loop-path`` on the clean-checkout layout of
+run 06 (commit 166f4eb), gave the summary lines below. The loop still meets
+setup and hold at both corners.
+
+.. code-block:: text
+
+   Summary SS: setup 124.4 ps over 22 cells (RVT 3 LVT 10 SLVT 9), hold 100.7 ps over 4 cells (RVT 4 LVT 0 SLVT 0)
+   Summary FF: setup 513.4 ps over 22 cells (RVT 3 LVT 10 SLVT 9), hold 40.7 ps over 4 cells (RVT 4 LVT 0 SLVT 0)

@@ -84,3 +84,14 @@ that decided something.
      - 41,775
      - 6,217
      - `05 First passing sign-off <05_first_signoff_pass.rst>`_
+   * - 06
+     - 166f4eb
+     - clean checkout to GDS, whole sign-off, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 42,548
+     - 6,284
+     - `06 Sign-off on a clean checkout <06_signoff_clean.rst>`_
