@@ -31,7 +31,7 @@ Register bank                  740        286       126.8
 Core command channel           464        185        82.0
 Search control                 250         73        38.4
 Ring node                      204         49        32.2
-Other (top, synchronizers)     808         15        43.7
+Top and synchronizers         808         15        43.7
 Macros                           8          0     7,567.7
 Total                       37,561      7,155    12,843.0
 =========================  =======  =========  ==========
