@@ -568,6 +568,7 @@ Figure                              Value
 Core                                224.64 x 112.32 um
 Core area                           25,232 um2
 Die                                 228.96 x 116.64 um
+Die area                            26,706 um2
 Utilization at the floorplan        53.6 %
 =================================== ==================
 

@@ -43,6 +43,42 @@ inside the period. The routing estimate at global placement puts the top
 1 % of the bins at 0.79 of their capacity. Hold, the clock tree and routing
 were not run.
 
+Worst paths by class
+====================
+
+The worst setup path of each class of endpoint was read later in a
+separate OpenROAD session on the placed database of the frozen outline
+(``build/pnr/3_place.def`` of commit c829aeb, whose placement stage has the
+same inputs as run 06): slow-corner Liberty, the func constraints,
+placement parasitics and ideal clocks. This session's parasitic estimate
+is not the flow's, and its worst class reads 22 ps below the flow's
++64.4 ps; the difference was not traced. The table lists the slack of each
+class.
+
+=========================  ===========  ==============================================
+Class                      Slack (ps)   Worst path
+=========================  ===========  ==============================================
+Correlator lanes           +41.9        group broadcast ``first`` to a lane accumulator
+CP autocorrelator          +50.6        delay-line SRAM output to the moving sum
+Energy unit                +54.6        partial square to the antenna power
+Derotator                  +57.4        step counter to the accumulator
+CORDIC                     +58.6        iteration counter to the y register
+Candidate list             +132.1       profile sum to an entry valid bit
+Result port                +134.7       ``res_ready`` to the read index
+Profile                    +143.7       period offset to the saturating sum
+Registers to outputs       +197.9       ``res_valid`` to its port
+Window and reference       +238.5       sample accepted to the window control
+Search control             +244.0       ``res_valid`` to the state register
+SRAM inputs                +312.4       window read index to the SRAM enable
+Core command channel       +575.3       request code to the command payload
+=========================  ===========  ==============================================
+
+No RTL change followed placement, because every class met the period
+with margin. The one pipeline change made for timing came earlier, in the
+front end's unit synthesis: the path from the delay-line SRAM output
+through the moving-sum adder met by only 2 ps, and the moving-sum update
+was split over two cycles at no cost in flops.
+
 Unchecked
 =========
 
