@@ -13,10 +13,11 @@ macros and full scan.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout above (run 06) is 228.96 x 116.64 um. Samples enter on
-the west edge through the delay-line SRAM, the window and reference SRAMs
-feed the 64 correlator lanes in the middle, and the four profile SRAMs and
-the candidate list sit next to the result pins on the east.
+The routed layout above (run 06, drawn by `scripts/layout_picture.tcl`) is
+228.96 x 116.64 um. Samples enter on the west edge through the delay-line
+SRAM, the window and reference SRAMs feed the 64 correlator lanes in the
+middle, and the four profile SRAMs and the candidate list sit next to the
+result pins on the east.
 
 ## Targets and results
 
