@@ -105,6 +105,7 @@ script-cases:
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt.v | grep -q 'vt_share: FAIL'
 	python3 scripts/utilization.py --expect 53 tests/cases/utilization_crowded.def | grep -q 'utilization: FAIL'
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --expect-fail macro_gaps,orientation,pin_sides,chains,layers
+	python3 scripts/check_floorplan.py tests/cases/floorplan_die_1963.def --expect-fail die,aspect
 	! python3 scripts/power_sources.py tests/cases/utilization_crowded.def $(BUILD)/power_bad.toml
 	@echo "script cases: every bad input rejected"
 

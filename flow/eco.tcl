@@ -76,11 +76,11 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------
 
-# The wires are extracted now, so the setup margin only covers the
-# spread between this extraction and sign-off's. A hold margin just
-# under zero repairs the ends that miss and pads none that meet.
+# The wires are extracted now, so the margins only cover the 10 ps of
+# hold that sign-off keeps for a parent's flat timing and the spread
+# between this extraction and sign-off's.
 set setup_margin  5
-set hold_margin  -0.1
+set hold_margin  12
 
 remove_fillers
 global_route -start_incremental

@@ -48,19 +48,24 @@ if {abs($derived_height - $core_height) > 0.001} {
     $derived_height $core_height]
 }
 
-# The margin leaves room for pin wires around the outer macros.
-set margin 2.16
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The die is what the parent reserves, and is 2:1 like the core: the
+# margins are twice as wide east and west (4.32 um) as north and south
+# (2.16 um). They leave room for pin wires around the outer macros, and
+# 4.32 um is a whole number of sites (0.054 um) and of macro columns
+# (0.432 um).
+set margin_x 4.32
+set margin_y 2.16
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f %%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------
@@ -80,9 +85,9 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
 
 set delay_ram   [find_macro *u_delay_ram*]
 set window_ram0 [find_macro *u_window_ram0*]

@@ -41,8 +41,10 @@ if {[catch {global_route -congestion_report_file $congestion_file -verbose} mess
 # Repair on global routes
 # ----------------------------------------------------------------------
 
+# As after the tree: 10 ps of hold for the parent, and 5 ps for the
+# step from global routes to extracted wires.
 set setup_margin 10
-set hold_margin  5
+set hold_margin  15
 
 global_route -start_incremental
 estimate_parasitics -global_routing

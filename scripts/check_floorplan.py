@@ -21,8 +21,11 @@ UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 MIN_GAP = 18.0
 
-# Core outline frozen at RTL freeze, in um
+# Core outline frozen at RTL freeze, and the die around it that the
+# parent reserves, both 2:1, in um
 FROZEN_CORE = (224.64, 112.32)
+DIE = (233.28, 116.64)
+ASPECT_TOLERANCE = 0.001
 HALO_X = 1.62
 HALO_Y = 1.08
 CORE_CHAINS = 8
@@ -206,7 +209,6 @@ def check_utilization(report, layout, core, netlist, sizes):
     report.result("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"{start:.1f} % of a {width:.2f} x {height:.2f} um core from the netlist "
                   f"({cells:.0f} um2 cells with scan flops, {macros:.0f} um2 macros)")
-    report.result("aspect", abs(width / height - 2.0) <= 0.01, f"width / height = {width / height:.3f}")
     report.result("outline", abs(width - FROZEN_CORE[0]) < 0.001 and abs(height - FROZEN_CORE[1]) < 0.001,
                   f"core {width:.2f} x {height:.2f} um, frozen at {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
 
@@ -216,6 +218,18 @@ def check_utilization(report, layout, core, netlist, sizes):
             placed += sizes[master][0] * sizes[master][1]
     print(f"INFO  placed utilization {100.0 * (placed + macros) / (width * height):.1f} % "
           f"(cells and taps {placed:.0f} um2)")
+
+
+def check_die(report, layout, core):
+    """The die and the core are both 2:1, and the die has the reserved size."""
+    die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    report.result("aspect", abs(core_width / core_height - 2.0) <= ASPECT_TOLERANCE
+                  and abs(die_width / die_height - 2.0) <= ASPECT_TOLERANCE,
+                  f"core {core_width / core_height:.4f}:1, die {die_width / die_height:.4f}:1, both must be 2:1")
+    report.result("die", abs(die_width - DIE[0]) < 0.001 and abs(die_height - DIE[1]) < 0.001,
+                  f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.1f} um2), "
+                  f"reserved {DIE[0]:.2f} x {DIE[1]:.2f} um")
 
 
 def gap_ok(gap):
@@ -429,6 +443,7 @@ def main():
     else:
         core = layout.core(0.27)
         boxes = macro_boxes(layout, sizes)
+        check_die(report, layout, core)
         check_utilization(report, layout, core, arguments.netlist, sizes)
         check_macros(report, layout, core, boxes, sizes)
         check_pins(report, layout)

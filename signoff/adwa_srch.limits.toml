@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+cells = 85000
 
 [limits]
 ir_drop_pct = 3
@@ -81,3 +81,12 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_offset_cycles"
 max    = 256
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# die of 233.28 x 116.64 um, 2:1, around the core frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 27210
