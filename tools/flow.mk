@@ -139,6 +139,14 @@ $(PNR_DIR)/6_final.def: $(STAMPS)/6_final.sha
 	@mkdir -p $(VIEW_DIR)
 	$(call PNR_RUN_LATE,6_final,flow/finish.tcl)
 
+# The final stage writes the abstract, the netlist and the parasitics.
+$(addprefix $(VIEW_DIR)/$(TOP),.lef .v _SS.spef _FF.spef): $(PNR_DIR)/6_final.def
+	@test -s $@ || { echo "missing view: $@"; exit 1; }
+
+# The constraints of each mode are written in a session of their own.
+$(VIEW_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/6_final.def flow/mode_sdc.tcl constraints/adwa_srch_%.sdc
+	SDC_MODE=$* $(call PNR_RUN_LATE,6_sdc_$*,flow/mode_sdc.tcl)
+
 # Each timing view is written in a session with its corner alone.
 $(VIEW_DIR)/$(TOP)_SS.lib: $(PNR_DIR)/6_final.def flow/timing_view.tcl
 	VIEW_CORNER=slow $(call PNR_RUN_LATE,6_view_ss,flow/timing_view.tcl,LPN-0006)
