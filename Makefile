@@ -56,8 +56,10 @@ eco: $(PNR_DIR)/6_1_eco.def
 
 final: $(PNR_DIR)/6_final.def
 
-# Hand-off views: GDS, LEF, Liberty at SS and FF, the scan-inserted netlist, SPEF and SDC
-views: $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP)_SS.lib $(VIEW_DIR)/$(TOP)_FF.lib
+# Hand-off views: GDS, LEF, Liberty at SS and FF, the scan-inserted netlist,
+# SPEF at SS and FF, and the SDC of both modes as applied after the tree
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+views: $(VIEW_FILES)
 
 # Synthesis through placement, with the netlist that the equivalence proof reads
 ci-flow: $(PNR_DIR)/3_place.v

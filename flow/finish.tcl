@@ -25,9 +25,8 @@ write_def $pnr_dir/6_final.def
 # Filler and tap cells carry no logic and stay out of the netlist.
 write_verilog -remove_cells {FILLER* TAPCELL*} $view_dir/$design_name.v
 
-# The constraints as applied after the tree, with every port delay tied
-# to its reference register.
-write_sdc -no_timestamp $view_dir/$design_name.sdc
+# The constraints of each mode as applied after the tree are written by
+# mode_sdc.tcl, one session a mode.
 
 write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
 

@@ -105,7 +105,11 @@ set channel       18.0
 # east. Locations are lower-left corners of the placed outline.
 
 # Delay line flush west at mid-height, pins towards the input channel.
-set delay_y [expr {$core_y0 + 0.048 * round(($core_height - $ram64_height) / 2.0 / 0.048)}]
+# The centred origin falls exactly halfway between two M4 tracks, so it
+# is rounded down explicitly. Left to round(), the floating-point error
+# decided, and two ways of writing the same core height put the macro
+# 48 nm apart.
+set delay_y [expr {$core_y0 + 0.048 * ceil(($core_height - $ram64_height) / 2.0 / 0.048 - 0.5 - 1e-6)}]
 place_macro -macro_name [$delay_ram getName] -location [list $core_x0 $delay_y] -orientation MY
 
 # Window banks back to back in the south tier, reference RAM flush north

@@ -24,8 +24,9 @@ def main():
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--macros", nargs="*",
                         default=["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"])
-    parser.add_argument("--no-layout", default=r"fakeram.*",
-                        help="cells that have no layout and stay empty (black boxes)")
+    parser.add_argument("--abstract", default=r"fakeram.*",
+                        help="cells that have no layout in the kit and keep their LEF abstract: "
+                             "outline, pin shapes and pin labels")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -42,6 +43,10 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = [str(path) for path in [tech_lef, *cell_lefs, *macro_lefs]]
     options.lefdef_config.read_lef_with_def = False
+    # Every macro is read with its LEF geometry, also one that names a
+    # FOREIGN cell, so that a cell without a layout keeps its abstract.
+    # Obstructions are not produced, as the technology file sets.
+    options.lefdef_config.macro_resolution_mode = 1
 
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -58,9 +63,9 @@ def main():
     for path in [*cell_lefs, *macro_lefs]:
         masters |= macro_names(path)
 
-    no_layout = re.compile(args.no_layout)
+    abstract = re.compile(args.abstract)
     replaced = 0
-    empty = set()
+    abstracts = set()
     missing = set()
     for cell in list(layout.each_cell()):
         if cell.cell_index() == top.cell_index() or cell.name not in masters:
@@ -70,12 +75,12 @@ def main():
             if library.has_cell(cell.name):
                 source = library.cell(cell.name)
                 break
-        cell.clear()
         if source is not None:
+            cell.clear()
             cell.copy_tree(source)
             replaced += 1
-        elif no_layout.fullmatch(cell.name):
-            empty.add(cell.name)
+        elif abstract.fullmatch(cell.name):
+            abstracts.add(cell.name)
         else:
             missing.add(cell.name)
 
@@ -85,7 +90,7 @@ def main():
 
     layout.write(args.out)
     print(f"stream_gds: {top.name} with {replaced} cell layouts, "
-          f"{len(empty)} black boxes ({', '.join(sorted(empty))}), written to {args.out}")
+          f"{len(abstracts)} LEF abstracts ({', '.join(sorted(abstracts))}), written to {args.out}")
     return 0
 
 
