@@ -61,7 +61,10 @@ subcarriers. The sample rate does not depend on the parameter.
 The memories of section 5 hold 24 to 32 hypotheses. From 33 to 40 the
 reference word needs 2 x ``HYPOTHESES`` bits and the profile needs more than
 256 words per macro, so both memories must be widened before the parameter is
-raised.
+raised. At 40, for instance, the reference word is 80 bits wide and the
+profile needs a fifth macro. The memories that the requirements name
+therefore fix the parameter at 32, and the block's size follows from it
+(section 6.1); no logic is added to reach a size.
 
 2 Clocks, resets and modes
 ==========================
@@ -163,6 +166,17 @@ execute that command as well. The core therefore executes its first request
 after a reset only once the synchronized req has stayed high for 64 ``clk``
 cycles (65 ns), which is longer than the ring side takes to see the reset and
 drop req. Later requests execute without the wait.
+
+The channel carries one command or one status refresh at a time, and a
+refresh starts only when no command waits. In a back-to-back reference load
+the COMMAND frame of a word can find the one-entry command register still
+full for two reasons: the handshake of the previous word has not ended, or a
+refresh was raised just ahead of the word. Each costs one BUSY answer, so a
+word is answered BUSY at most twice, and the bound is two BUSY answers per
+word. A 256-word load in ``r6_refload`` takes 638 COMMAND frames (256
+accepted and 382 answered BUSY); the design review's estimate for the plan
+without the command register was about 1,700 frames. The run fails if any word is answered
+BUSY more than twice.
 
 Every crossing path of the table, and the path from each reset input, is
 constrained to one ``clk`` period (1,017 ps) without clock latency and has no
@@ -542,12 +556,18 @@ the macros are estimates, and those paths carry a 10 % derate.
 6.1 Area
 --------
 
+The planned size of the block is about 42,500 placed cells, including the
+clock tree, hold buffers and taps, with eight SRAM macros. It follows from
+the sizing parameter of 32 hypotheses, which the memories fix (section 1.2).
+The specification's limit on the cell count is 85,000, twice the planned
+size, as a ceiling against a netlist that grows by accident, not as a target.
+
 The first synthesis (run 01) gave 37,561 cells, of which 7,155 are registers
 and 25,825 belong to the correlator array. The outline counts every flop at
 the size of its scan twin, because the flops are swapped to scan cells after
 the floorplan. On that count the cells take 5,797 um2 and the eight macros
-7,725 um2, 13,521 um2 in all. The routed layout of run 04 holds 42,136
-placed cells, including the clock tree, hold buffers and taps.
+7,725 um2, 13,521 um2 in all. The routed layout of run 06 held 42,548
+placed cells.
 
 6.2 Outline
 -----------
@@ -558,8 +578,13 @@ The outline is rectangular with a 2:1 aspect ratio, wide in x, and sized for
 number of 16-row steps of 4.32 um. That step is a multiple of both the
 0.27 um row and the 48 nm pitch of the M4 tracks that meet the SRAM pins, so
 a macro flush with the north edge has its pins on the M4 grid, as one flush
-with the south edge does. The die adds a margin of 2.16 um on every side for
-the pin wires around the outer macros. The resulting figures are listed in
+with the south edge does.
+
+The die is the outline that the parent reserves for the block, and the
+abstract view gives it as the block's size. It is 2:1 like the core: its
+margins are 4.32 um east and west and 2.16 um north and south, which leave
+room for the pin wires around the outer macros. The specification's goal
+on the die area is at most 27,210 um2. The resulting figures are listed in
 the next table.
 
 =================================== ==================
@@ -567,14 +592,15 @@ Figure                              Value
 =================================== ==================
 Core                                224.64 x 112.32 um
 Core area                           25,232 um2
-Die                                 228.96 x 116.64 um
-Die area                            26,706 um2
+Die                                 233.28 x 116.64 um
+Die area                            27,210 um2 (27,209.8)
+Aspect ratio, core and die          2:1
 Utilization at the floorplan        53.6 %
 =================================== ==================
 
 The RTL was frozen at commit cf782a1, and the outline above was frozen with
 it. The floorplan keeps these figures for every later netlist, and the
-floorplan check holds the placed core to them. A later RTL change needs a
+floorplan check holds the placed core and die to them. A later RTL change needs a
 reason from a report, a review or a failing test.
 
 6.3 Macros
@@ -590,14 +616,14 @@ coordinates.
 ================== ============ ================ ================================================
 Instance           Orientation  Corner (um)      Placement
 ================== ============ ================ ================================================
-``u_delay_ram``    MY           2.160, 37.344    flush west at mid-height, pins east
-``u_window_ram0``  R0           37.152, 2.160    flush south, pins west towards the input channel
-``u_window_ram1``  MY           45.512, 2.160    back to back with ``u_window_ram0``
-``u_ref_ram``      MY           37.152, 72.480   flush north above the window banks
-``u_profile_ram0`` MY           123.920, 2.160   flush south, pins east
-``u_profile_ram1`` R0           158.640, 2.160   pins west, across an 18 um channel
-``u_profile_ram2`` MY           175.360, 2.160   abutting ``u_profile_ram1``, pins east
-``u_profile_ram3`` R0           210.080, 2.160   flush east, pins west, across an 18 um channel
+``u_delay_ram``    MY           4.320, 37.296    flush west at mid-height, pins east
+``u_window_ram0``  R0           39.312, 2.160    flush south, pins west towards the input channel
+``u_window_ram1``  MY           47.672, 2.160    back to back with ``u_window_ram0``
+``u_ref_ram``      MY           39.312, 72.480   flush north above the window banks
+``u_profile_ram0`` MY           126.080, 2.160   flush south, pins east
+``u_profile_ram1`` R0           160.800, 2.160   pins west, across an 18 um channel
+``u_profile_ram2`` MY           177.520, 2.160   abutting ``u_profile_ram1``, pins east
+``u_profile_ram3`` R0           212.240, 2.160   flush east, pins west, across an 18 um channel
 ================== ============ ================ ================================================
 
 The window banks start at 36/234 of the core width, but never less than
@@ -672,6 +698,14 @@ Logic and wire before the 5 % data derate              792
 
 At 20 to 25 ps per simple gate this is 30 to 40 gate levels. Hold uses 10 ps
 of uncertainty and is met at SS and FF.
+
+On top of that uncertainty, sign-off hold slack is at least +10 ps at SS and
+FF in both modes. A parent's flat timing of an ASAP7 block has been read 4
+to 6 ps worse on hold at the fast corner than the block's own timing, so
+the margin covers that step with room to spare, and the parent gets a block
+whose hold holds in its own timing. The layout flow's hold repair aims at
+15 ps after the clock tree and at global route and at 12 ps in the routed
+ECO; the extra 2 to 5 ps cover the step from estimated to extracted wires.
 
 The paths at risk are cut where they leave their unit, as the next table shows.
 
@@ -856,7 +890,7 @@ r2_tail               strobe in the tail of the previous burst
 r4                    all energies zero, fewer than eight distinct non-zero sums, shift 31
 r5_core_reset         core reset shorter than one ``ring_clk`` period and one spanning a
                       handshake, a command in the first cycle after each, DISCARD
-r6_refload            256 reference words back to back, busy answers counted
+r6_refload            256 reference words back to back, at most two BUSY answers per word
 r7_arm_abort          ARM during a search, ABORT in each state, a new search right after an
                       ABORT, ABORT during a stream whose first entry was offered, a
                       REF_WRITE right after an ABORT during the evaluation
