@@ -26,7 +26,7 @@ def main():
                         default=["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"])
     parser.add_argument("--abstract", default=r"fakeram.*",
                         help="cells that have no layout in the kit and keep their LEF abstract: "
-                             "outline, pin shapes and pin labels")
+                             "outline and pin labels")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -63,6 +63,12 @@ def main():
     for path in [*cell_lefs, *macro_lefs]:
         masters |= macro_names(path)
 
+    # A check that flattens the layout reads pin shapes as metal, and the
+    # LEF pin rectangles of an SRAM then stand 24 nm from the router's
+    # stubs at the macro edge (M4.S.2). The abstract keeps the outline and
+    # the pin labels, and the parent puts the SRAM layout in its place.
+    pin_layers = [index for index in layout.layer_indexes()
+                  if layout.get_info(index).name.endswith(options.lefdef_config.pins_suffix)]
     abstract = re.compile(args.abstract)
     replaced = 0
     abstracts = set()
@@ -80,6 +86,8 @@ def main():
             cell.copy_tree(source)
             replaced += 1
         elif abstract.fullmatch(cell.name):
+            for index in pin_layers:
+                cell.shapes(index).clear()
             abstracts.add(cell.name)
         else:
             missing.add(cell.name)
