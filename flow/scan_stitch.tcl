@@ -83,33 +83,61 @@ lappend chains [strip_order $ring_flops]
 # Stitching
 # ----------------------------------------------------------------------
 
-# Removes a cell that drives only a net without loads, and then the
-# cells that fed nothing but it, such as the tie that held a scan
-# output low in the RTL.
-proc remove_dead_driver {net} {
+proc has_loads {net} {
   if {[llength [$net getBTerms]] > 0} {
-    return
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Removes a logic cell whose outputs have no loads, and then the cells
+# that fed nothing but it, such as the tie that held a scan output low in
+# the RTL. Registers and macros stay. Returns the number of cells removed.
+proc remove_dead_driver {net} {
+  if {[has_loads $net]} {
+    return 0
   }
   set driver ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
     set driver [$iterm getInst]
   }
-  set inputs {}
+  set inputs  {}
+  set outputs [list $net]
+  set removed 0
   if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      return 0
+    }
     foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs $other
+      } elseif {$other ne $net} {
+        if {[has_loads $other]} {
+          return 0
+        }
+        lappend outputs $other
       }
     }
     odb::dbInst_destroy $driver
+    set removed 1
   }
-  odb::dbNet_destroy $net
+  foreach output $outputs {
+    odb::dbNet_destroy $output
+  }
   foreach input $inputs {
-    remove_dead_driver $input
+    incr removed [remove_dead_driver $input]
   }
+  return $removed
 }
 
 for {set chain 0} {$chain < 9} {incr chain} {
@@ -140,3 +168,21 @@ for {set chain 0} {$chain < 9} {incr chain} {
 
   puts "Scan chain $chain: [llength [lindex $chains $chain]] flops"
 }
+
+# Each scan input leaves its placeholder net here. Where timing-driven
+# placement had put that net behind an inverter, the inverter is left
+# without loads, so every such cell is removed.
+set dead_names {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] > 0 && ![has_loads $net]} {
+    lappend dead_names [$net getName]
+  }
+}
+set removed 0
+foreach name $dead_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    incr removed [remove_dead_driver $net]
+  }
+}
+puts "Scan stitch: $removed cells without loads removed"

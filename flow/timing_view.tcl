@@ -45,3 +45,20 @@ read_spef $view_dir/${design_name}_$corner_tag.spef
 
 write_timing_model -library_name ${design_name}_$corner_tag \
   -cell_name $design_name $view_dir/${design_name}_$corner_tag.lib
+
+# The model takes the area of the placed cells and macros. The parent
+# reserves the whole die for the block, so the cell's area is the die's.
+set lib_file $view_dir/${design_name}_$corner_tag.lib
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+if {[regsub {(\n\s*area\s*:\s*)[0-9.eE+-]+\s*;} $text "\\1[format %.3f $die_area];" text] != 1} {
+  error "timing_view: no cell area in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
+puts [format "Timing view: cell area set to the die, %.3f um2" $die_area]

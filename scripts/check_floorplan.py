@@ -392,6 +392,24 @@ def check_chains(report, layout):
                   "; ".join(problems) or f"9 chains of {', '.join(str(length) for length in lengths)} flops")
 
 
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+NO_LOGIC = ("FILLER", "TAPCELL", "DECAP", "fakeram", "SDFH", "DFF", "ICG", "DHL", "DLL")
+
+
+def check_dead_cells(report, layout):
+    """Every logic cell drives at least one load or port."""
+    driving = set()
+    for connections in layout.nets.values():
+        drivers = [instance for instance, pin in connections if instance != "PIN" and pin in OUTPUT_PINS]
+        if len(connections) > len(drivers):
+            driving.update(drivers)
+    dead = sorted(name for name, (master, _) in layout.components.items()
+                  if not master.startswith(NO_LOGIC) and name not in driving)
+    report.result("dead_cells", not dead,
+                  f"{len(dead)} logic cells drive no load: {', '.join(dead[:5])}" if dead
+                  else "every logic cell drives a load")
+
+
 def check_settings(report, layout, setup, pdn):
     problems = []
     try:
@@ -448,6 +466,7 @@ def main():
         check_macros(report, layout, core, boxes, sizes)
         check_pins(report, layout)
         check_chains(report, layout)
+        check_dead_cells(report, layout)
         check_settings(report, layout, arguments.setup, arguments.pdn)
 
     expected = {check for check in arguments.expect_fail.split(",") if check}
