@@ -40,7 +40,7 @@ include tools/checks.mk
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: loop-path own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff
+.PHONY: worst-paths picture views-read loop-path own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -106,7 +106,7 @@ model-check:
 script-cases:
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt.v | grep -q 'vt_share: FAIL'
 	python3 scripts/utilization.py --expect 53 tests/cases/utilization_crowded.def | grep -q 'utilization: FAIL'
-	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --expect-fail macro_gaps,orientation,pin_sides,chains,layers
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --expect-fail macro_gaps,orientation,pin_sides,chains,dead_cells,layers
 	python3 scripts/check_floorplan.py tests/cases/floorplan_die_1963.def --expect-fail die,aspect
 	! python3 scripts/power_sources.py tests/cases/utilization_crowded.def $(BUILD)/power_bad.toml
 	@echo "script cases: every bad input rejected"
@@ -118,13 +118,51 @@ script-cases:
 # The project's own checks of what the sign-off command does not measure:
 # no unknown control output after reset (four-state, synthesized and final
 # netlists), a pattern through every scan chain of the final netlist, the
-# SLVT share, the starting utilization and the clock insertion delay.
-own-checks: views $(BUILD)/reports/clock_report.txt loop-path
+# SLVT share, the starting utilization, the clock insertion delay and the
+# read-back of the hand-off views.
+own-checks: views $(BUILD)/reports/clock_report.txt loop-path views-read worst-paths
 	$(MAKE) reset-x-synth
 	$(MAKE) reset-x-final FINAL_NETLIST=$(VIEW_DIR)/$(TOP).v
 	$(MAKE) scan-shift SCAN_NETLIST=$(VIEW_DIR)/$(TOP).v
 	python3 scripts/vt_share.py --limit 25 $(PNR_DIR)/6_final.def
 	python3 scripts/utilization.py --expect 53 --tolerance 1.0 $(PNR_DIR)/2_2_pdn.def
+
+# The hand-off views read back as a parent would: at SS and FF the netlist
+# with its SPEF and the func constraints, then the Liberty model inside a
+# small parent netlist, and the GDS and LEF against the netlist
+views-read: views
+	mkdir -p $(BUILD)/reports
+	CORNER=SS VIEW_DIR=$(VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
+	  > $(BUILD)/reports/views_read_SS.txt 2>&1 || { tail -n 1 $(BUILD)/reports/views_read_SS.txt; exit 1; }
+	CORNER=FF VIEW_DIR=$(VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
+	  > $(BUILD)/reports/views_read_FF.txt 2>&1 || { tail -n 1 $(BUILD)/reports/views_read_FF.txt; exit 1; }
+	VIEW_DIR=$(VIEW_DIR) $(PYTHON_EXE) scripts/read_views.py \
+	  > $(BUILD)/reports/views_read_layout.txt 2>&1 || { tail -n 1 $(BUILD)/reports/views_read_layout.txt; exit 1; }
+	@grep -h '^READ VIEWS' $(BUILD)/reports/views_read_SS.txt $(BUILD)/reports/views_read_FF.txt \
+	  $(BUILD)/reports/views_read_layout.txt
+
+# Worst setup path at SS and hold path at FF of the func mode, overall and
+# by endpoint class. In shift, OpenSTA passes no rising edge through a
+# clock gate whose test enable is held at 1, which leaves the registers
+# behind the three gates unclocked; the shift mode's worst paths are
+# therefore read from the sign-off command's own reports.
+WORST_PATH_RUNS := func_SS func_FF
+
+worst-paths: views
+	mkdir -p $(BUILD)/reports
+	@failed=0; \
+	for run in $(WORST_PATH_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  report=$(BUILD)/reports/worst_paths_$${mode}_$${corner}.txt; \
+	  VIEW_DIR=$(VIEW_DIR) MODE=$$mode CORNER=$$corner \
+	    sta -no_splash -threads 4 -exit scripts/worst_paths.tcl > $$report 2>&1 || failed=1; \
+	  tail -n 1 $$report; \
+	done; \
+	exit $$failed
+
+# The README's picture, drawn from the final layout
+picture: $(PNR_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout.png --width 1000
 
 # Worst path of the candidate-list loop at SS and FF, with the Vt of every cell
 loop-path: views
