@@ -811,11 +811,11 @@ are its M9 straps, which run vertically.
 Layer      Width (um)  Pitch (um)  Use
 ========== =========== =========== ==============================
 M1, M2     0.018       0.54        rails along the cell rows
-M5         0.120       5.4         strap, crosses every macro
+M5         0.120       2.7         strap, crosses every macro
 M6         0.288       5.4         strap
 M7         0.544       10.8        strap
-M8         1.6         10.8        mesh
-M9         1.6         10.8        mesh and supply pins
+M8         1.6         5.4         mesh
+M9         1.6         5.4         mesh and supply pins
 ========== =========== =========== ==============================
 
 The supplies of every SRAM macro are horizontal M4 bars, and the M5 straps
@@ -841,11 +841,15 @@ following feed:
 * 5 mW for every SRAM macro, 40 mW in all, and the logic at the power of the
   workload run.
 
-This gives 80 feed points on VDD and 60 on VSS. The four profile macros draw
-20 mW within about 103 x 84 um, or 2.3 W/mm2, which is about 3.3 A/mm2 per
-rail at 0.7 V. The profile row is therefore the worst region for the drop.
-The static IR-drop analysis with these feed points has not run yet. If a
-rail exceeds 3 % there, the M9 pitch over the profile row is tightened.
+This gives 150 feed points on VDD and 130 on VSS. The four profile macros
+draw 20 mW within about 103 x 84 um, or 2.3 W/mm2, which is about 3.3 A/mm2
+per rail at 0.7 V. The worst drop is nevertheless found at the window banks
+in the south-west corner, which lies 28 um or more from the nearest VSS pad.
+The window banks reach the grid only through M5, so the M5 pitch is half
+that of M6. With M8 and M9 at a 10.8 um pitch and the 2:1 die, VSS dropped
+3.03 % at the window bank (run 08). M8 and M9 carry no signals, so their
+pitch was halved to 5.4 um, and the worst drop became 1.27 % on VDD and
+1.74 % on VSS (run 09).
 
 9 Test
 ======

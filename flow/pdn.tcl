@@ -37,8 +37,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 
 # Mesh. M8 and M9 carry no signals, so their straps are wide and dense.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# The south-west corner lies 28 um or more from the nearest VSS pad, and
+# at a 10.8 um pitch the window bank there dropped 3.03 % on VSS.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4  -offset 2.0
 
 # The default via arrays break the cut spacing rules above M6 (V6 and
 # V8), so those connections get explicit cut pitches.
