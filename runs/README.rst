@@ -95,3 +95,25 @@ that decided something.
      - 42,548
      - 6,284
      - `06 Sign-off on a clean checkout <06_signoff_clean.rst>`_
+   * - 07
+     - 3f1ab73
+     - two layouts of one commit, runs 05 and 06 rebuilt
+     - +41.2 (flow)
+     - 0
+     - +15.3 (flow, FF)
+     - 0
+     - not run
+     - 44,763
+     - not run
+     - `07 Repeatable layout <07_repeatable_layout.rst>`_
+   * - 08
+     - 0d47d36
+     - clean checkout to GDS, whole sign-off, SIGNOFF FAIL (IR drop)
+     - +38.0
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 44,355
+     - 6,459
+     - `08 Die, hold margin and IR <08_die_and_hold.rst>`_

@@ -45,10 +45,17 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 
-read_verilog $views/adwa_srch.v
+# LOOP_NETLIST and LOOP_SPEF point the script at another netlist and
+# extraction of the same layout, such as the sign-off command's own.
+set netlist [expr {[info exists ::env(LOOP_NETLIST)] ? $::env(LOOP_NETLIST) : "$views/adwa_srch.v"}]
+set spef    [expr {[info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : "$views/adwa_srch_${corner}.spef"}]
+foreach file [list $netlist $spef] {
+    if {![file readable $file]} {
+        fail "cannot read $file"
+    }
+}
+read_verilog $netlist
 link_design adwa_srch
-
-set spef $views/adwa_srch_${corner}.spef
 read_spef $spef
 
 # ----------------------------------------------------------------------
