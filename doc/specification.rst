@@ -566,8 +566,8 @@ The first synthesis (run 01) gave 37,561 cells, of which 7,155 are registers
 and 25,825 belong to the correlator array. The outline counts every flop at
 the size of its scan twin, because the flops are swapped to scan cells after
 the floorplan. On that count the cells take 5,797 um2 and the eight macros
-7,725 um2, 13,521 um2 in all. The routed layout of run 06 held 42,548
-placed cells.
+7,725 um2, 13,521 um2 in all. The released layout (run 09) holds 44,164
+placed cells. The flow inserted 5,480 hold buffers among them.
 
 6.2 Outline
 -----------
@@ -726,11 +726,11 @@ CP autocorrelator product          one 8 x 8 multiplier used in eight steps per 
 ================================== ==================================================================
 
 SLVT cells are allowed on at most 25 % of the cells. Synthesis maps to LVT
-and RVT first and uses SLVT only where a path needs it, and 7.6 % of the
-cells of run 04 are SLVT. The routed layout of run 04 meets setup at SS with
-a slack of +19.5 ps and hold at FF with a slack of +4.5 ps. The worst path
-of the candidate-list loop is reported at SS and FF with its slack and the
-threshold voltage of every cell on it.
+and RVT first and uses SLVT only where a path needs it, and 7.53 % of the
+cells of the released layout (run 09) are SLVT. That layout meets setup at
+SS with a slack of +27.8 ps and hold at FF with a slack of +13.5 ps. The
+worst path of the candidate-list loop is reported at SS and FF with its
+slack and the threshold voltage of every cell on it.
 
 The block is one flat level, so timing across a hierarchy of separately
 hardened partitions does not apply.
@@ -751,14 +751,14 @@ of the registers. Their clock pins are therefore taken off before the tree is
 built and each is then connected to a copy of the nearest leaf buffer of the
 register tree. ``ring_clk`` has no insertion target beyond its port budgets.
 
-The clock report of run 04 gives the figures below at SS, with derates, from
+The clock report of run 09 gives the figures below at SS, with derates, from
 the extracted layout.
 
 ============ ====== ========== ========= ========= ========= ========= =========
 Clock        Sinks  Early (ps) Late (ps) Mean (ps) Skew (ps) SRAM (ps) Slew (ps)
 ============ ====== ========== ========= ========= ========= ========= =========
-``clk``      6,807  181.9      237.3     207.2     18.5      5.6       42.8
-``ring_clk`` 348    69.4       87.6      78.4      2.8                 30.6
+``clk``      6,807  191.4      246.1     217.4     17.7      11.1      44.5
+``ring_clk`` 348    61.6       80.8      71.1      4.9                 35.8
 ============ ====== ========== ========= ========= ========= ========= =========
 
 Early and late are the first and last arrival at any sink. The SRAM column
@@ -869,7 +869,9 @@ Chains  Clock        Flops        Ports
 
 No chain crosses a domain, so no lockup latch is needed. The ``SDFHx*``
 cells have only an inverted output, so the shifted value inverts at every
-flop of a chain. Clock gates are ICGx1 cells with SE tied to ``scan_en``,
+flop of a chain, and timing repair can add inverters between flops. The
+inverting stages of each chain of the released layout are listed in the
+Adwa-SRCH integration notes. Clock gates are ICGx1 cells with SE tied to ``scan_en``,
 and ``scan_en`` is driven through its own buffer tree. The RTL ties
 ``scan_out`` to 0, and the stitched netlist drives it.
 

@@ -117,3 +117,36 @@ that decided something.
      - 44,355
      - 6,459
      - `08 Die, hold margin and IR <08_die_and_hold.rst>`_
+   * - 09
+     - c63100b
+     - clean checkout to GDS, whole sign-off, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 44,164
+     - 6,417
+     - `09 Closure <09_closure.rst>`_
+   * - 10
+     - c63100b
+     - run 09 layout, candidate-list loop
+     - +142.1 (loop)
+     - 0
+     - +41.1 (loop, FF)
+     - 0
+     - 0
+     - 44,164
+     - 6,417
+     - `10 Candidate-list loop on the release layout <10_loop_path_release.rst>`_
+   * - 11
+     - release 1.0
+     - clean checkout to GDS, sign-off with the release bars
+     - @R11SETUP@
+     - 0
+     - @R11HOLD@
+     - 0
+     - 0
+     - @R11CELLS@
+     - @R11AREA@
+     - `11 Release 1.0 <11_release_1_0.rst>`_

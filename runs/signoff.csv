@@ -1,15 +1,15 @@
 name,figure,value
 adwa_srch,bench_offset_cycles,256
-adwa_srch,cell_area_um2,6283.98
+adwa_srch,cell_area_um2,6417.42
 adwa_srch,core_area_um2,25231.6
-adwa_srch,die_area_um2,26705.9
+adwa_srch,die_area_um2,27209.8
 adwa_srch,excepted_endpoints,720
 adwa_srch,exceptions,22
-adwa_srch,hold_slack_ns,0.005746
+adwa_srch,hold_slack_ns,0.013511
 adwa_srch,max_delays_ns,1.017
 adwa_srch,period_ns,1.017
-adwa_srch,power_mw,66.217
-adwa_srch,setup_slack_ns,0.014947
+adwa_srch,power_mw,66.1889
+adwa_srch,setup_slack_ns,0.027774
 adwa_srch,synth_cells,37553
 adwa_srch,timed_endpoints,30370
-adwa_srch,wire_length_um,215889
+adwa_srch,wire_length_um,211384

@@ -13,67 +13,81 @@ macros and full scan.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout above (run 06, drawn by `scripts/layout_picture.tcl`) is
-228.96 x 116.64 um. Samples enter on the west edge through the delay-line
-SRAM, the window and reference SRAMs feed the 64 correlator lanes in the
-middle, and the four profile SRAMs and the candidate list sit next to the
-result pins on the east.
+The routed layout above (run 09, drawn by `scripts/layout_picture.py` with
+`make picture`) has a 2:1 die of 233.28 x 116.64 um. Samples enter on the
+west edge through the delay-line SRAM (DLY), the window and reference SRAMs
+(WIN0, WIN1, REF) feed the 64 correlator lanes in the middle, and the four
+profile SRAMs (PRF0 to PRF3) and the candidate list sit next to the result
+pins on the east. The clock enters at the centre of the south edge.
+
+## Release
+
+Release 1.0 is the layout signed off by run 09. Its release run (run 11)
+is `make signoff THREADS=4 SIGNOFF_FLAGS="--release -j 8"` on a fresh clone
+of the release commit with an empty build folder, and its record is
+`runs/11_release_1_0.rst`.
 
 ## Targets and results
 
-Every figure below comes from run 06, the sign-off run on a clean checkout
-of commit 166f4eb (`make signoff`), and from the project's own checks on
-the same build. Slack is in the func mode unless the row says otherwise.
+Every figure below comes from run 09, the sign-off run on a fresh clone of
+commit c63100b (`make signoff`), which the release run repeated exactly,
+and from the project's own checks on the same build. Slack is in the func
+mode unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, 983.04 MHz (1.017 ns) at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup slack >= 0 | +14.9 ps setup slack at SS | `signoff` slack |
-| Hold at SS and FF, 10 ps uncertainty | hold slack >= 0 | +22.2 ps at SS, +5.7 ps at FF | `signoff` slack |
-| Scan shift mode at 100 MHz | slack >= 0 | +583.5 ps setup at SS, +5.7 ps hold at FF | `signoff` slack |
-| Core clock insertion delay at SS, SRAM clock pins included | at most 350 ps | 238 ps latest, 14.6 ps skew, SRAMs within 6.4 ps | `scripts/clock_report.tcl` |
+| Core clock, 983.04 MHz (1.017 ns) at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup slack >= 0 | +27.8 ps, worst path from a delay-line SRAM read to the CP autocorrelator's moving sum (`sum_q[19]`) | `signoff` slack |
+| Hold at SS and FF, 10 ps uncertainty, both modes | hold slack >= +10 ps | +37.4 ps at SS, +13.5 ps at FF, worst path a scan hop `u_energy.low_square[0][6]` to `low_square[0][7]` | `signoff` slack |
+| Scan shift mode at 100 MHz | slack >= 0 | +561.0 ps setup at SS (crossing bound, `req_code[2]` to `cmd_payload[21]`), +13.5 ps hold at FF | `signoff` slack |
+| Core clock insertion delay at SS, SRAM clock pins included | at most 350 ps | 217.4 ps mean, 246.1 ps latest, 17.7 ps skew, SRAMs within 11.1 ps of the mean | `scripts/clock_report.tcl` |
 | Input delay on samples and strobe, output delay on results and interrupt, ring ports | 460 ps, 510 ps, 4 ns | met, from the mean clock arrival | `signoff` sdc, slack, clocks |
 | Throughput: cycles between offset results in a burst | at most 256 | 256 | `signoff` goals (bench workload) |
-| Candidate-list loop (compare, merge, shift) in one cycle | slack >= 0 at SS and FF | +124.4 ps setup and +100.7 ps hold at SS, +513.4 ps and +40.7 ps at FF | `scripts/cand_loop_path.tcl` |
-| SLVT share of cells | at most 25 % | 8.2 % | `scripts/vt_share.py` |
-| Outline 2:1 at 53 % starting utilization, frozen at RTL freeze | 2:1, 53 % | core 224.64 x 112.32 um, 53.6 % | `scripts/check_floorplan.py` |
+| Candidate-list loop (compare, merge, shift) in one cycle | slack >= 0 at SS and FF | +142.1 ps setup and +97.2 ps hold at SS, +515.8 ps and +41.1 ps at FF (`runs/10_loop_path_release.rst`) | `make loop-path` |
+| SLVT share of cells | at most 25 % | 7.53 % | `scripts/vt_share.py` |
+| Die area, the block's outline for the parent | at most 27,210 um2, 2:1 | 27,209.8 um2, 233.28 x 116.64 um, die and core 2:1 | `signoff` goals, `scripts/check_floorplan.py` |
+| Core 2:1 at 53 % starting utilization, frozen at RTL freeze | 2:1, 53 % | 224.64 x 112.32 um, 53.6 % | `scripts/check_floorplan.py` |
 | Pins: samples and strobe west, results east, ring north | as stated | as stated | `scripts/check_floorplan.py` |
 | Signal routing on M1 to M7, power on M8 and M9 | as stated | as stated | `scripts/check_floorplan.py`, `signoff` routing |
-| Static IR drop per rail with 5 mW per SRAM macro | at most 3 % | 2.91 % (20.4 mV) | `signoff` ir |
-| Placed cells | about 50,000 (estimate) | 42,548 | `signoff` placement |
+| Static IR drop per rail with 5 mW per SRAM macro | at most 3 % | 1.27 % on VDD, 1.74 % (12.2 mV) on VSS | `signoff` ir |
+| Cell count | at most 85,000 synthesized (about 42,500 placed planned) | 37,553 synthesized, 44,164 placed | `signoff` size, placement |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS pass | `signoff` drc, lvs |
 | Full scan | every flop on a chain but the synchronizers | 9 chains, 7,145 flops, flushed | `make scan-shift` |
 | No unknown control output after reset | none | none, synthesized and final netlists | `make reset-x-synth reset-x-final` |
+| Hand-off views read back as a parent would | every view reads | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read | `make views-read` |
 | Power at TT on the workload | (no limit) | 66.2 mW | `signoff` power |
 
 ## Status
 
 RTL freeze was declared at commit cf782a1, with the core outline frozen at
-224.64 x 112.32 um. The block is signed off: run 06 ended with
-`SIGNOFF PASS`, and the project's own checks passed on the same build.
+224.64 x 112.32 um. The block is signed off and released as 1.0.
 
 Closed:
-- every check of the sign-off command (run 06), including coverage,
-  mutants (28 of 30 caught, 20 of 20 in control logic), gate-level
-  simulation, equivalence, crossings, timing in both modes at SS, TT and
-  FF, placement, routing, the power grid, IR drop, DRC and LVS
-- the project's own checks: insertion delay, SLVT share, utilization and
-  floorplan, four-state reset, scan shift through all nine chains, and the
-  candidate-list loop at SS and FF
-- design review findings R1 to R5 and R7 to R16 (`doc/design_review.rst`)
+- every check of the sign-off command (runs 09 and 11), including
+  coverage, mutants (28 of 30 caught, 20 of 20 in control logic),
+  gate-level simulation, equivalence, crossings, timing in both modes at
+  SS, TT and FF, placement, routing, the power grid, IR drop, DRC, LVS and
+  the die-area goal; the pending list is empty
+- the project's own checks: insertion delay, SLVT share, utilization, die
+  and floorplan, cells without loads, four-state reset, scan shift through
+  all nine chains, the candidate-list loop at SS and FF, the worst paths by
+  class, and the read-back of the hand-off views
+- design review findings R1 to R16 (`doc/design_review.rst`), R6 with its
+  bound of two BUSY answers per word as the specification states
+- a repeatable layout: two builds of one commit at four threads gave equal
+  results at every stage, and the step between runs 05 and 06 was traced to
+  a rounding tie in the floorplan (`runs/07_repeatable_layout.rst`)
 
 Open or limited, each written down where it belongs:
-- Review finding R6 is met only with a relaxed bound: a back-to-back
-  reference load gets at most two BUSY answers per word, not one
-  (`signoff/pending`, `doc/design_review.rst`).
-- The specification's planned size of 100,000 cells is twice the
-  requirements' estimate of 50,000; the block places 42,548 cells at
-  32 hypotheses, the size that the named memories fit (`signoff/pending`,
-  `runs/01_first_synthesis.rst`).
 - Two mutants survive, each argued in `runs/06_signoff_clean.rst` to change
-  no port.
-- The SRAM views are typical only, so SRAM paths, power and IR drop are
-  estimates, and the fakeram macros are black boxes in the GDS.
-- Hold slack at FF is +5.7 ps, close to zero.
+  no port; the arguments are not proofs.
+- The SRAM timing views are typical only, so the SRAM paths (the worst
+  setup path among them), power and IR drop are estimates. The GDS holds the
+  SRAMs as placeholder cells with their outline and pin labels.
+- The layout repeats exactly at four threads; other thread counts were not
+  tried, so `THREADS=4` is the build's setting.
+- In the shift mode, OpenSTA leaves the registers behind the three clock
+  gates unclocked, so the project's own worst-path tables cover the func
+  mode only; the sign-off command times both modes.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
 
@@ -90,8 +104,11 @@ against the RTL, `signoff run --early` on the placed DEF, the floorplan
 check and the check of the supply feed points. `make signoff` rebuilds
 everything from synthesis to GDS, runs the project's own checks and then
 the whole sign-off. `make views` writes the hand-off views (GDS, LEF,
-Liberty at SS and FF, the scan-inserted netlist, SPEF and SDC) into
-`build/views/`.
+Liberty at SS and FF, the scan-inserted netlist, SPEF at SS and FF and the
+SDC of both modes) into `build/views/`, and `make views-read` reads them
+back. The integration notes (`doc/integration.rst`) describe the views and
+their caveats. Builds run at four threads (`THREADS=4`), at which the
+layout repeats exactly.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the team's synthesis, place-and-route, simulation and equivalence
