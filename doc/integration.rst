@@ -13,7 +13,8 @@ eight SRAM macros inside it. The ports and registers are specified in the
 Adwa-SRCH interface, and the function, floorplan and budgets in the
 Adwa-SRCH specification. These notes give what the parent level needs from
 release 1.0. Every figure names the run that measured it, and the runs are
-listed in the project's run table.
+listed in the project's run table. Run 09 signed off the released layout,
+and the release run (run 11) rebuilt it with equal results at every stage.
 
 1 Outline and pins
 ==================

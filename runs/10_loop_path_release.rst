@@ -13,7 +13,9 @@ its compare, repeat match and shift must close in one cycle. This record
 gives the worst setup and hold path between the list's entry registers
 (``u_back.u_cand_list.entry_*``, 368 flops, D pins only) on the layout of
 run 09, the final layout (``6_final``) of a fresh clone of commit c63100b.
-@RELEASE-COMPARE@
+The release run (run 11, commit b9f9b9a) rebuilt the same layout: its
+stage results equal run 09's file for file, and its own ``make loop-path``
+printed the same summary lines, so these figures hold for release 1.0.
 
 The run-09 figures come from ``make loop-path``, which ran within the
 project's own checks of the run-09 sign-off and timed the router's netlist
@@ -214,9 +216,7 @@ setup path into the list at both corners.
 Unchecked
 =========
 
-The loop was not timed at TT or in the shift mode. The figures belong to the
-run-09 layout, and the release layout is only covered once it has been
-confirmed identical. The sign-off lists hold paths between these flops
+The loop was not timed at TT or in the shift mode. The sign-off lists hold paths between these flops
 through the scan inputs (``entry_angle[1][9]`` to the SI pin of
 ``entry_hyp[1][3]``, +50.7 ps at SS and +15.2 ps at FF), which belong to
 the scan chain and are not reported here. The whole-design figures were

@@ -11,14 +11,72 @@
 Release 1.0 is the layout that run 09 signed off, with the documents and
 records that describe it. The release run is ``make signoff THREADS=4
 SIGNOFF_FLAGS="--release -j 8"`` on a fresh clone of the release commit
-with an empty build folder. It rebuilt synthesis, the layout and the views,
+(b9f9b9a) with an empty build folder. It rebuilt synthesis, the layout and the views,
 ran the project's own checks, and then the whole sign-off with the release
 bars, which compare the run's figures with ``runs/signoff.csv`` of run 09.
 
 Report
 ======
 
-@REPORT@
+The run took 39 min 15 s, and ``report.json`` marks it as a release run
+with no check left unrun. The sign-off report ends as follows.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS adwa_srch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with those that run 09 wrote,
+and found all 16 within their bound. The stage results of the two runs were
+compared with ``scripts/compare_builds.py`` and are equal, file for file,
+from the synthesized netlist to ``6_final.def``, so every figure of run 09
+and of its records holds for the release. The project's own checks printed
+these lines.
+
+.. code-block:: text
+
+   Summary SS: setup 142.1 ps over 20 cells (RVT 7 LVT 2 SLVT 11), hold 97.2 ps over 3 cells (RVT 1 LVT 2 SLVT 0)
+   Summary FF: setup 515.8 ps over 20 cells (RVT 5 LVT 2 SLVT 13), hold 41.1 ps over 4 cells (RVT 4 LVT 0 SLVT 0)
+   READ VIEWS SS: PASS
+   READ VIEWS FF: PASS
+   READ VIEWS LAYOUT: PASS
+   RESET X CHECK PASS: 3410 samples known
+   SCAN SHIFT PASS: 9 chains, longest 851 flops, 2818 bits checked
+   vt_share: PASS: 44164 cells, SLVT 3326 (7.53 %), LVT 7152 (16.19 %), RVT 33686 (76.27 %), limit 25.00 % SLVT
+   utilization: PASS: 53.59 % (cells 5796.18 um2, macros 7724.64 um2, core 224.64 x 112.32 um, expected 53.00 +- 1.00 %)
 
 Hand-off views
 ==============

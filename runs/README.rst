@@ -140,13 +140,13 @@ that decided something.
      - 6,417
      - `10 Candidate-list loop on the release layout <10_loop_path_release.rst>`_
    * - 11
-     - release 1.0
-     - clean checkout to GDS, sign-off with the release bars
-     - @R11SETUP@
+     - b9f9b9a
+     - release 1.0: clean checkout to GDS, sign-off with the release bars, SIGNOFF PASS
+     - +27.8
      - 0
-     - @R11HOLD@
+     - +13.5 (FF)
      - 0
      - 0
-     - @R11CELLS@
-     - @R11AREA@
+     - 44,164
+     - 6,417
      - `11 Release 1.0 <11_release_1_0.rst>`_

@@ -13,7 +13,7 @@ macros and full scan.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout above (run 09, drawn by `scripts/layout_picture.py` with
+The routed layout above (run 09, the release layout, drawn by `scripts/layout_picture.py` with
 `make picture`) has a 2:1 die of 233.28 x 116.64 um. Samples enter on the
 west edge through the delay-line SRAM (DLY), the window and reference SRAMs
 (WIN0, WIN1, REF) feed the 64 correlator lanes in the middle, and the four
@@ -22,16 +22,18 @@ pins on the east. The clock enters at the centre of the south edge.
 
 ## Release
 
-Release 1.0 is the layout signed off by run 09. Its release run (run 11)
-is `make signoff THREADS=4 SIGNOFF_FLAGS="--release -j 8"` on a fresh clone
-of the release commit with an empty build folder, and its record is
-`runs/11_release_1_0.rst`.
+Release 1.0 is commit b9f9b9a (tag `v1.0`). Its release run (run 11) was
+`make signoff THREADS=4 SIGNOFF_FLAGS="--release -j 8"` on a fresh clone of
+that commit with an empty build folder: the project's own checks passed and
+the sign-off command ended `SIGNOFF PASS` with the release bars and nothing
+open. Its stage results equal those of run 09, file for file, so the figures
+below hold for both (`runs/11_release_1_0.rst`).
 
 ## Targets and results
 
-Every figure below comes from run 09, the sign-off run on a fresh clone of
-commit c63100b (`make signoff`), which the release run repeated exactly,
-and from the project's own checks on the same build. Slack is in the func
+Every figure below comes from run 11, the release run on a fresh clone of
+commit b9f9b9a, and equally from run 09 (commit c63100b), which it repeated
+exactly, with the project's own checks on the same build. Slack is in the func
 mode unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
