@@ -5,7 +5,7 @@
 
 # SDC_MODE is func or shift. Each mode is written in a session of its
 # own, so that no constraint of the other mode is left over. The port
-# delays are written as the helper computes them from the propagated
+# delays are written as the constraints compute them from the propagated
 # clock, so they count from the mean register arrival of the final tree.
 set sdc_mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
 if {$sdc_mode ni {func shift}} {
