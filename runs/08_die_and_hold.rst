@@ -18,7 +18,8 @@ parent's flat timing has read hold inside an ASAP7 block 4 to 6 ps worse
 than the block alone. The hold repair now aims at 15 ps after the tree and
 at global route, and at 12 ps in the routed ECO, so that sign-off keeps at
 least 10 ps. Two smaller fixes came with it: the scan stitch removes the
-inverters it leaves without loads (147 in run 06's netlist), and the GDS
+cells it leaves without loads (147 in the final netlist of 3f1ab73, and
+10 unloaded buffers in run 06's), and the GDS
 keeps each SRAM as the kit's LEF abstract.
 
 Run 08 is ``make signoff THREADS=4 SIGNOFF_FLAGS="--record -j 8"`` on a
