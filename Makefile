@@ -33,8 +33,20 @@ CELL_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 SDC_FUNC   := constraints/adwa_srch_func.sdc
 SIGNOFF    := signoff/adwa_srch.toml
 
+# Release 1.1 is an ECO on the 1.0 database, from a patched copy of the
+# sources under build/eco.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_KEY = $(shell python3 -c 'import json; d = json.load(open("eco/design.json")); print($(1))')
+
+ECO_RTL_FILES   := $(call ECO_DESIGN_KEY," ".join(d["files"]))
+ECO_BENCH_FILES := $(call ECO_DESIGN_KEY," ".join(d["bench"]["files"]))
+ECO_SIGNOFF     := signoff/adwa_srch_eco.toml
+
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------
 # Stages
@@ -108,6 +120,8 @@ script-cases:
 	python3 scripts/utilization.py --expect 53 tests/cases/utilization_crowded.def | grep -q 'utilization: FAIL'
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --expect-fail macro_gaps,orientation,pin_sides,chains,dead_cells,layers
 	python3 scripts/check_floorplan.py tests/cases/floorplan_die_1963.def --expect-fail die,aspect
+	python3 scripts/check_floorplan.py tests/cases/floorplan_spare.def --expect-fail dead_cells \
+	  | grep '^FAIL  dead_cells  *1 logic cells drive no load: stray_nand2 (1 unused spare cells excepted)$$' > /dev/null
 	! python3 scripts/power_sources.py tests/cases/utilization_crowded.def $(BUILD)/power_bad.toml
 	@echo "script cases: every bad input rejected"
 
@@ -175,6 +189,62 @@ loop-path: views
 # (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
 signoff: own-checks
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------
+
+.PHONY: eco-src eco-synth eco-bench eco-start eco-change eco-timing eco-final eco-views
+
+# The patched copy: the frozen RTL and bench with the ECO's patches applied
+$(eval $(call content_stamp,eco_src,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)))
+$(ECO_SRC)/.patched: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch_file || exit 1; done
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/.patched
+
+eco-src: $(ECO_SRC)/.patched
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+# Every run of the patched bench, as for the frozen one
+eco-bench: $(ECO_BENCH_DIR)/V$(BENCH_TOP)
+	@python3 -c 'import json; [print(run) for run in json.load(open("eco/design.json"))["bench"]["plusargs"]]' \
+	  > $(ECO_BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  log=$(ECO_BENCH_DIR)/run_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 120 $(ECO_BENCH_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$plusargs"; \
+	  else \
+	    echo "FAIL $$plusargs (see $$log)"; failed=1; \
+	  fi; \
+	done < $(ECO_BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# The start of the ECO is the 1.0 database, rebuilt from the frozen
+# sources and held to the checksum of the release's final DEF.
+$(ECO_PNR_DIR)/6_release.def: $(PNR_DIR)/6_final.def eco/release_1_0.sha256 scripts/def_checksum.py
+	@mkdir -p $(@D)
+	python3 scripts/def_checksum.py $< --expect eco/release_1_0.sha256
+	cp $(PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_release.odb
+	cp $< $@
+
+eco-start: $(ECO_PNR_DIR)/6_release.def
+
+eco-change: $(ECO_PNR_DIR)/7_1_change.def
+
+eco-timing: $(ECO_PNR_DIR)/7_2_timing.def
+
+eco-final: $(ECO_PNR_DIR)/6_final.def
+
+ECO_VIEW_FILES = $(addprefix $(ECO_VIEW_DIR)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+eco-views: $(ECO_VIEW_FILES)
 
 # ----------------------------------------------------------------------
 # Check

@@ -330,7 +330,7 @@ def check_pins(report, layout):
     report.result("pin_sides", not wrong and not missing, text or f"{len(layout.pins)} pins on their edges")
 
 
-def check_chains(report, layout):
+def check_chains(report, layout, unused_spares):
     drivers = {}
     loads = {}
     for net, connections in layout.nets.items():
@@ -383,31 +383,50 @@ def check_chains(report, layout):
         lengths.append(len(flops))
 
     scan_flops = {name for name, (master_name, _) in layout.components.items() if master_name.startswith("SDFH")}
+    spare_flops = scan_flops & unused_spares
+    scan_flops -= spare_flops
     if seen != scan_flops:
         problems.append(f"{len(scan_flops - seen)} scan flops on no chain")
     core_lengths = lengths[:CORE_CHAINS]
     if len(core_lengths) == CORE_CHAINS and max(core_lengths) - min(core_lengths) > 1:
         problems.append(f"clk chains unbalanced ({min(core_lengths)} to {max(core_lengths)})")
+    excepted = f" ({len(spare_flops)} unused spare flops excepted)" if spare_flops else ""
     report.result("chains", not problems and len(lengths) == CORE_CHAINS + 1,
-                  "; ".join(problems) or f"9 chains of {', '.join(str(length) for length in lengths)} flops")
+                  "; ".join(problems) or f"9 chains of {', '.join(str(length) for length in lengths)} flops{excepted}")
 
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 NO_LOGIC = ("FILLER", "TAPCELL", "DECAP", "fakeram", "SDFH", "DFF", "ICG", "DHL", "DLL")
 
+# Spare cells wait for a metal-only fix with their inputs tied and their
+# outputs open, so they are the one kind of cell allowed to drive
+# nothing. An unused spare flop is on no scan chain either. A spare
+# taken into use drives a load and is checked like any other cell.
+SPARE_CELLS = "spare_c*"
 
-def check_dead_cells(report, layout):
-    """Every logic cell drives at least one load or port."""
+
+def driving_cells(layout):
     driving = set()
     for connections in layout.nets.values():
         drivers = [instance for instance, pin in connections if instance != "PIN" and pin in OUTPUT_PINS]
         if len(connections) > len(drivers):
             driving.update(drivers)
-    dead = sorted(name for name, (master, _) in layout.components.items()
-                  if not master.startswith(NO_LOGIC) and name not in driving)
+    return driving
+
+
+def unused_spare_cells(layout, driving):
+    return {name for name in layout.components if fnmatch.fnmatchcase(name, SPARE_CELLS) and name not in driving}
+
+
+def check_dead_cells(report, layout, driving, unused_spares):
+    """Every logic cell drives at least one load or port."""
+    logic = {name for name, (master, _) in layout.components.items() if not master.startswith(NO_LOGIC)}
+    dead = sorted(logic - driving - unused_spares)
+    spares = len(logic & unused_spares)
+    excepted = f" ({spares} unused spare cells excepted)" if spares else ""
     report.result("dead_cells", not dead,
-                  f"{len(dead)} logic cells drive no load: {', '.join(dead[:5])}" if dead
-                  else "every logic cell drives a load")
+                  f"{len(dead)} logic cells drive no load: {', '.join(dead[:5])}{excepted}" if dead
+                  else f"every logic cell drives a load{excepted}")
 
 
 def check_settings(report, layout, setup, pdn):
@@ -465,8 +484,10 @@ def main():
         check_utilization(report, layout, core, arguments.netlist, sizes)
         check_macros(report, layout, core, boxes, sizes)
         check_pins(report, layout)
-        check_chains(report, layout)
-        check_dead_cells(report, layout)
+        driving = driving_cells(layout)
+        unused_spares = unused_spare_cells(layout, driving)
+        check_chains(report, layout, unused_spares)
+        check_dead_cells(report, layout, driving, unused_spares)
         check_settings(report, layout, arguments.setup, arguments.pdn)
 
     expected = {check for check in arguments.expect_fail.split(",") if check}

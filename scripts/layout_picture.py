@@ -78,6 +78,11 @@ MACRO_LABELS = [
 ]
 
 
+# A highlighted cell is drawn at least this many pixels wide and high,
+# so that single cells stay visible at README scale.
+HIGHLIGHT_PIXELS = 3
+
+
 def cell_class(name):
     parts = re.split(r"[./]", name)[:-1]
     for levels in (2, 1):
@@ -93,6 +98,51 @@ def macro_label(name):
             return label.format(*match.groups())
     parts = [part for part in re.split(r"[./]", name) if part != "u_macro"]
     return parts[-1].replace("u_", "").upper()
+
+
+# ----------------------------------------------------------------------
+# Highlights
+# ----------------------------------------------------------------------
+
+class Highlight:
+    def __init__(self, label, colour):
+        self.label = label
+        self.colour = colour
+        self.patterns = {}
+        self.matches = {}
+        self.cells = 0
+
+    def add(self, patterns):
+        for pattern in patterns:
+            # Only * is a wildcard, so bus indexes such as [57] match literally.
+            self.patterns[pattern] = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+            self.matches.setdefault(pattern, 0)
+
+    def match(self, name):
+        found = [pattern for pattern, expression in self.patterns.items() if expression.fullmatch(name)]
+        for pattern in found:
+            self.matches[pattern] += 1
+        self.cells += bool(found)
+        return bool(found)
+
+
+def highlight_argument(text):
+    patterns, _, rest = text.partition(":")
+    colour, _, label = rest.partition(":")
+    if not patterns or not label or not re.fullmatch(r"#?[0-9a-fA-F]{6}", colour):
+        raise argparse.ArgumentTypeError(f"'{text}' is not PATTERN:COLOUR:LABEL, such as 'spare_c*:#d62728:spare cells'")
+    return [pattern for pattern in patterns.split(",") if pattern], int(colour.lstrip("#"), 16), label
+
+
+def merge_highlights(arguments):
+    """One legend entry for each label, holding the patterns given for it."""
+    highlights = {}
+    for patterns, colour, label in arguments:
+        highlight = highlights.setdefault(label, Highlight(label, colour))
+        if highlight.colour != colour:
+            raise design_files.FormatError(f"highlight '{label}' is given two colours")
+        highlight.add(patterns)
+    return list(highlights.values())
 
 
 # ----------------------------------------------------------------------
@@ -290,7 +340,7 @@ def text_widths(strings, size):
     return widths
 
 
-def draw(layout, sizes, sites, width):
+def draw(layout, sizes, sites, width, highlights):
     um = layout.units
     die_left, die_bottom, die_right, die_top = layout.die
     die_width = die_right - die_left
@@ -310,6 +360,9 @@ def draw(layout, sizes, sites, width):
         if key == "top":
             rows += [("SRAM macro", "macro"), ("I/O pin", "pin")]
         legend.append((title, rows))
+    if highlights:
+        legend.append(("highlighted", [(highlight.label, ("highlight", index))
+                                       for index, highlight in enumerate(highlights)]))
     widths = text_widths([string for _, rows in legend for string, _ in rows], legend_size)
     column_widths = [swatch + gap + max(widths[string] for string, _ in rows) for _, rows in legend]
     legend_width = sum(column_widths) + spacing * (len(legend) - 1)
@@ -323,6 +376,7 @@ def draw(layout, sizes, sites, width):
     counts = [0] * len(CLASSES)
     skipped = 0
     macros = []
+    marked = []
     for name, master, x, y, orient in layout.components:
         if design_files.is_physical(master):
             skipped += 1
@@ -337,9 +391,24 @@ def draw(layout, sizes, sites, width):
         index = cell_class(name)
         counts[index] += 1
         picture.box(class_layers[index], x, y, x + cell_width, y + cell_height)
+        plain_name = name.replace("\\", "")
+        matched = [number for number, highlight in enumerate(highlights) if highlight.match(plain_name)]
+        if matched:
+            marked.append((matched[0], x + cell_width / 2, y + cell_height / 2, cell_width, cell_height))
 
     if len(macros) < MACRO_COUNT:
         raise design_files.FormatError(f"{len(macros)} SRAM macros found, {MACRO_COUNT} expected")
+    unmatched = [pattern for highlight in highlights for pattern, count in highlight.matches.items() if not count]
+    if unmatched:
+        raise design_files.FormatError(f"no cell matches the highlight pattern {', '.join(unmatched)}")
+
+    # highlighted cells over the unit colours
+    highlight_layers = [picture.layer(highlight.colour, highlight.colour) for highlight in highlights]
+    least = HIGHLIGHT_PIXELS * picture.pixel
+    for index, centre_x, centre_y, cell_width, cell_height in marked:
+        half_width, half_height = max(cell_width, least) / 2, max(cell_height, least) / 2
+        picture.box(highlight_layers[index], centre_x - half_width, centre_y - half_height,
+                    centre_x + half_width, centre_y + half_height)
     clock = [pin for pin in layout.pins if pin[0] == CLOCK_PIN]
     if not clock:
         raise design_files.FormatError(f"no '{CLOCK_PIN}' pin in the PINS section")
@@ -402,6 +471,8 @@ def draw(layout, sizes, sites, width):
                 picture.box(pin_layer, x, y + 0.3 * swatch, x + swatch, y + 0.5 * swatch)
             elif key == "macro":
                 picture.box(macro_layer, x, y, x + swatch, y + 0.8 * swatch)
+            elif isinstance(key, tuple):
+                picture.box(highlight_layers[key[1]], x, y, x + swatch, y + 0.8 * swatch)
             else:
                 picture.box(class_layers[key], x, y, x + swatch, y + 0.8 * swatch)
             picture.text(label_layer, string, x + swatch + gap, y, legend_size)
@@ -432,6 +503,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, metavar="DEF")
     parser.add_argument("--out", required=True, metavar="PNG")
     parser.add_argument("--width", type=int, default=1000, help="image width in pixels")
+    parser.add_argument("--highlight", action="append", default=[], type=highlight_argument,
+                        metavar="PATTERN:COLOUR:LABEL",
+                        help="draw the cells whose names match PATTERN (* is the only wildcard, several "
+                             "patterns are parted by commas) in COLOUR (#rrggbb) over the unit colours, "
+                             "with LABEL in the legend; repeatable")
     options = parser.parse_args()
 
     if db is None:
@@ -449,7 +525,8 @@ def main():
         unknown = sorted({master for _, master, _, _, _ in layout.components if master not in sizes})
         if unknown:
             raise design_files.FormatError(f"masters missing from the LEFs: {', '.join(unknown[:5])}")
-        picture, bounds, counts, skipped, macros = draw(layout, sizes, sites, options.width)
+        highlights = merge_highlights(options.highlight)
+        picture, bounds, counts, skipped, macros = draw(layout, sizes, sites, options.width, highlights)
     except design_files.FormatError as error:
         print(f"layout_picture: FAIL: {error}")
         return 1
@@ -469,6 +546,8 @@ def main():
     print(f"{'fill and tap cells, not drawn':<36} {skipped:>7}")
     print(f"{'SRAM macros':<36} {len(macros):>7}")
     print(f"{'I/O pins':<36} {len(layout.pins):>7}")
+    for highlight in highlights:
+        print(f"{'highlighted: ' + highlight.label:<36} {highlight.cells:>7}")
     print(f"layout_picture: {options.out}, {options.width} x {height} px, {time.time() - start:.1f} s")
     return 0
 

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -106,7 +107,10 @@ def main():
         expected = [f"scan_in[{chain}]" for chain in range(len(scan_in))]
         if sorted(scan_in) != sorted(expected) or sorted(scan_out) != sorted(name.replace("in", "out") for name in expected):
             raise design_files.FormatError(f"{options.netlist}: scan_in and scan_out ports do not match")
-        scan_flops = {instance.name for instance in netlist.top.instances if SCAN_FLOP.match(instance.master)}
+        # Unused spare flops stand off the chains with QN open.
+        scan_flops = {instance.name for instance in netlist.top.instances
+                      if SCAN_FLOP.match(instance.master)
+                      and not (fnmatch.fnmatchcase(instance.name, "spare_c*") and not instance.pins.get("QN"))}
         if not scan_flops:
             raise design_files.FormatError(f"{options.netlist}: no scan flop")
 
