@@ -250,3 +250,41 @@ the RTL closes it. It is listed in the next table.
        rule of R14 is kept as well.
      - r5_core_reset
      - fixed
+
+4 Change after freeze
+=====================
+
+One finding of the 1.0 behaviour led to an RTL change after the freeze. The
+change is the RTL patch of release 1.1, applied as an ECO on the 1.0 layout
+(``eco/saturated_flag_rtl.patch``). It is listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R17
+     - Firmware sets the energy shift of CFG_SEARCH. With a shift too small
+       for the input (case ``sat``, shift 0), energies and profile sums are
+       held at 65535, the list streams hypotheses 0 to 7 of offset 0 in
+       place of the strongest pairs, and no STATUS bit tells firmware.
+     - medium
+     - STATUS bit 15 becomes SATURATED, a sticky core flag set by every
+       energy clamped in stage 4 of the energy unit and by every profile
+       sum that carries. It is cleared by FLAG_CLEAR and a core reset, and
+       an event in the cycle of a FLAG_CLEAR leaves it set.
+     - list_sat (cases ``sat``, ``sat_energy`` and ``sat_profile``)
+     - fixed
+
+The patched testbench drives each kind of saturation alone. Case
+``sat_energy`` saturates every energy of a single burst, and case
+``sat_profile`` keeps every energy below 65535 and carries every sum in its
+second burst. In each, FLAG_CLEAR commands are swept across the 32 events of
+an offset, and the status that each FLAG_CLEAR returns must show the event of
+its own cycle. ``list_sat`` passes on the patched RTL and fails on the 1.0
+RTL, which reads bit 15 as 0.

@@ -214,15 +214,23 @@ Bit     Name             Source    Meaning
 12      STROBE_IGNORED   shadow    sticky, a strobe was ignored
 13      ARM_REFUSED      shadow    sticky, an ARM was refused
 14      REF_REFUSED      shadow    sticky, a REF_WRITE was refused
+15      SATURATED        shadow    sticky, an energy or a profile sum saturated at 65535
 ======= ================ ========= ===========================================================
 
-The core flags (bits 11 to 14) are cleared by FLAG_CLEAR and by a core reset.
+SATURATED is new in release 1.1. In release 1.0 bit 15 is reserved and reads
+0. The flag is set by every energy that the energy unit clamps and by every
+profile sum that carries past 65535, as the Adwa-SRCH specification, section
+4.4, describes. While it is set, entries that read 65535 in the result
+stream are not ordered by strength, and the search can be repeated with a
+larger energy shift.
+
+The core flags (bits 11 to 15) are cleared by FLAG_CLEAR and by a core reset.
 DISCARD is cleared when a FLAG_CLEAR command is accepted into the command
 register, and by a ring reset. A burst counts as completed when the sample
 that starts its offset W - 1 is accepted. ARM clears BURSTS_DONE, and ABORT
 leaves it. After an ABORT of a stream whose first entry was offered, STATUS
 shows ARMED = 0, STREAMING = 1 and DONE_IRQ = 0 until the stream ends. While
-CORE_IN_RESET is 1, bits 3 to 14 read 0, and TIMING and TIMING_MAG keep their
+CORE_IN_RESET is 1, bits 3 to 15 read 0, and TIMING and TIMING_MAG keep their
 last values until the first handshake after the core reset.
 
 While no command waits, the ring side runs a status refresh about every 6

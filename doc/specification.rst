@@ -345,7 +345,8 @@ and the shift field of CFG_SEARCH (0 to 31)::
    E = min(65535, (I0^2 + Q0^2 + I1^2 + Q1^2) >> shift)
 
 The sum is an unsigned 35-bit value, and the shift is logical, which truncates
-toward zero.
+toward zero. Stage 4 of the energy unit shifts and clamps, and every energy
+that it clamps is a SATURATED event (section 4.4).
 
 3.7 Profile
 -----------
@@ -356,6 +357,10 @@ which is bits 16 * slot + 15 to 16 * slot. The new sum is
 min(65535, old + E), where old is taken as 0 when the tag marks the first
 burst. The macro has no write mask, so every write-back replaces only the slot
 of offset j and writes the other seven slots back as they were read.
+
+The accumulate forms old + E in 17 bits, and every sum whose carry is set is
+a SATURATED event. A sum of the first burst never carries. A sum held at
+65535 by an earlier burst carries again with every non-zero energy.
 
 3.8 Candidate list
 ------------------
@@ -505,6 +510,33 @@ For the sample that starts offset W - 1 of the last burst, ``res_valid``
 rises on the 300th ``clk`` edge after the edge that samples its
 ``rx_valid``. This latency, L = 300 cycles, does not depend on the data, W, B
 or the configuration.
+
+4.4 Saturation flag
+-------------------
+
+The energy shift of CFG_SEARCH is set by firmware. A shift too small for the
+input holds energies and profile sums at 65535, and the candidate list can
+then no longer order the strongest pairs. Release 1.1 therefore adds the
+sticky SATURATED flag, STATUS bit 15, as an ECO on the 1.0 layout. In
+release 1.0 the bit is reserved and reads 0. Ports, register addresses and
+stream timing are the same in both releases.
+
+The flag takes its events from the two points in the next table, and the
+cycles are those of section 4.3.
+
+================================= ================================ =========
+Event                             Taken at                         Cycle
+================================= ================================ =========
+energy of hypothesis h clamped    energy unit, stage 4             267 + h
+sum of hypothesis h carried       profile, register after the add  268 + h
+================================= ================================ =========
+
+An event in cycle c sets the flag on the edge that ends cycle c. The flag is
+cleared like the other core flags, by FLAG_CLEAR and by a core reset, and a
+SATURATED event in the cycle of a FLAG_CLEAR leaves it set (section 4.2).
+ABORT leaves it as it is, and no event follows the ABORT cycle. The flag
+reaches STATUS through the shadow of the status word, and the ring side
+clears the shadow's copy during a core reset as it does for bits 11 to 14.
 
 5 Memories
 ==========
@@ -905,7 +937,8 @@ ring_regs             every register, reset values, errors, other nodes' frames,
 resets                each reset alone in mid-traffic, an access in the first cycle after each
 flags_backpressure    OVERRUN, STROBE_IGNORED, REF_REFUSED, random ``res_ready`` stalls across
                       the next strobe
-list_sat              candidate-list ties and repeats, energy and profile saturation
+list_sat              candidate-list ties and repeats, energy and profile saturation, SATURATED
+                      for each kind alone, against FLAG_CLEAR and across a core reset
 cordic                CORDIC quadrants and the timing estimate
 ===================== ===========================================================================
 

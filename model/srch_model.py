@@ -19,7 +19,8 @@ CORDIC_ANGLES = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0
 
 Entry = namedtuple("Entry", "energy hyp offset angle")
 Timing = namedtuple("Timing", "offset angle magnitude")
-SearchResult = namedtuple("SearchResult", "entries timing burst_timing offset_angles offset_magnitudes events")
+SearchResult = namedtuple("SearchResult",
+                          "entries timing burst_timing offset_angles offset_magnitudes events saturation")
 
 
 class ModelRangeError(Exception):
@@ -205,6 +206,51 @@ def profile_add(old, value, first, counter=None):
 
 
 # ----------------------------------------------------------------------
+# Sticky core flags
+# ----------------------------------------------------------------------
+
+# STATUS bit of each flag. SATURATED is new in release 1.1, and bit 15 reads 0 in 1.0.
+FLAG_BITS = {
+    "overrun": 11,
+    "strobe_ignored": 12,
+    "arm_refused": 13,
+    "ref_refused": 14,
+    "saturated": 15,
+}
+
+
+class CoreFlags:
+    # One clock() call is one core cycle. A flag event in the cycle of a FLAG_CLEAR leaves the flag set.
+
+    def __init__(self):
+        self.raised = set()
+
+    def clock(self, events=(), flag_clear=False):
+        events = set(events)
+        unknown = events - set(FLAG_BITS)
+        if unknown:
+            raise ValueError("unknown flag events %s" % sorted(unknown))
+        if flag_clear:
+            self.raised = events
+        else:
+            self.raised |= events
+
+    def core_reset(self):
+        self.raised = set()
+
+    def status(self):
+        return sum(1 << FLAG_BITS[name] for name in self.raised)
+
+
+def saturated_burst(result):
+    # First burst with an energy or profile saturation, or None
+    for burst, offsets in enumerate(result.saturation):
+        if any(energy_mask or profile_mask for energy_mask, profile_mask in offsets):
+            return burst
+    return None
+
+
+# ----------------------------------------------------------------------
 # Candidate list
 # ----------------------------------------------------------------------
 
@@ -269,7 +315,8 @@ def check_config(increment, window, bursts, shift, samples, t0_list):
         raise ValueError("samples end before the last offset")
 
 
-def run_search(increment, window, bursts, shift, ref_words, samples, t0_list):
+def run_search(increment, window, bursts, shift, ref_words, samples, t0_list, flags=None):
+    # A CoreFlags given as flags is clocked once per hypothesis, in the order the energy unit delivers them
     check_config(increment, window, bursts, shift, samples, t0_list)
     events = Counter()
     signs = reference_signs(ref_words)
@@ -282,6 +329,7 @@ def run_search(increment, window, bursts, shift, ref_words, samples, t0_list):
     burst_timing = []
     offset_angles = []
     offset_magnitudes = []
+    saturation = []
 
     for burst, t0 in enumerate(t0_list):
         first = burst == 0
@@ -289,6 +337,7 @@ def run_search(increment, window, bursts, shift, ref_words, samples, t0_list):
         best = Timing(0, 0, 0)
         angles = []
         magnitudes = []
+        burst_saturation = []
 
         for offset in range(window):
             newest = t0 + offset + PERIOD - 1
@@ -299,23 +348,42 @@ def run_search(increment, window, bursts, shift, ref_words, samples, t0_list):
                 best = Timing(offset, angle, magnitude)
 
             lanes = correlate(derotated[t0 + offset:newest + 1], signs)
+            energy_mask = 0
+            profile_mask = 0
             for hyp, lane in enumerate(lanes):
+                energy_clamps = events["energy_clamp"]
+                profile_clamps = events["profile_clamp"]
                 value = energy(*lane, shift, events)
                 total = profile_add(profile.get((hyp, offset), 0), value, first, events)
                 profile[(hyp, offset)] = total
+
+                # SATURATED events, from energy unit stage 4 and the profile's accumulate
+                saturated = False
+                if events["energy_clamp"] > energy_clamps:
+                    energy_mask |= 1 << hyp
+                    saturated = True
+                if events["profile_clamp"] > profile_clamps:
+                    profile_mask |= 1 << hyp
+                    saturated = True
+                if flags is not None:
+                    flags.clock({"saturated"} if saturated else ())
+
                 if last:
                     if offset == 0 and hyp == 0:
                         candidates.clear()
                     events[candidates.insert(total, hyp, offset, angle)] += 1
+            burst_saturation.append((energy_mask, profile_mask))
 
         burst_timing.append(best)
+        saturation.append(burst_saturation)
         offset_angles = angles
         offset_magnitudes = magnitudes
 
     entries = list(candidates.entries)
     if len(entries) != LIST_LENGTH:
         raise ModelRangeError("list holds %d entries at the end" % len(entries))
-    return SearchResult(entries, burst_timing[-1], burst_timing, offset_angles, offset_magnitudes, events)
+    return SearchResult(entries, burst_timing[-1], burst_timing, offset_angles, offset_magnitudes, events,
+                        saturation)
 
 
 def search(increment, window, bursts, shift, ref_words, samples, t0_list):

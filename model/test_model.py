@@ -124,6 +124,76 @@ def test_profile_saturation():
 
 
 # ----------------------------------------------------------------------
+# SATURATED flag
+# ----------------------------------------------------------------------
+
+SATURATED = 1 << 15
+ALL_HYPOTHESES = (1 << model.HYPOTHESES) - 1
+
+
+def test_flag_set_hold_and_clear():
+    flags = model.CoreFlags()
+    assert flags.status() == 0
+    flags.clock({"saturated"})
+    flags.clock()
+    assert flags.status() == SATURATED
+    flags.clock({"strobe_ignored"})
+    assert flags.status() == SATURATED | 1 << 12
+    flags.clock(flag_clear=True)
+    assert flags.status() == 0
+
+
+def test_flag_event_wins_over_clear():
+    flags = model.CoreFlags()
+    flags.clock({"saturated", "overrun"})
+    flags.clock({"saturated"}, flag_clear=True)
+    assert flags.status() == SATURATED
+    flags.core_reset()
+    assert flags.status() == 0
+
+
+def test_flag_names():
+    try:
+        model.CoreFlags().clock({"saturate"})
+    except ValueError:
+        return
+    raise AssertionError("unknown flag accepted")
+
+
+def tone_search(shift, bursts, flags=None):
+    # Derotated (70, 0) and (0, 70) against an all-zero reference: every energy is 19600 << (16 - shift)
+    window = 2
+    t0_list = [5 + burst * (window + model.PERIOD - 1) for burst in range(bursts)]
+    samples = [(1120, 0, 0, 1120)] * (t0_list[-1] + window + model.PERIOD - 1)
+    return model.run_search(0, window, bursts, shift, [0] * model.PERIOD, samples, t0_list, flags)
+
+
+def test_energy_saturation_sets_flag():
+    flags = model.CoreFlags()
+    result = tone_search(14, 1, flags)
+    assert result.saturation == [[(ALL_HYPOTHESES, 0)] * 2]
+    assert model.saturated_burst(result) == 0
+    assert flags.status() == SATURATED
+
+
+def test_profile_saturation_sets_flag():
+    flags = model.CoreFlags()
+    result = tone_search(15, 2, flags)
+    assert result.saturation == [[(0, 0)] * 2, [(0, ALL_HYPOTHESES)] * 2]
+    assert model.saturated_burst(result) == 1
+    assert [entry.energy for entry in result.entries] == [65535] * 8
+    assert flags.status() == SATURATED
+
+
+def test_no_saturation_leaves_flag():
+    flags = model.CoreFlags()
+    result = tone_search(16, 2, flags)
+    assert result.entries[0].energy == 39200
+    assert model.saturated_burst(result) is None
+    assert flags.status() == 0
+
+
+# ----------------------------------------------------------------------
 # Candidate list
 # ----------------------------------------------------------------------
 
