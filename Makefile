@@ -144,16 +144,22 @@ own-checks: views $(BUILD)/reports/clock_report.txt loop-path views-read worst-p
 # The hand-off views read back as a parent would: at SS and FF the netlist
 # with its SPEF and the func constraints, then the Liberty model inside a
 # small parent netlist, and the GDS and LEF against the netlist
-views-read: views
-	mkdir -p $(BUILD)/reports
-	CORNER=SS VIEW_DIR=$(VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
-	  > $(BUILD)/reports/views_read_SS.txt 2>&1 || { tail -n 1 $(BUILD)/reports/views_read_SS.txt; exit 1; }
-	CORNER=FF VIEW_DIR=$(VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
-	  > $(BUILD)/reports/views_read_FF.txt 2>&1 || { tail -n 1 $(BUILD)/reports/views_read_FF.txt; exit 1; }
-	VIEW_DIR=$(VIEW_DIR) $(PYTHON_EXE) scripts/read_views.py \
-	  > $(BUILD)/reports/views_read_layout.txt 2>&1 || { tail -n 1 $(BUILD)/reports/views_read_layout.txt; exit 1; }
-	@grep -h '^READ VIEWS' $(BUILD)/reports/views_read_SS.txt $(BUILD)/reports/views_read_FF.txt \
-	  $(BUILD)/reports/views_read_layout.txt
+# The report targets read the 1.0 views unless REPORT_VIEWS,
+# REPORT_VIEW_DIR and REPORT_DIR name another build's.
+REPORT_VIEWS    ?= views
+REPORT_VIEW_DIR ?= $(VIEW_DIR)
+REPORT_DIR      ?= $(BUILD)/reports
+
+views-read: $(REPORT_VIEWS)
+	mkdir -p $(REPORT_DIR)
+	CORNER=SS VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
+	  > $(REPORT_DIR)/views_read_SS.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_SS.txt; exit 1; }
+	CORNER=FF VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
+	  > $(REPORT_DIR)/views_read_FF.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_FF.txt; exit 1; }
+	VIEW_DIR=$(REPORT_VIEW_DIR) $(PYTHON_EXE) scripts/read_views.py \
+	  > $(REPORT_DIR)/views_read_layout.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_layout.txt; exit 1; }
+	@grep -h '^READ VIEWS' $(REPORT_DIR)/views_read_SS.txt $(REPORT_DIR)/views_read_FF.txt \
+	  $(REPORT_DIR)/views_read_layout.txt
 
 # Worst setup path at SS and hold path at FF of the func mode, overall and
 # by endpoint class. In shift, OpenSTA passes no rising edge through a
@@ -162,13 +168,13 @@ views-read: views
 # therefore read from the sign-off command's own reports.
 WORST_PATH_RUNS := func_SS func_FF
 
-worst-paths: views
-	mkdir -p $(BUILD)/reports
+worst-paths: $(REPORT_VIEWS)
+	mkdir -p $(REPORT_DIR)
 	@failed=0; \
 	for run in $(WORST_PATH_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
-	  report=$(BUILD)/reports/worst_paths_$${mode}_$${corner}.txt; \
-	  VIEW_DIR=$(VIEW_DIR) MODE=$$mode CORNER=$$corner \
+	  report=$(REPORT_DIR)/worst_paths_$${mode}_$${corner}.txt; \
+	  VIEW_DIR=$(REPORT_VIEW_DIR) MODE=$$mode CORNER=$$corner \
 	    sta -no_splash -threads 4 -exit scripts/worst_paths.tcl > $$report 2>&1 || failed=1; \
 	  tail -n 1 $$report; \
 	done; \
@@ -179,16 +185,17 @@ picture: $(PNR_DIR)/6_final.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout.png --width 1000
 
 # Worst path of the candidate-list loop at SS and FF, with the Vt of every cell
-loop-path: views
-	mkdir -p $(BUILD)/reports
-	CORNER=SS sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(BUILD)/reports/loop_path_SS.txt
-	CORNER=FF sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(BUILD)/reports/loop_path_FF.txt
-	@grep -h '^Summary' $(BUILD)/reports/loop_path_SS.txt $(BUILD)/reports/loop_path_FF.txt
+loop-path: $(REPORT_VIEWS)
+	mkdir -p $(REPORT_DIR)
+	CORNER=SS VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_SS.txt
+	CORNER=FF VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_FF.txt
+	@grep -h '^Summary' $(REPORT_DIR)/loop_path_SS.txt $(REPORT_DIR)/loop_path_FF.txt
 
-# Every level from a clean checkout to GDS, then the sign-off command
+# Every level from a clean checkout to GDS, the 1.0 database and the 1.1
+# ECO on it, then the sign-off command on release 1.1
 # (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
-signoff: own-checks
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
+signoff: own-checks-eco
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------
 # Release 1.1 ECO
@@ -245,6 +252,53 @@ eco-final: $(ECO_PNR_DIR)/6_final.def
 
 ECO_VIEW_FILES = $(addprefix $(ECO_VIEW_DIR)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
 eco-views: $(ECO_VIEW_FILES)
+
+# ----------------------------------------------------------------------
+# Release 1.1 checks and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: own-checks-eco eco-paths signoff-1.0 picture-eco
+
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_REPORT_DIR := $(ECO_DIR)/reports
+ECO_REPORTS    := REPORT_VIEWS=eco-views REPORT_VIEW_DIR=$(ECO_VIEW_DIR) REPORT_DIR=$(ECO_REPORT_DIR)
+
+# Worst setup path at SS and hold path at FF into, out of and through the
+# ECO's cells
+eco-paths: eco-views
+	mkdir -p $(ECO_REPORT_DIR)
+	CORNER=SS VIEW_DIR=$(ECO_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/eco_paths.tcl \
+	  > $(ECO_REPORT_DIR)/eco_paths_SS.txt 2>&1 || { tail -n 1 $(ECO_REPORT_DIR)/eco_paths_SS.txt; exit 1; }
+	CORNER=FF VIEW_DIR=$(ECO_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/eco_paths.tcl \
+	  > $(ECO_REPORT_DIR)/eco_paths_FF.txt 2>&1 || { tail -n 1 $(ECO_REPORT_DIR)/eco_paths_FF.txt; exit 1; }
+	@sed -n '/^ECO PATHS/,$$p' $(ECO_REPORT_DIR)/eco_paths_SS.txt $(ECO_REPORT_DIR)/eco_paths_FF.txt
+
+# The own checks of release 1.1: the start equal to the release, the
+# final netlist equal to the patched RTL and told apart from the frozen
+# one, the four-state and scan runs, the SLVT share, the floorplan and
+# chain checks with the spare cells, the clock report, and the loop-path,
+# view read-back, worst-path and ECO-path tables of the ECO's views.
+own-checks-eco: eco-views $(ECO_REPORT_DIR)/clock_report.txt $(BUILD)/eco_eq.pass
+	python3 scripts/def_checksum.py $(PNR_DIR)/6_final.def --expect eco/release_1_0.sha256
+	$(MAKE) eco-eq-case
+	$(MAKE) reset-x-synth SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) reset-x-final FINAL_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	python3 scripts/vt_share.py --limit 25 $(ECO_PNR_DIR)/6_final.def
+	python3 scripts/check_floorplan.py $(ECO_PNR_DIR)/6_final.def
+	$(MAKE) loop-path views-read worst-paths $(ECO_REPORTS)
+	$(MAKE) eco-paths
+
+# The README's picture of release 1.1, with the spare clusters and the
+# ECO's cells marked
+ECO_NEW_CELLS := eco_sat_*,u_back.u_energy.out_saturated*,u_back.u_profile.sum_saturated*,u_search_ctrl.saturated_flag*,u_cmd_core.status_held[57]*,u_reg_bank.shadow[57]*
+picture-eco: $(ECO_PNR_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout.png --width 1000 \
+	  --highlight 'spare_c*:#ff00ff:spare cells' --highlight '$(ECO_NEW_CELLS):#00c000:SATURATED flag (1.1)'
+
+# Release 1.0 as it was signed off, from its frozen sources
+signoff-1.0: own-checks
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------
 # Check

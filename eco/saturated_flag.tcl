@@ -81,15 +81,15 @@ set new_cells {
   u_search_ctrl.saturated_flag$_DFF_P_   SDFHx1_ASAP7_75t_R      u_search_ctrl.ref_refused_flag$_DFF_P_    {D eco_sat_flag_next QN eco_sat_flag_n}
   eco_sat_event_or                       NAND2x1_ASAP7_75t_R     u_search_ctrl.ref_refused_flag$_DFF_P_    {A eco_sat_energy_event_n B eco_sat_sum_event_n Y eco_sat_event}
   eco_sat_flag_keep                      NOR2x1_ASAP7_75t_R      u_search_ctrl.ref_refused_flag$_DFF_P_    {A eco_sat_flag_n B u_search_ctrl._172_ Y eco_sat_flag_kept}
-  eco_sat_flag_next                      OA21x2_ASAP7_75t_R      u_search_ctrl.ref_refused_flag$_DFF_P_    {A1 eco_sat_event A2 eco_sat_flag_kept B net624 Y eco_sat_flag_next}
+  eco_sat_flag_mux                       OA21x2_ASAP7_75t_R      u_search_ctrl.ref_refused_flag$_DFF_P_    {A1 eco_sat_event A2 eco_sat_flag_kept B net624 Y eco_sat_flag_next}
   eco_sat_flag_inv                       INVx1_ASAP7_75t_R       u_cmd_core.status_held[10]$_DFFE_PP_      {A eco_sat_flag_n Y eco_sat_flag}
   u_cmd_core.status_held[57]$_DFFE_PP_   SDFHx1_ASAP7_75t_R      u_cmd_core.status_held[10]$_DFFE_PP_      {D eco_sat_held_next QN eco_sat_held_n}
   eco_sat_held_inv                       INVx1_ASAP7_75t_R       u_cmd_core.status_held[10]$_DFFE_PP_      {A eco_sat_held_n Y eco_sat_held}
   eco_sat_held_and                       AND2x2_ASAP7_75t_R      u_cmd_core.status_held[10]$_DFFE_PP_      {A eco_sat_flag B net1576 Y eco_sat_held_load}
-  eco_sat_held_next                      AO21x1_ASAP7_75t_R      u_cmd_core.status_held[10]$_DFFE_PP_      {A1 eco_sat_held A2 net1556 B eco_sat_held_load Y eco_sat_held_next}
+  eco_sat_held_mux                       AO21x1_ASAP7_75t_R      u_cmd_core.status_held[10]$_DFFE_PP_      {A1 eco_sat_held A2 net1556 B eco_sat_held_load Y eco_sat_held_next}
   u_reg_bank.shadow[57]$_DFFE_PP_        SDFHx1_ASAP7_75t_R      u_reg_bank.shadow[10]$_DFFE_PP_           {D eco_sat_shadow_next QN eco_sat_shadow_n}
   eco_sat_shadow_keep                    NOR2x1_ASAP7_75t_R      u_reg_bank.shadow[10]$_DFFE_PP_           {A eco_sat_shadow_n B u_reg_bank._0424_ Y eco_sat_shadow_kept}
-  eco_sat_shadow_next                    AO21x1_ASAP7_75t_R      u_reg_bank.shadow[10]$_DFFE_PP_           {A1 _1282_ A2 eco_sat_held B eco_sat_shadow_kept Y eco_sat_shadow_next}
+  eco_sat_shadow_mux                     AO21x1_ASAP7_75t_R      u_reg_bank.shadow[10]$_DFFE_PP_           {A1 _1282_ A2 eco_sat_held B eco_sat_shadow_kept Y eco_sat_shadow_next}
   eco_sat_read_nor                       NOR3x1_ASAP7_75t_R      u_ring_node._258_                         {A eco_sat_shadow_n B u_ring_node._004_ C net1878 Y eco_sat_read}
   eco_sat_read_or                        OR2x2_ASAP7_75t_R       u_ring_node._258_                         {A u_ring_node._103_ B eco_sat_read Y eco_sat_ring_out_next}
 }

@@ -23,7 +23,7 @@ if {[info exists ::env(LOOP_REGISTERS)]} {
 }
 
 set root  [file dirname [file dirname [file normalize [info script]]]]
-set views $root/build/views
+set views [expr {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" ? [file normalize $::env(VIEW_DIR)] : "$root/build/views"}]
 
 # ----------------------------------------------------------------------
 # Libraries, netlist and parasitics
