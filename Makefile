@@ -305,16 +305,19 @@ signoff-1.0: own-checks
 # ----------------------------------------------------------------------
 
 # What CI runs: the model and script checks, the bench, coverage and
-# mutants under sign-off, the flow through placement, the equivalence
-# proof, the early sign-off, the floorplan check and the feed points.
+# mutants under sign-off, the bench of the patched 1.1 copy, the flow
+# through placement, the equivalence proof, the early sign-off, the
+# floorplan check and the feed points.
 # Make stops at the first failure.
 check: tools-present
 	$(MAKE) model-check
 	$(MAKE) script-cases
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF) --only design,bench --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow
 	$(MAKE) eq
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) power-sources-check
-	@echo "8 passed, 0 failed"
+	@echo "9 passed, 0 failed"
