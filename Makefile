@@ -142,7 +142,7 @@ own-checks: views $(BUILD)/reports/clock_report.txt loop-path views-read worst-p
 	python3 scripts/utilization.py --expect 53 --tolerance 1.0 $(PNR_DIR)/2_2_pdn.def
 
 # The hand-off views read back as a parent would: at SS and FF the netlist
-# with its SPEF and the func constraints, then the Liberty model inside a
+# with its SPEF and the constraints of each mode, then the Liberty model inside a
 # small parent netlist, and the GDS and LEF against the netlist
 # The report targets read the 1.0 views unless REPORT_VIEWS,
 # REPORT_VIEW_DIR and REPORT_DIR name another build's.
@@ -156,17 +156,20 @@ views-read: $(REPORT_VIEWS)
 	  > $(REPORT_DIR)/views_read_SS.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_SS.txt; exit 1; }
 	CORNER=FF VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
 	  > $(REPORT_DIR)/views_read_FF.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_FF.txt; exit 1; }
+	CORNER=SS MODE=shift VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
+	  > $(REPORT_DIR)/views_read_shift_SS.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_shift_SS.txt; exit 1; }
+	CORNER=FF MODE=shift VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/read_views.tcl \
+	  > $(REPORT_DIR)/views_read_shift_FF.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_shift_FF.txt; exit 1; }
 	VIEW_DIR=$(REPORT_VIEW_DIR) $(PYTHON_EXE) scripts/read_views.py \
 	  > $(REPORT_DIR)/views_read_layout.txt 2>&1 || { tail -n 1 $(REPORT_DIR)/views_read_layout.txt; exit 1; }
 	@grep -h '^READ VIEWS' $(REPORT_DIR)/views_read_SS.txt $(REPORT_DIR)/views_read_FF.txt \
+	  $(REPORT_DIR)/views_read_shift_SS.txt $(REPORT_DIR)/views_read_shift_FF.txt \
 	  $(REPORT_DIR)/views_read_layout.txt
 
-# Worst setup path at SS and hold path at FF of the func mode, overall and
-# by endpoint class. In shift, OpenSTA passes no rising edge through a
-# clock gate whose test enable is held at 1, which leaves the registers
-# behind the three gates unclocked; the shift mode's worst paths are
-# therefore read from the sign-off command's own reports.
-WORST_PATH_RUNS := func_SS func_FF
+# Worst setup path at SS and hold path at FF of both modes, overall and by
+# endpoint class. The shift mode is read from its view, which holds scan_en
+# on its loads so that OpenSTA clocks the registers behind the clock gates.
+WORST_PATH_RUNS := func_SS func_FF shift_SS shift_FF
 
 worst-paths: $(REPORT_VIEWS)
 	mkdir -p $(REPORT_DIR)

@@ -15,7 +15,7 @@ set part ""
 if {[info exists ::env(VIEW_PART)]} {
     set part $::env(VIEW_PART)
 }
-set tag "READ VIEWS $corner"
+set tag "READ VIEWS $corner $mode"
 if {$part eq "model"} {
     set tag "MODEL PART $corner"
 }
@@ -170,6 +170,56 @@ if {$part eq ""} {
         lappend summary [format "%s setup %.1f hold %.1f" $name $setup $hold]
     }
 
+    # ------------------------------------------------------------------
+    # Clocked registers and constrained endpoints
+    # ------------------------------------------------------------------
+
+    # A register is clocked when a clock reaches its clock pin, early and
+    # late, on the edge that its clock-to-output arc starts from. Spare
+    # flops have their clock pin on a tie cell and are counted apart.
+    set registers [all_registers -clock_pins]
+    if {![llength $registers]} {
+        fail "the netlist has no register"
+    }
+    set unclocked {}
+    set tied {}
+    foreach pin $registers {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1 && [string match TIE* [get_property [$driver instance] ref_name]]} {
+            lappend tied [get_full_name $pin]
+            continue
+        }
+        set active ""
+        set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] eq "Reg Clk to Q"} {
+                set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+                break
+            }
+        }
+        $edges finish
+        if {$active ni {rise fall}} {
+            fail "no clock-to-output arc at [get_full_name $pin]"
+        }
+        set late  [get_property $pin arrival_max_$active]
+        set early [get_property $pin arrival_min_$active]
+        if {![string is double -strict $late] || ![string is double -strict $early]
+                || [string match -nocase *inf* "$late $early"]} {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+    puts "Registers: [llength $registers], clock pin tied off: [llength $tied], unclocked: [llength $unclocked]"
+    foreach name [lrange [lsort -dictionary $tied] 0 2] {
+        puts "  tied off $name"
+    }
+    if {[llength $unclocked]} {
+        foreach name [lrange [lsort -dictionary $unclocked] 0 9] {
+            puts "  unclocked $name"
+        }
+        fail "[llength $unclocked] of [llength $registers] registers get no clock on their active edge"
+    }
+
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints
     set text [sta::redirect_string_end]
@@ -181,23 +231,31 @@ if {$part eq ""} {
         fail "unparsed unconstrained endpoint report"
     }
     puts "Unconstrained endpoints: $unconstrained"
+    if {$unconstrained} {
+        fail "$unconstrained unconstrained endpoints"
+    }
 
     # ------------------------------------------------------------------
     # Model part, in a fresh sta
     # ------------------------------------------------------------------
 
-    puts "\nModel part (second sta run, VIEW_PART=model)"
-    set sta_exe [info nameofexecutable]
-    set failed [catch {exec env VIEW_PART=model CORNER=$corner VIEW_DIR=$views \
-        $sta_exe -no_splash -threads [sta::thread_count] -exit [info script] 2>@1} text]
-    puts $text
-    if {$failed || ![regexp -line "^MODEL PART $corner: PASS$" $text]} {
-        set reason "model part did not pass"
-        regexp -line "^MODEL PART $corner: FAIL (.*)$" $text -> reason
-        fail $reason
+    # The model describes the func mode, so the shift run leaves it to the func run.
+    if {$mode eq "func"} {
+        puts "\nModel part (second sta run, VIEW_PART=model)"
+        set sta_exe [info nameofexecutable]
+        set failed [catch {exec env VIEW_PART=model CORNER=$corner VIEW_DIR=$views \
+            $sta_exe -no_splash -threads [sta::thread_count] -exit [info script] 2>@1} text]
+        puts $text
+        if {$failed || ![regexp -line "^MODEL PART $corner: PASS$" $text]} {
+            set reason "model part did not pass"
+            regexp -line "^MODEL PART $corner: FAIL (.*)$" $text -> reason
+            fail $reason
+        }
+    } else {
+        puts "\nModel part: not run in $mode, read by the func run"
     }
 
-    puts "Summary $corner $mode: [join $summary {; }]; unconstrained endpoints $unconstrained"
+    puts "Summary $corner $mode: [join $summary {; }]; registers unclocked 0, tied off [llength $tied]; unconstrained endpoints $unconstrained"
     puts "$tag: PASS"
     exit 0
 }

@@ -101,6 +101,12 @@ set netlist $views/adwa_srch.v
 set spef    $views/adwa_srch_${corner}.spef
 set sdc     $root/constraints/adwa_srch_${mode}.sdc
 
+# The shift constraints hold scan_en at the port, which leaves the registers behind the clock gates
+# unclocked in OpenSTA. Shift is read from its view, which holds scan_en on the loads instead.
+if {$mode eq "shift"} {
+    set sdc $views/adwa_srch_shift.sdc
+}
+
 foreach file [concat $libraries [list $netlist $spef $sdc]] {
     if {![file isfile $file] || ![file readable $file]} {
         fail "missing file $file"
