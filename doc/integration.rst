@@ -131,9 +131,10 @@ at the port, and every output comes straight from a register.
 =============
 
 Sign-off hold slack inside the block is at least +10 ps at SS and FF in both
-modes, on top of the 10 ps hold uncertainty, because a parent's flat timing
-of an ASAP7 block has read hold 4 to 6 ps worse at the fast corner than the
-block alone. Run 09 signed off with +13.5 ps of hold at FF and
+modes, on top of the 10 ps hold uncertainty. The 10 ps is an allowance for
+the parent's flat timing, which can read hold inside the block worse than
+the block's own timing does. No run of this project has measured that step.
+Run 09 signed off with +13.5 ps of hold at FF and
 +37.4 ps at SS. The layout flow repairs hold to 15 ps after the clock
 tree and at global route and to 12 ps after routing. Hold at the ports
 depends on the parent's wires, since the minimum external delay is 0: the

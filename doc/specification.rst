@@ -732,10 +732,10 @@ At 20 to 25 ps per simple gate this is 30 to 40 gate levels. Hold uses 10 ps
 of uncertainty and is met at SS and FF.
 
 On top of that uncertainty, sign-off hold slack is at least +10 ps at SS and
-FF in both modes. A parent's flat timing of an ASAP7 block has been read 4
-to 6 ps worse on hold at the fast corner than the block's own timing, so
-the margin covers that step with room to spare, and the parent gets a block
-whose hold holds in its own timing. The layout flow's hold repair aims at
+FF in both modes. The 10 ps is an allowance for a parent's flat timing,
+which can read hold inside the block worse than the block's own timing
+does. No run of this project has measured that step, so the figure is a
+chosen allowance and not a measured one. The layout flow's hold repair aims at
 15 ps after the clock tree and at global route and at 12 ps in the routed
 ECO; the extra 2 to 5 ps cover the step from estimated to extracted wires.
 

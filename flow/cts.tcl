@@ -200,10 +200,10 @@ set_propagated_clock [all_clocks]
 
 # The SRAM inputs ask for 50 ps of hold at every corner, which their
 # Liberty states. Sign-off must leave 10 ps of hold slack beyond the
-# clock uncertainty, for a parent's flat timing, which reads hold inside
-# a block 4 to 6 ps worse than the block alone (the specification's
-# section on timing). The repair aims 5 ps above that, which covers the
-# step from estimated to extracted wires.
+# clock uncertainty, an allowance for a parent's flat timing, which can
+# read hold inside a block worse than the block alone (the
+# specification's section on timing). The repair aims 5 ps above that,
+# which covers the step from estimated to extracted wires.
 set setup_margin 10
 set hold_margin  15
 
