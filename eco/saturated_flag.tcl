@@ -69,10 +69,12 @@ foreach name $new_nets {
 # ----------------------------------------------------------------------
 
 # The five registers carry the names that synthesis gives them in the
-# patched RTL, so that sign-off pairs them register by register. Scan
-# pins are joined to the chains below.
+# patched RTL, so that sign-off pairs them register by register. The
+# database keeps a bus bit's brackets escaped, so they are written so
+# here too; a bare bracket gives a name that the extraction and the
+# netlist read differently. Scan pins are joined to the chains below.
 #
-# instance                               master                  place near                                pins
+# instance                                 master                  place near                                pins
 set new_cells {
   u_back.u_energy.out_saturated$_DFF_P_  SDFHx1_ASAP7_75t_R      u_back.u_energy.out_valid$_DFF_P_         {D eco_sat_energy_next QN eco_sat_energy_event_n}
   eco_sat_energy_and                     AND2x2_ASAP7_75t_R      u_back.u_energy._4715_                    {A u_back.u_energy._2710_ B u_back.u_energy._0406_ Y eco_sat_energy_next}
@@ -82,14 +84,14 @@ set new_cells {
   eco_sat_event_or                       NAND2x1_ASAP7_75t_R     u_search_ctrl.ref_refused_flag$_DFF_P_    {A eco_sat_energy_event_n B eco_sat_sum_event_n Y eco_sat_event}
   eco_sat_flag_keep                      NOR2x1_ASAP7_75t_R      u_search_ctrl.ref_refused_flag$_DFF_P_    {A eco_sat_flag_n B u_search_ctrl._172_ Y eco_sat_flag_kept}
   eco_sat_flag_mux                       OA21x2_ASAP7_75t_R      u_search_ctrl.ref_refused_flag$_DFF_P_    {A1 eco_sat_event A2 eco_sat_flag_kept B net624 Y eco_sat_flag_next}
-  eco_sat_flag_inv                       INVx1_ASAP7_75t_R       u_cmd_core.status_held[10]$_DFFE_PP_      {A eco_sat_flag_n Y eco_sat_flag}
-  u_cmd_core.status_held[57]$_DFFE_PP_   SDFHx1_ASAP7_75t_R      u_cmd_core.status_held[10]$_DFFE_PP_      {D eco_sat_held_next QN eco_sat_held_n}
-  eco_sat_held_inv                       INVx1_ASAP7_75t_R       u_cmd_core.status_held[10]$_DFFE_PP_      {A eco_sat_held_n Y eco_sat_held}
-  eco_sat_held_and                       AND2x2_ASAP7_75t_R      u_cmd_core.status_held[10]$_DFFE_PP_      {A eco_sat_flag B net1576 Y eco_sat_held_load}
-  eco_sat_held_mux                       AO21x1_ASAP7_75t_R      u_cmd_core.status_held[10]$_DFFE_PP_      {A1 eco_sat_held A2 net1556 B eco_sat_held_load Y eco_sat_held_next}
-  u_reg_bank.shadow[57]$_DFFE_PP_        SDFHx1_ASAP7_75t_R      u_reg_bank.shadow[10]$_DFFE_PP_           {D eco_sat_shadow_next QN eco_sat_shadow_n}
-  eco_sat_shadow_keep                    NOR2x1_ASAP7_75t_R      u_reg_bank.shadow[10]$_DFFE_PP_           {A eco_sat_shadow_n B u_reg_bank._0424_ Y eco_sat_shadow_kept}
-  eco_sat_shadow_mux                     AO21x1_ASAP7_75t_R      u_reg_bank.shadow[10]$_DFFE_PP_           {A1 _1282_ A2 eco_sat_held B eco_sat_shadow_kept Y eco_sat_shadow_next}
+  eco_sat_flag_inv                       INVx1_ASAP7_75t_R       u_cmd_core.status_held\\[10\\]$_DFFE_PP_  {A eco_sat_flag_n Y eco_sat_flag}
+  u_cmd_core.status_held\\[57\\]$_DFFE_PP_ SDFHx1_ASAP7_75t_R      u_cmd_core.status_held\\[10\\]$_DFFE_PP_  {D eco_sat_held_next QN eco_sat_held_n}
+  eco_sat_held_inv                       INVx1_ASAP7_75t_R       u_cmd_core.status_held\\[10\\]$_DFFE_PP_  {A eco_sat_held_n Y eco_sat_held}
+  eco_sat_held_and                       AND2x2_ASAP7_75t_R      u_cmd_core.status_held\\[10\\]$_DFFE_PP_  {A eco_sat_flag B net1576 Y eco_sat_held_load}
+  eco_sat_held_mux                       AO21x1_ASAP7_75t_R      u_cmd_core.status_held\\[10\\]$_DFFE_PP_  {A1 eco_sat_held A2 net1556 B eco_sat_held_load Y eco_sat_held_next}
+  u_reg_bank.shadow\\[57\\]$_DFFE_PP_      SDFHx1_ASAP7_75t_R      u_reg_bank.shadow\\[10\\]$_DFFE_PP_       {D eco_sat_shadow_next QN eco_sat_shadow_n}
+  eco_sat_shadow_keep                    NOR2x1_ASAP7_75t_R      u_reg_bank.shadow\\[10\\]$_DFFE_PP_       {A eco_sat_shadow_n B u_reg_bank._0424_ Y eco_sat_shadow_kept}
+  eco_sat_shadow_mux                     AO21x1_ASAP7_75t_R      u_reg_bank.shadow\\[10\\]$_DFFE_PP_       {A1 _1282_ A2 eco_sat_held B eco_sat_shadow_kept Y eco_sat_shadow_next}
   eco_sat_read_nor                       NOR3x1_ASAP7_75t_R      u_ring_node._258_                         {A eco_sat_shadow_n B u_ring_node._004_ C net1878 Y eco_sat_read}
   eco_sat_read_or                        OR2x2_ASAP7_75t_R       u_ring_node._258_                         {A u_ring_node._103_ B eco_sat_read Y eco_sat_ring_out_next}
 }
@@ -136,54 +138,125 @@ $ring_out_d connect [dict get $base eco_sat_ring_out_next]
 # ----------------------------------------------------------------------
 
 # Each new register takes the clock leaf and scan enable of the 1.0
-# register it sits beside, and follows it in that register's chain. The
-# chain's next element (a scan input, or the first hold buffer in front
-# of one) moves to the new register's output.
-proc scan_successor {net} {
+# register it sits beside.
+set clock_pairs {
+  u_back.u_energy.out_saturated$_DFF_P_    u_back.u_energy.out_valid$_DFF_P_
+  u_back.u_profile.sum_saturated$_DFF_P_   u_back.u_profile.sum_valid$_DFF_P_
+  u_search_ctrl.saturated_flag$_DFF_P_     u_search_ctrl.ref_refused_flag$_DFF_P_
+  u_cmd_core.status_held\\[57\\]$_DFFE_PP_ u_cmd_core.status_held\\[10\\]$_DFFE_PP_
+  u_reg_bank.shadow\\[57\\]$_DFFE_PP_      u_reg_bank.shadow\\[10\\]$_DFFE_PP_
+}
+foreach {name neighbour_name} $clock_pairs {
+  set inst      [$block findInst $name]
+  set neighbour [$block findInst $neighbour_name]
+  foreach pin {CLK SE} {
+    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+  }
+}
+
+# The next element of a chain after a net: the scan input it reaches,
+# directly or through the hold buffers and inverters in front of it.
+# Returns the first pin on that way and the register, or nothing.
+proc scan_step {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set pin  [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      return $iterm
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list $iterm $inst]
     }
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL" && [scan_successor [$output getNet]] ne ""} {
-        return $iterm
+      if {[$output getNet] ne "NULL"} {
+        set next [scan_step [$output getNet]]
+        if {$next ne ""} {
+          return [list $iterm [lindex $next 1]]
+        }
       }
     }
   }
   return ""
 }
 
-set chain_pairs {
-  u_back.u_energy.out_saturated$_DFF_P_  u_back.u_energy.out_valid$_DFF_P_
-  u_back.u_profile.sum_saturated$_DFF_P_ u_back.u_profile.sum_valid$_DFF_P_
-  u_search_ctrl.saturated_flag$_DFF_P_   u_search_ctrl.ref_refused_flag$_DFF_P_
-  u_cmd_core.status_held[57]$_DFFE_PP_   u_cmd_core.status_held[10]$_DFFE_PP_
-  u_reg_bank.shadow[57]$_DFFE_PP_        u_reg_bank.shadow[10]$_DFFE_PP_
+# The chains of 1.0, traced from their scan inputs
+set chains {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    error "saturated_flag: no port scan_in\[$chain\]"
+  }
+  set net [$port getNet]
+  set flops {}
+  while {[set step [scan_step $net]] ne ""} {
+    set flop [lindex $step 1]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  dict set chains $chain $flops
 }
-foreach {name neighbour_name} $chain_pairs {
-  set inst      [$block findInst $name]
-  set neighbour [$block findInst $neighbour_name]
-  foreach pin {CLK SE} {
-    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
-  }
 
-  set neighbour_out [[$neighbour findITerm QN] getNet]
-  set successor [scan_successor $neighbour_out]
-  if {$successor eq ""} {
-    error "saturated_flag: no scan successor after $neighbour_name"
+# Each new register joins the shortest chain of its clock (chains 0 to 7
+# run on clk, chain 8 on ring_clk), so the chains stay within one flop
+# of each other. It follows the register of that chain nearest to it,
+# and that register's successor moves to the new register's output.
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+foreach {name neighbour_name} $clock_pairs {
+  set inst [$block findInst $name]
+  set domain [expr {[string match u_reg_bank.* $name] ? {8} : {0 1 2 3 4 5 6 7}}]
+  set shortest [tcl::mathfunc::min {*}[lmap chain $domain {llength [dict get $chains $chain]}]]
+
+  set best ""
+  foreach chain $domain {
+    set flops [dict get $chains $chain]
+    if {[llength $flops] != $shortest} {
+      continue
+    }
+    foreach flop [lrange $flops 0 end-1] {
+      set gap [distance $inst $flop]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $chain $flop]
+      }
+    }
   }
-  set own_out [[$inst findITerm QN] getNet]
+  lassign $best gap chain previous
+
+  set previous_out [[$previous findITerm QN] getNet]
+  lassign [scan_step $previous_out] successor next_flop
   $successor disconnect
-  $successor connect $own_out
-  [$inst findITerm SI] connect $neighbour_out
-  puts [format "ECO: %s follows %s in its chain, before %s/%s" $name $neighbour_name \
-          [[$successor getInst] getName] [[$successor getMTerm] getName]]
+  $successor connect [[$inst findITerm QN] getNet]
+
+  # A scan wire of over 10 um gets its own buffer beside the previous
+  # register, so that register's functional net does not carry it.
+  if {$gap > 10000} {
+    set buffer_name eco_sat_scan_buffer_$chain
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+    set buffer_out [odb::dbNet_create $block ${buffer_name}_out]
+    [$buffer findITerm A] connect $previous_out
+    [$buffer findITerm Y] connect $buffer_out
+    [$inst findITerm SI] connect $buffer_out
+    $buffer setOrient [$previous getOrient]
+    $buffer setLocation {*}[$previous getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend eco_cells $buffer
+  } else {
+    [$inst findITerm SI] connect $previous_out
+  }
+
+  set flops [dict get $chains $chain]
+  set position [lsearch -exact $flops $previous]
+  dict set chains $chain [linsert $flops [expr {$position + 1}] $inst]
+  puts [format "ECO: %s joins chain %d after %s, %.1f um away, before %s/%s" $name $chain [$previous getName] \
+          [expr {$gap / 1000.0}] [[$successor getInst] getName] [[$successor getMTerm] getName]]
 }
 
-puts "ECO: [llength $eco_cells] cells and [llength $new_nets] nets added for the SATURATED flag"
+foreach chain [dict keys $chains] {
+  puts "ECO: chain $chain holds [llength [dict get $chains $chain]] registers"
+}
+
+puts "ECO: [llength $eco_cells] cells added for the SATURATED flag"

@@ -77,13 +77,23 @@ set new_registers [get_cells -quiet {
     u_cmd_core.status_held[57]$_DFFE_PP_
     u_reg_bank.shadow[57]$_DFFE_PP_
 }]
-set new_gates [get_cells -quiet eco_sat_*]
+# The 13 gates of the flag, and the buffers of long new scan wires
+set new_gates {}
+set scan_buffers 0
+foreach cell [get_cells -quiet eco_sat_*] {
+    if {[string match eco_sat_scan_buffer_* [get_full_name $cell]]} {
+        incr scan_buffers
+    } else {
+        lappend new_gates $cell
+    }
+}
 if {[llength $new_registers] != 5} {
     fail "[llength $new_registers] of the 5 new registers found in $netlist"
 }
 if {[llength $new_gates] != 13} {
     fail "[llength $new_gates] of the 13 new gates found in $netlist"
 }
+puts "New logic: 5 registers, 13 gates and $scan_buffers scan buffers"
 
 # ----------------------------------------------------------------------
 # Worst paths
