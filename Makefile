@@ -114,7 +114,8 @@ model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
-# Each of the project's own checks rejects its bad input
+# Each of the project's own checks rejects its bad input (the DRC window
+# count a folder that holds no window of a sign-off run)
 script-cases:
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt.v | grep -q 'vt_share: FAIL'
 	python3 scripts/utilization.py --expect 53 tests/cases/utilization_crowded.def | grep -q 'utilization: FAIL'
@@ -123,6 +124,7 @@ script-cases:
 	python3 scripts/check_floorplan.py tests/cases/floorplan_spare.def --expect-fail dead_cells \
 	  | grep '^FAIL  dead_cells  *1 logic cells drive no load: stray_nand2 (1 unused spare cells excepted)$$' > /dev/null
 	! python3 scripts/power_sources.py tests/cases/utilization_crowded.def $(BUILD)/power_bad.toml
+	! $(PYTHON_EXE) scripts/drc_windows.py tests/cases
 	@echo "script cases: every bad input rejected"
 
 # ----------------------------------------------------------------------
