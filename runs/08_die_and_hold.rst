@@ -14,8 +14,9 @@ The specification's limits gained a goal on the die area (at most
 2.16 um. The floorplan now gives the die margins of 4.32 um east and west
 and 2.16 um north and south, so die and core are both 2:1 at 233.28 x
 116.64 um (27,209.8 um2). Run 06 also left only +5.7 ps of hold at FF, and a
-parent's flat timing has read hold inside an ASAP7 block 4 to 6 ps worse
-than the block alone. The hold repair now aims at 15 ps after the tree and
+parent's flat timing can read hold inside a block worse than the block
+alone, so 10 ps are kept as an allowance for it (no run here measured that
+step). The hold repair now aims at 15 ps after the tree and
 at global route, and at 12 ps in the routed ECO, so that sign-off keeps at
 least 10 ps. Two smaller fixes came with it: the scan stitch removes the
 cells it leaves without loads (147 in the final netlist of 3f1ab73, and
