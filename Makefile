@@ -299,7 +299,7 @@ own-checks-eco: eco-views $(ECO_REPORT_DIR)/clock_report.txt $(BUILD)/eco_eq.pas
 ECO_NEW_CELLS := eco_sat_*,u_back.u_energy.out_saturated*,u_back.u_profile.sum_saturated*,u_search_ctrl.saturated_flag*,u_cmd_core.status_held[57]*,u_reg_bank.shadow[57]*
 picture-eco: $(ECO_PNR_DIR)/6_final.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout.png --width 1000 \
-	  --highlight 'spare_c*:#ff00ff:spare cells' --highlight '$(ECO_NEW_CELLS):#00c000:SATURATED flag (1.1)'
+	  --highlight 'spare_c*:#ff00ff:spare cells' --highlight '$(ECO_NEW_CELLS):#000000:SATURATED flag (1.1)'
 
 # Release 1.0 as it was signed off, from its frozen sources
 signoff-1.0: own-checks

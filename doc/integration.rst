@@ -12,9 +12,16 @@ Adwa-SRCH is delivered as one flat hard block, ``adwa_srch``, in ASAP7, with
 eight SRAM macros inside it. The ports and registers are specified in the
 Adwa-SRCH interface, and the function, floorplan and budgets in the
 Adwa-SRCH specification. These notes give what the parent level needs from
-release 1.0. Every figure names the run that measured it, and the runs are
-listed in the project's run table. Run 09 signed off the released layout,
-and the release run (run 11) rebuilt it with equal results at every stage.
+release 1.1. Every figure names the run that measured it, and the runs are
+listed in the project's run table.
+
+Release 1.1 is an ECO on the layout of release 1.0. It adds STATUS bit 15,
+SATURATED, with five registers and a few gates, and 384 spare cells, and
+leaves every cell, pin and wire of 1.0 where it was outside the new cells'
+routes. Ports, pin places, the outline and the register map are those of
+1.0, so a parent built for 1.0 takes 1.1 with new views and no other change.
+Run 09 signed off the 1.0 layout and run 11 released it. Run 12 built the
+ECO, and run 16 is the release run of 1.1.
 
 1 Outline and pins
 ==================
@@ -27,7 +34,8 @@ for signals and M8 and M9 for its power mesh, so its abstract blocks every
 routing layer.
 
 The pins are grouped by interface, as the next table shows. The places are
-read from the abstract of run 09, and the ranges are die coordinates of
+read from the abstract of run 09, which the ECO keeps unchanged (sign-off's
+frozen check of pins and pin order), and the ranges are die coordinates of
 the pin centres. West and east pins are on M4, north and south pins on M5.
 
 ====== ====== ======= ======================================================================
@@ -64,15 +72,17 @@ Clock        func                  shift         Entry
 The digital front end, which drives the samples, and the L1 controller,
 which drives the strobe and takes the results, balance their own ``clk``
 trees to the block's insertion delay. The port budgets of section 4 rest on
-that balance. The next table gives the insertion delay of run 09 at SS
-(0.63 V, 100 C), from the extracted layout with derates. The SRAM clock
-pins lie within 11.1 ps of the register mean.
+that balance. The next table gives the insertion delay of release 1.1 at SS
+(0.63 V, 100 C, run 16), from the extracted layout with derates. The ECO
+hangs its five registers on existing leaves of the trees, so the figures
+equal those of 1.0 (run 09) to 0.1 ps. The SRAM clock pins lie within
+11.1 ps of the register mean.
 
 ============ ====== ========= ========= ========= =========
 Clock        Sinks  Mean (ps) Late (ps) Skew (ps) Limit
 ============ ====== ========= ========= ========= =========
-``clk``      6,807  217.4    246.1    17.7    350 ps
-``ring_clk`` 348    71.1   80.8   4.9
+``clk``      6,811  217.4     246.2     17.7      350 ps
+``ring_clk`` 349    71.2      80.8      4.9
 ============ ====== ========= ========= ========= =========
 
 Both clocks must run while their reset is asserted, because the logic behind
@@ -134,8 +144,9 @@ Sign-off hold slack inside the block is at least +10 ps at SS and FF in both
 modes, on top of the 10 ps hold uncertainty. The 10 ps is an allowance for
 the parent's flat timing, which can read hold inside the block worse than
 the block's own timing does. No run of this project has measured that step.
-Run 09 signed off with +13.5 ps of hold at FF and
-+37.4 ps at SS. The layout flow repairs hold to 15 ps after the clock
+Release 1.1 signed off with +13.5 ps of hold at FF and +37.3 ps at SS
+(run 12), the worst paths being those of 1.0 (run 09). The ECO's own
+paths keep at least +16.5 ps at FF. The layout flow repairs hold to 15 ps after the clock
 tree and at global route and to 12 ps after routing. Hold at the ports
 depends on the parent's wires, since the minimum external delay is 0: the
 timing views carry the hold arcs of every input.
@@ -156,16 +167,46 @@ new analysis:
 
 The limit is 3 % of the 0.7 V supply on each rail from the bump to the cell.
 The drop in the package and the bumps belongs to the parent. The next table
-gives the worst static drop of run 09 on the workload at TT.
+gives the worst static drop of release 1.1 on the workload at TT (run 12),
+both at the window SRAM WIN0.
 
 ====== ================== ========
 Rail   Worst drop         Limit
 ====== ================== ========
-VDD    1.27 % (8.9 mV)            3 %
-VSS    1.74 % (12.2 mV)            3 %
+VDD    1.27 % (8.9 mV)    3 %
+VSS    1.74 % (12.2 mV)   3 %
 ====== ================== ========
 
-The block draws 66.2 mW at TT on the workload of run 09.
+The block draws 66.2 mW at TT over the bench's workload run, which lasts
+240.8 us. The next table splits that figure by group, as the sign-off
+command's power check of run 12 reports it.
+
+================================ ========= ===================================================
+Group                            Power     Basis
+================================ ========= ===================================================
+SRAM macros                      62.2 mW   22.2 mW from their Liberty models, and 40 mW (8 x
+                                           5 mW) assumed by the specification's limits for IR
+                                           drop and added on top
+Clock tree and clock pins        1.3 mW    simulated activity
+Sequential cells                 2.2 mW    simulated activity
+Combinational cells              0.5 mW    simulated activity
+Total                            66.2 mW
+================================ ========= ===================================================
+
+The logic therefore draws about 4.0 mW. Of the 26.2 mW that the Liberty
+models and the activity give (all but the assumed 40 mW), 1.1 mW is
+leakage at TT, cells and macros together. Both SRAM figures are assumptions: the macros have typical
+views only, their Liberty power is not characterized for this use, and the
+5 mW per macro is the figure that the IR-drop limit assumes, not a
+measurement. A parent must replace them with the figures of the real SRAMs.
+
+The workload does not search all the time. It loads the reference (the
+first 23 us), then takes three bursts of 16 offsets. Each burst waits
+65,408 cycles (66.5 us) for its sample window to fill and then correlates
+its 16 offsets in 16 x 256 cycles. The correlator array therefore
+evaluates offsets for 12,288 cycles (12.5 us, 5.2 % of the run), and the
+logic's power over a burst of continuous searching is higher than the
+average above. That figure was not simulated.
 
 7 Scan
 ======
@@ -174,22 +215,28 @@ The block has full scan with nine chains, as the next table shows. Each
 scan flop has only an inverted output, and timing repair put inverters on
 some chains, so the table gives the inverting stages of each chain from
 scan input to scan output. An even count returns the shifted value
-unchanged and an odd count inverts it. The figures are those of run 09,
-where a pattern was shifted through every chain of the final netlist.
+unchanged and an odd count inverts it. The figures are those of release
+1.1 (run 16), where a pattern was shifted through every chain of the final
+netlist. The ECO put each of its five registers into the shortest chain of
+its clock, after the register of that chain nearest to it, so chains 1, 3,
+4 and 6 and the ring chain are one flop and one inversion longer than in
+1.0 and the core chains stay within one flop of each other.
 
-====== ============ ====== ========== =====================================
-Chain  Clock        Flops  Inversions Ports
-====== ============ ====== ========== =====================================
+====== ============ ====== ========== ===================================== ==========================================
+Chain  Clock        Flops  Inversions Ports                                 Register added in 1.1
+====== ============ ====== ========== ===================================== ==========================================
 0      ``clk``      850    864        ``scan_in[0]``, ``scan_out[0]``
-1      ``clk``      850    880        ``scan_in[1]``, ``scan_out[1]``
+1      ``clk``      851    881        ``scan_in[1]``, ``scan_out[1]``       ``u_cmd_core.status_held[57]``
 2      ``clk``      851    865        ``scan_in[2]``, ``scan_out[2]``
-3      ``clk``      850    876        ``scan_in[3]``, ``scan_out[3]``
-4      ``clk``      850    878        ``scan_in[4]``, ``scan_out[4]``
+3      ``clk``      851    877        ``scan_in[3]``, ``scan_out[3]``       ``u_search_ctrl.saturated_flag``
+4      ``clk``      851    879        ``scan_in[4]``, ``scan_out[4]``       ``u_back.u_profile.sum_saturated``
 5      ``clk``      851    859        ``scan_in[5]``, ``scan_out[5]``
-6      ``clk``      850    860        ``scan_in[6]``, ``scan_out[6]``
+6      ``clk``      851    861        ``scan_in[6]``, ``scan_out[6]``       ``u_back.u_energy.out_saturated``
 7      ``clk``      851    855        ``scan_in[7]``, ``scan_out[7]``
-8      ``ring_clk`` 342    342        ``scan_in[8]``, ``scan_out[8]``
-====== ============ ====== ========== =====================================
+8      ``ring_clk`` 343    343        ``scan_in[8]``, ``scan_out[8]``       ``u_reg_bank.shadow[57]``
+====== ============ ====== ========== ===================================== ==========================================
+
+The 48 spare flops of section 10 are on no chain.
 
 The inversion counts follow the layout, so a parent's test program must take
 them from the released netlist. No chain crosses a
@@ -203,9 +250,11 @@ synchronizers are not on the chains.
 8 Hand-off views
 ================
 
-``make views`` writes the views of the next table into ``build/views/``
-from the routed block. None of them is committed. Each was read back in
-run 09 as a parent would (``make views-read``).
+``make eco-views`` writes the views of release 1.1 in the next table into
+``build/eco/views/`` from the routed block, and ``make views`` those of 1.0
+into ``build/views/``. None of them is committed. Each view of 1.1 was read
+back in run 16 as a parent would, both SDC views with the netlist and SPEF
+at SS and FF (``make own-checks-eco``).
 
 ================== ============================================================
 View               Content
@@ -236,22 +285,134 @@ The views carry these caveats:
 * Each Liberty model was written in a session with its corner alone, from the
   ``func`` constraints without the driving cells, so the parent's own drivers
   apply. The models describe the ``func`` mode: ``scan_en`` has no arc.
-* In the ``shift`` mode, OpenSTA passes no rising edge through a clock gate
-  whose test enable is held at 1, so a parent that times ``shift`` in
-  OpenSTA sees the registers behind the three gates as unclocked. The
-  sign-off command times them.
+* The ``shift`` SDC holds ``scan_en`` on its loads rather than on the port,
+  as section 9 explains.
 
-9 Known weaknesses
-==================
+9 Shift constraints
+===================
 
-The following items stay open at release 1.0:
+The ``shift`` SDC view holds ``scan_en`` at its shift value on the loads of
+its buffer tree rather than on the port. OpenSTA disables the only CLK to
+GCLK arc of ICGx1_ASAP7_75t_R that passes a rising edge once a constant
+decides one of the cell's conditional arcs, as ``scan_en`` at 1 on SE does.
+Held on the port, ``scan_en`` therefore left the 5,172 registers behind the
+three clock gates unclocked in the view of 1.0. The view leaves the gates'
+SE pins free and gives ``scan_en`` the shift budget of a core input (4 ns
+maximum, 0 minimum, on ``clk``), so that these three pins have a clocked
+check. Every other pin carries the value that case analysis on the port
+gives it, and the rising clock arrival at every register equals that of the
+``func`` view.
 
-* Two mutants of the sign-off command's mutation run survive. Mutant 11
-  inverts ``eval_first`` in the window unit, and its only reader loads it
-  exactly one cycle later, so the reader receives the original value. Mutant
-  27 removes the reset of the offset counter, which is read only after a fill
-  has loaded it with zero. Both arguments were worked out from the RTL and
-  are not proofs.
+The next table gives the figures of the ``shift`` view of release 1.1, read
+in OpenSTA with its netlist and SPEF (run 16). Run 14 found the cause and
+measured the same counts on the 1.0 layout.
+
+============================  ===========  ===========
+Figure                        SS           FF
+============================  ===========  ===========
+Unclocked registers           0            0
+Unconstrained endpoints       0            0
+Worst setup slack, ``clk``    +558.1 ps    +789.5 ps
+Worst hold slack, ``clk``     +38.0 ps     +13.7 ps
+============================  ===========  ===========
+
+A parent that writes its own shift constraints for the block must keep the
+gates' SE pins free in the same way. The block's own constraints hold
+``scan_en`` on the port, and the sign-off command, which reads them, times
+the gated registers itself. The 48 spare flops of section 10 have their
+clock pins tied low and are counted apart, not as unclocked registers.
+
+10 Spare cells
+==============
+
+Release 1.1 carries 384 spare cells in 24 clusters, 1 % of the 37,553
+synthesized cells of 1.0, so that a later fix can change metal only. Nine
+clusters are centred on the control logic (``u_search_ctrl``,
+``u_cmd_core``, ``u_cmd_ring``, ``u_reg_bank`` and ``u_ring_node``), where
+their centres follow the placed cells of those units. The other fifteen
+stand on a grid of 8 by 3 points over the core, at each point that is clear
+of the SRAM macros and their halos. Every spare was put on a free site
+within 10 um of its cluster's centre after the ECO's own cells, so no cell
+of 1.0 moved.
+
+Each cluster holds the cells of the next table, all RVT.
+
+====== ==================== ===== ==============================================
+Kind   Cell                 Count Note
+====== ==================== ===== ==============================================
+flop   SDFHx1_ASAP7_75t_R   2     scan flop, like every flop of the block
+nand2  NAND2x1_ASAP7_75t_R  2
+nor2   NOR2x1_ASAP7_75t_R   2
+aoi21  AOI21x1_ASAP7_75t_R  1
+oai21  OAI21x1_ASAP7_75t_R  1
+aoi22  AOI22x1_ASAP7_75t_R  1
+oai22  OAI22x1_ASAP7_75t_R  1
+mux    AO22x1_ASAP7_75t_R   1     two-input mux with an inverter on the select
+inv    INVx2_ASAP7_75t_R    2
+buf    BUFx4_ASAP7_75t_R    1
+tiehi  TIEHIx1_ASAP7_75t_R  1     drives the NAND and OAI inputs
+tielo  TIELOx1_ASAP7_75t_R  1     drives every other input
+====== ==================== ===== ==============================================
+
+Every input of a spare is tied to one of its cluster's two tie cells, and
+every output is open. The clock, scan-enable and scan inputs of the flops
+are tied low with the rest, so a spare flop loads no clock tree and has no
+timing path. A timing tool that lists unclocked registers names the 48 spare
+clock pins. The spares and their tie nets are dont_touch. The check of cells
+without loads names the unused spares as its one exception, and the chain
+check leaves the unused spare flops out.
+
+A spare is named ``spare_cNN_KIND_N`` (for example ``spare_c07_nand2_0``),
+and the tie nets of its cluster ``spare_cNN_tiehi_net`` and
+``spare_cNN_tielo_net``, so that a later ECO finds the cells and constants
+of a cluster by name. Note that a spare flop taken into use must be stitched
+into a scan chain to keep full scan.
+
+The next table gives the centre of each cluster in die coordinates, as
+placed in run 16, with the unit that has most cells near it.
+
+========= ====== ====== ===== ======================= =============
+Cluster   X (um) Y (um) Cells Unit served             Centre from
+========= ====== ====== ===== ======================= =============
+spare_c00 35.65  107.59 16    ``u_cmd_core``          control logic
+spare_c01 65.29  109.65 16    ``u_reg_bank``          control logic
+spare_c02 62.51  101.95 16    ``u_reg_bank``          control logic
+spare_c03 63.11  92.41  16    ``u_cmd_core``          control logic
+spare_c04 73.27  100.56 16    ``u_reg_bank``          control logic
+spare_c05 75.45  108.58 16    ``u_reg_bank``          control logic
+spare_c06 82.65  108.72 16    ``u_reg_bank``          control logic
+spare_c07 87.03  99.28  16    ``u_search_ctrl``       control logic
+spare_c08 90.73  106.96 16    ``u_cmd_core``          control logic
+spare_c09 18.36  20.88  16    ``u_back.u_correlator`` grid
+spare_c10 74.52  20.88  16    ``u_back.u_correlator`` grid
+spare_c11 102.60 20.88  16    ``u_back.u_correlator`` grid
+spare_c12 158.76 20.88  16    ``u_back.u_energy``     grid
+spare_c13 46.44  58.32  16    ``u_back.u_correlator`` grid
+spare_c14 74.52  58.32  16    ``u_back.u_correlator`` grid
+spare_c15 102.60 58.32  16    ``u_back.u_correlator`` grid
+spare_c16 158.76 58.32  16    ``u_back.u_energy``     grid
+spare_c17 18.36  95.76  16    ``u_front.u_derotator`` grid
+spare_c18 74.52  95.76  16    ``u_reg_bank``          grid
+spare_c19 102.60 95.76  16    ``u_back.u_correlator`` grid
+spare_c20 130.68 95.76  16    ``u_back.u_correlator`` grid
+spare_c21 158.76 95.76  16    ``u_back.u_correlator`` grid
+spare_c22 186.84 95.76  16    ``u_back.u_cand_list``  grid
+spare_c23 214.92 95.76  16    ``u_back.u_cand_list``  grid
+========= ====== ====== ===== ======================= =============
+
+11 Known weaknesses
+===================
+
+The following items stay open at release 1.1:
+
+* Two mutants of the sign-off command's mutation run survive, on 1.0 and
+  on the patched copy of 1.1. Mutant 11 inverts ``eval_first`` in the window
+  unit, and its only reader loads it exactly one cycle later, so the reader
+  receives the original value. Mutant 27 removes the reset of the offset
+  counter, which is read only after a fill has loaded it with zero. Both
+  arguments were worked out from the RTL and are not proofs.
+* The sign-off DRC deck ran on 141 of the die's 288 windows over five draws
+  (run 15). The other 147 windows were not checked.
 * The figures that rest on the typical-only SRAM views (SRAM paths, power,
   IR drop) are estimates.
 * Review finding R6 holds with a bound of two BUSY answers per word in a

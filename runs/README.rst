@@ -150,3 +150,36 @@ that decided something.
      - 44,164
      - 6,417
      - `11 Release 1.0 <11_release_1_0.rst>`_
+   * - 12
+     - cd3b454
+     - release 1.1 ECO on the 1.0 database, to GDS, sign-off, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 44,569
+     - 6,470
+     - `12 Release 1.1 ECO on 1.0 layout <12_release_1_1_eco.rst>`_
+   * - 14
+     - 0df8710
+     - run 09 layout, shift constraints read back in OpenSTA
+     - +557.7 (shift)
+     - 0
+     - +13.7 (shift, FF)
+     - 0
+     - 0
+     - 44,164
+     - 6,417
+     - `14 Shift constraints for the parent <14_shift_constraints.rst>`_
+   * - 15
+     - cd3b454
+     - run 12 GDS, sign-off DRC on four more window draws, 141 of 288 windows
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 44,569
+     - 6,470
+     - `15 DRC on more windows <15_drc_windows.rst>`_
