@@ -183,3 +183,14 @@ that decided something.
      - 44,569
      - 6,470
      - `15 DRC on more windows <15_drc_windows.rst>`_
+   * - 16
+     - 2d4de12
+     - release 1.1: clean checkout, 1.0 and the ECO to GDS, sign-off with the release bars, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 44,569
+     - 6,470
+     - `16 Release 1.1 <16_release_1_1.rst>`_

@@ -14,7 +14,7 @@ macros and full scan.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout above (release 1.1 from run 12, drawn by
+The routed layout above (release 1.1, run 12, equal to run 16, drawn by
 `scripts/layout_picture.py` with `make picture-eco`) has a 2:1 die of
 233.28 x 116.64 um. Samples enter on the west edge through the delay-line
 SRAM (DLY), the window and reference SRAMs (WIN0, WIN1, REF) feed the 64
@@ -31,7 +31,7 @@ commit.
 
 | Release | Commit | Content | Release run |
 |---|---|---|---|
-| 1.1 | the commit that adds this row; run 16 names it | STATUS bit 15, SATURATED, as an ECO on the 1.0 layout; 384 spare cells; a shift SDC view under which OpenSTA clocks every register | run 16 |
+| 1.1 | 2d4de12 | STATUS bit 15, SATURATED, as an ECO on the 1.0 layout; 384 spare cells; a shift SDC view under which OpenSTA clocks every register | run 16 |
 | 1.0 | b9f9b9a | first release | run 11 |
 
 Release 1.1 changes no port, register address or stream timing. Its RTL and
@@ -45,9 +45,12 @@ and run `make signoff` there.
 
 ## Targets and results
 
-Every figure below is of release 1.1: the sign-off figures come from run 12
-(the ECO build at commit cd3b454, `SIGNOFF PASS`), and the others from the
-project's own checks on the same build (`make own-checks-eco`). Slack is in
+Every figure below is of release 1.1 and comes from run 16, the release run
+on a fresh clone of commit 2d4de12: `make signoff THREADS=4
+SIGNOFF_FLAGS="--release -j 8"`, which rebuilt 1.0 and the ECO, passed the
+project's own checks and ended `SIGNOFF PASS` with the release bars and
+nothing open (`runs/16_release_1_1.rst`). Its ECO layout equals that of run
+12 (commit cd3b454), whose figures `runs/signoff.csv` records. Slack is in
 the func mode unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
@@ -77,10 +80,10 @@ the func mode unless the row says otherwise.
 
 RTL freeze was declared at commit cf782a1, with the core outline frozen at
 224.64 x 112.32 um. Release 1.0 is signed off (runs 09 and 11). Release 1.1
-is signed off in run 12; its release run is run 16.
+is signed off (runs 12 and 16) and released as commit 2d4de12.
 
 Closed:
-- every check of the sign-off command on release 1.1 (run 12), including
+- every check of the sign-off command on release 1.1 (runs 12 and 16), including
   the frozen check and the ECO's goals, equivalence of the final netlist
   with a fresh synthesis of the patched RTL, coverage and mutants of the
   patched copy, gate-level simulation, crossings, timing in both modes at
