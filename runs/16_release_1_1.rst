@@ -86,6 +86,11 @@ project's own checks printed these lines.
    WORST PATHS shift SS: setup 558.1 ps ... hold 38.0 ps ...
    WORST PATHS shift FF: setup 789.5 ps ... hold 13.7 ps ...
 
+The clock report of this run equals that of run 12 but for one line, the
+offset of ``u_profile_ram1``'s clock pin from the register mean, which
+reads +10.8 ps here and +10.7 ps in run 12 from an equal layout. The cause
+of that last-digit step was not traced.
+
 The worst-path tables are read in OpenSTA from the views, with the SPEF of
 the flow's own extraction, while the sign-off command extracts the layout
 itself. Their setup figure at SS is therefore +23.5 ps against the
