@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------
+# mutants.mk
+# Equivalence proofs of the surviving sign-off mutants
+# ----------------------------------------------------------------------
+
+# Included by the Makefile after flow.mk, whose tool names, LIB_DIR and
+# EQ_LIBS it uses.
+
+MUTANT_DIR     = $(realpath $(BUILD))/mutants
+MUTANT_PROOFS := 11 27
+
+# Units that neither mutant reaches are black boxes on both sides. The
+# checker compares their pins in every cycle and lets their outputs take
+# any value, so a proof holds whatever these units do.
+MUTANT_BOXES := srch_back srch_cmd_core srch_cmd_ring srch_reg_bank srch_ring_node \
+                srch_derotator srch_cp_autocorr srch_ref_store
+
+# Libraries and cell rules of synth.tcl
+MUTANT_SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+                       INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+                       SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+                     $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x128.lib
+MUTANT_DONT_USE   := '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFFHQx4*' 'DFFLQ*' 'DHLx*' 'DLLx*'
+
+.PHONY: mutant-proofs mutant-proof-cases $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+# Each proof runs on four threads, so they run one at a time.
+.NOTPARALLEL: mutant-proofs
+
+# ----------------------------------------------------------------------
+# One mutant
+# ----------------------------------------------------------------------
+
+# $(call mutant_run,NAME,PATCH,HINTS) proves build/mutants/NAME, the
+# patched copy of rtl/, against rtl/ and leaves the checker's exit code in
+# eq.rc. The reference is the RTL as written by the synthesis tool, and
+# the mutant is synthesized, which its own self-check ties to the patched
+# RTL.
+#
+# The hints name the registers that the mutant changes. Every other
+# register of the netlist is mapped to the RTL register of its name, as
+# the checker's list of resets gives them. The flops of the netlist drive
+# QN, which the ~ of each map line inverts.
+define mutant_run
+rm -rf $(MUTANT_DIR)/$(1)
+mkdir -p $(MUTANT_DIR)/$(1)/in
+cp -r rtl $(MUTANT_DIR)/$(1)/
+patch -p1 -s -d $(MUTANT_DIR)/$(1) < $(2)
+$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) $(addprefix --lib ,$(EQ_LIBS)) \
+  -o $(MUTANT_DIR)/$(1)/in/golden.v $(RTL_FILES) > $(MUTANT_DIR)/$(1)/ref.log 2>&1 \
+  || { tail -n 20 $(MUTANT_DIR)/$(1)/ref.log; exit 1; }
+cd $(MUTANT_DIR)/$(1) && $(SYNTH_TOOL) --top $(TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) \
+  $(addprefix --lib ,$(MUTANT_SYNTH_LIBS)) $(addprefix --dont-use ,$(MUTANT_DONT_USE)) \
+  --registers keep --same-polarity --threads $(THREADS) --stages in/stages -o in/mutant.v $(RTL_FILES) \
+  > synth.log 2>&1 || { tail -n 20 synth.log; exit 1; }
+grep -h 'PROOF-001.*proved' $(MUTANT_DIR)/$(1)/synth.log \
+  || { echo "mutant $(1): the synthesis did not prove its netlist"; exit 1; }
+cp tools/mutants.yaml $(MUTANT_DIR)/$(1)/job.yaml
+cd $(MUTANT_DIR)/$(1) && $(EQ_TOOL) resets --config job.yaml --design 2 > resets.txt 2>&1 \
+  || { tail -n 20 resets.txt; exit 1; }
+awk 'FNR == NR { print; \
+                 for (field = 1; field <= NF; field++) \
+                   if ($$field ~ /^~?B:@q:/) { name = $$field; sub(/^~?B:@q:/, "", name); named[name] = 1 } \
+                 next } \
+     /^(set [01]|unset|shown) / && index($$NF, "$$") && !($$NF in named) { \
+       count++; net = substr($$NF, 1, index($$NF, "$$") - 1); \
+       printf "word ra%d = A:%s\nword rb%d = ~B:@q:%s\nmap rb%d = ra%d\n", count, net, count, $$NF, count, count }' \
+  $(3) $(MUTANT_DIR)/$(1)/resets.txt > $(MUTANT_DIR)/$(1)/in/hints.lec
+cd $(MUTANT_DIR)/$(1) && start=$$(date +%s); $(EQ_TOOL) --config job.yaml > eq.log 2>&1; \
+  echo $$? > eq.rc; echo $$(( $$(date +%s) - start )) > eq.seconds
+endef
+
+# $(call mutant_verdict,NAME,EXIT,VERDICT) passes only on that exit code
+# and verdict line; a missing log or verdict fails.
+define mutant_verdict
+rc=$$(cat $(MUTANT_DIR)/$(1)/eq.rc); seconds=$$(cat $(MUTANT_DIR)/$(1)/eq.seconds); \
+verdict=$$(grep -h 'Verdict:' $(MUTANT_DIR)/$(1)/eq.log | tail -n 1 | sed 's/.*Verdict: //'); \
+echo "mutant $(1): checker exit $$rc after $$seconds s"; echo "  $$verdict"; \
+test "$$rc" = $(2) && echo "$$verdict" | grep -q '^$(3) (exit $(2))'
+endef
+
+# ----------------------------------------------------------------------
+# Proofs and their bad input
+# ----------------------------------------------------------------------
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+	@echo "mutant proofs: $(MUTANT_PROOFS) change no output from reset"
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	$(call mutant_run,$*,tests/mutants/mutant_$*.patch,tools/mutant_$*.lec)
+	@$(call mutant_verdict,$*,0,EQUIVALENT)
+
+# The bad mutant sets done_irq in the reset. It is given the hints of
+# mutant 27, which hold for it too, so its rejection shows that the hints
+# hide no real difference.
+mutant-proof-cases:
+	$(call mutant_run,bad,tests/mutants/mutant_bad.patch,tools/mutant_27.lec)
+	@$(call mutant_verdict,bad,1,NOT-EQUIVALENT)
+	@echo "mutant proof cases: the output-changing mutant is rejected"
