@@ -47,6 +47,7 @@ ECO_SIGNOFF     := signoff/adwa_srch_eco.toml
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/mutants.mk
 
 # ----------------------------------------------------------------------
 # Stages
@@ -311,8 +312,9 @@ signoff-1.0: own-checks
 
 # What CI runs: the model and script checks, the bench, coverage and
 # mutants under sign-off, the bench of the patched 1.1 copy, the flow
-# through placement, the equivalence proof, the early sign-off, the
-# floorplan check and the feed points.
+# through placement, the equivalence proof, the proofs of the two
+# surviving mutants and their bad case, the early sign-off, the floorplan
+# check and the feed points.
 # Make stops at the first failure.
 check: tools-present
 	$(MAKE) model-check
@@ -322,7 +324,9 @@ check: tools-present
 	signoff run $(ECO_SIGNOFF) --only design,bench --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow
 	$(MAKE) eq
+	$(MAKE) mutant-proof-cases
+	$(MAKE) mutant-proofs
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) power-sources-check
-	@echo "9 passed, 0 failed"
+	@echo "11 passed, 0 failed"

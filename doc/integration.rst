@@ -405,12 +405,13 @@ spare_c23 214.92 95.76  16    ``u_back.u_cand_list``  grid
 
 The following items stay open at release 1.1:
 
-* Two mutants of the sign-off command's mutation run survive, on 1.0 and
-  on the patched copy of 1.1. Mutant 11 inverts ``eval_first`` in the window
-  unit, and its only reader loads it exactly one cycle later, so the reader
-  receives the original value. Mutant 27 removes the reset of the offset
-  counter, which is read only after a fill has loaded it with zero. Both
-  arguments were worked out from the RTL and are not proofs.
+* Two mutants of the sign-off command's mutation run still count as
+  survivors there, on 1.0 and on the patched copy of 1.1. Mutant 11 inverts
+  ``eval_first`` in the window unit, and mutant 27 removes the reset of the
+  offset counter. Run 13 proved each equal to the RTL of 1.0 from reset with
+  the equivalence checker, so no test can catch either. The proofs treat
+  the units that neither mutant reaches as black boxes and rest on
+  hand-written invariants, and they were not run on the patched copy.
 * The sign-off DRC deck ran on 141 of the die's 288 windows over five draws
   (run 15). The other 147 windows were not checked.
 * The figures that rest on the typical-only SRAM views (SRAM paths, power,

@@ -122,4 +122,5 @@ Not checked
 The SRAM paths, power and IR drop rest on the typical-only SRAM views and
 remain estimates. The drc check of this run used the default draw of 58
 windows; run 15 gives the coverage of five draws. Mutants 11 and 27 of 1.0
-(12 and 27 in this draw) survive in this run, as in 1.0.
+(12 and 27 in this draw) count as survivors in this run, as in 1.0; run 13
+proves on the 1.0 RTL that neither changes an output from reset.

@@ -161,6 +161,17 @@ that decided something.
      - 44,569
      - 6,470
      - `12 Release 1.1 ECO on 1.0 layout <12_release_1_1_eco.rst>`_
+   * - 13
+     - b69a795
+     - RTL of 1.0, mutants 11 and 27 proved equal to the RTL from reset
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `13 Mutants 11 and 27 of 1.0 <13_mutants_11_27.rst>`_
    * - 14
      - 0df8710
      - run 09 layout, shift constraints read back in OpenSTA

@@ -98,6 +98,9 @@ Closed:
   views in both modes
 - design review findings R1 to R17 (`doc/design_review.rst`); R17 is the
   reason for the 1.1 change
+- surviving mutants 11 and 27: each proved by the equivalence checker to
+  change no output from reset, so no test can catch it (`make mutant-proofs`,
+  `runs/13_mutants_11_27.rst`)
 - the shift SDC view: OpenSTA now clocks every register in both modes
   (`runs/14_shift_constraints.rst`)
 - DRC on four more draws of windows: five draws together covered 141 of
@@ -106,9 +109,11 @@ Closed:
 - a repeatable layout at four threads (`runs/07_repeatable_layout.rst`)
 
 Open or limited, each written down where it belongs:
-- Two mutants survive, 11 and 27 of 1.0 (12 and 27 in the draw on the
-  patched copy). The record of run 06 argues from the RTL that neither
-  reaches a port; no proof or catching test has been committed yet.
+- The sign-off command still counts mutants 11 and 27 of 1.0 (12 and 27
+  in the draw on the patched copy) as survivors, because its own proof
+  gives up after about a minute. The proofs of run 13 box the units that
+  neither mutant reaches and rest on hand-written invariants, and they were
+  run on the 1.0 RTL, not on the patched copy.
 - The SRAM timing views are typical only, so the SRAM paths (the worst
   setup path among them), power and IR drop are estimates; the SRAM power
   is in part the 5 mW per macro that the IR-drop limit assumes. The GDS
@@ -129,7 +134,8 @@ It runs the model's self-checks, the project's own checks on their bad
 inputs, `signoff run signoff/adwa_srch.toml --only lock,design,bench,coverage,mutants`,
 the bench of the patched 1.1 copy under `signoff run signoff/adwa_srch_eco.toml
 --only design,bench`, the flow through placement, the equivalence proof of
-the placed netlist against the RTL, `signoff run --early` on the placed DEF,
+the placed netlist against the RTL, the proofs of the two surviving mutants
+with their bad case, `signoff run --early` on the placed DEF,
 the floorplan check and the check of the supply feed points.
 
 `make signoff` rebuilds the 1.0 database from synthesis to GDS, checks it
