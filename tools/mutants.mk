@@ -6,8 +6,30 @@
 # Included by the Makefile after flow.mk, whose tool names, LIB_DIR and
 # EQ_LIBS it uses.
 
-MUTANT_DIR     = $(realpath $(BUILD))/mutants
 MUTANT_PROOFS := 11 27
+
+# The proofs run on the RTL of one release: the frozen 1.0 sources by
+# default, or with MUTANT_RTL=eco12 the patched copy of release 1.2, which
+# eco12-src makes from the 1.1 and 1.2 patches. Each release has a folder
+# of its own.
+MUTANT_RTL ?= frozen
+
+ifeq ($(MUTANT_RTL),frozen)
+MUTANT_DIR     = $(realpath $(BUILD))/mutants
+MUTANT_SRC    := rtl
+MUTANT_GOLDEN := $(RTL_FILES)
+MUTANT_INPUTS :=
+else ifeq ($(MUTANT_RTL),eco12)
+MUTANT_DIR     = $(realpath $(BUILD))/mutants_eco12
+MUTANT_SRC    := $(ECO12_SRC)/rtl
+MUTANT_GOLDEN := $(ECO12_RTL_FILES)
+MUTANT_INPUTS := $(ECO12_SRC)/.patched
+ifeq ($(and $(ECO12_SRC),$(ECO12_RTL_FILES)),)
+$(error MUTANT_RTL=eco12 needs ECO12_SRC and ECO12_RTL_FILES from the Makefile)
+endif
+else
+$(error MUTANT_RTL is frozen or eco12, not $(MUTANT_RTL))
+endif
 
 # Units that neither mutant reaches are black boxes on both sides. The
 # checker compares their pins in every cycle and lets their outputs take
@@ -22,7 +44,8 @@ MUTANT_SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5
                      $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x128.lib
 MUTANT_DONT_USE   := '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFFHQx4*' 'DFFLQ*' 'DHLx*' 'DLLx*'
 
-.PHONY: mutant-proofs mutant-proof-cases $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+.PHONY: mutant-proofs mutant-proof-cases mutant-proofs-eco12 mutant-proof-cases-eco12 \
+        $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 # Each proof runs on four threads, so they run one at a time.
 .NOTPARALLEL: mutant-proofs
@@ -31,11 +54,12 @@ MUTANT_DONT_USE   := '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFFHQx4*' 'DFFL
 # One mutant
 # ----------------------------------------------------------------------
 
-# $(call mutant_run,NAME,PATCH,HINTS) proves build/mutants/NAME, the
-# patched copy of rtl/, against rtl/ and leaves the checker's exit code in
-# eq.rc. The reference is the RTL as written by the synthesis tool, and
-# the mutant is synthesized, which its own self-check ties to the patched
-# RTL.
+# $(call mutant_run,NAME,PATCH,HINTS) proves MUTANT_DIR/NAME, the
+# patched copy of the release's RTL, against that RTL and leaves the
+# checker's exit code in eq.rc. The reference is the RTL as written by the
+# synthesis tool, and the mutant is synthesized, which its own self-check
+# ties to the patched RTL. The copy keeps the names of rtl/, so the
+# mutant is synthesized from RTL_FILES inside its folder.
 #
 # The hints name the registers that the mutant changes. Every other
 # register of the netlist is mapped to the RTL register of its name, as
@@ -44,10 +68,10 @@ MUTANT_DONT_USE   := '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFFHQx4*' 'DFFL
 define mutant_run
 rm -rf $(MUTANT_DIR)/$(1)
 mkdir -p $(MUTANT_DIR)/$(1)/in
-cp -r rtl $(MUTANT_DIR)/$(1)/
+cp -r $(MUTANT_SRC) $(MUTANT_DIR)/$(1)/rtl
 patch -p1 -s -d $(MUTANT_DIR)/$(1) < $(2)
 $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) $(addprefix --lib ,$(EQ_LIBS)) \
-  -o $(MUTANT_DIR)/$(1)/in/golden.v $(RTL_FILES) > $(MUTANT_DIR)/$(1)/ref.log 2>&1 \
+  -o $(MUTANT_DIR)/$(1)/in/golden.v $(MUTANT_GOLDEN) > $(MUTANT_DIR)/$(1)/ref.log 2>&1 \
   || { tail -n 20 $(MUTANT_DIR)/$(1)/ref.log; exit 1; }
 cd $(MUTANT_DIR)/$(1) && $(SYNTH_TOOL) --top $(TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) \
   $(addprefix --lib ,$(MUTANT_SYNTH_LIBS)) $(addprefix --dont-use ,$(MUTANT_DONT_USE)) \
@@ -84,16 +108,23 @@ endef
 # ----------------------------------------------------------------------
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
-	@echo "mutant proofs: $(MUTANT_PROOFS) change no output from reset"
+	@echo "mutant proofs: $(MUTANT_PROOFS) change no output from reset ($(MUTANT_RTL) RTL)"
 
-$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: $(MUTANT_INPUTS)
 	$(call mutant_run,$*,tests/mutants/mutant_$*.patch,tools/mutant_$*.lec)
 	@$(call mutant_verdict,$*,0,EQUIVALENT)
 
 # The bad mutant sets done_irq in the reset. It is given the hints of
 # mutant 27, which hold for it too, so its rejection shows that the hints
 # hide no real difference.
-mutant-proof-cases:
+mutant-proof-cases: $(MUTANT_INPUTS)
 	$(call mutant_run,bad,tests/mutants/mutant_bad.patch,tools/mutant_27.lec)
 	@$(call mutant_verdict,bad,1,NOT-EQUIVALENT)
-	@echo "mutant proof cases: the output-changing mutant is rejected"
+	@echo "mutant proof cases: the output-changing mutant is rejected ($(MUTANT_RTL) RTL)"
+
+# The same on the RTL of release 1.2
+mutant-proofs-eco12:
+	$(MAKE) mutant-proofs MUTANT_RTL=eco12
+
+mutant-proof-cases-eco12:
+	$(MAKE) mutant-proof-cases MUTANT_RTL=eco12
