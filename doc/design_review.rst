@@ -251,12 +251,15 @@ the RTL closes it. It is listed in the next table.
      - r5_core_reset
      - fixed
 
-4 Change after freeze
-=====================
+4 Changes after freeze
+======================
 
-One finding of the 1.0 behaviour led to an RTL change after the freeze. The
-change is the RTL patch of release 1.1, applied as an ECO on the 1.0 layout
-(``eco/saturated_flag_rtl.patch``). It is listed in the next table.
+Two findings led to RTL changes after the freeze. R17, on the 1.0
+behaviour, is the RTL patch of release 1.1, applied as an ECO on the 1.0
+layout (``eco/saturated_flag_rtl.patch``). R18, on the 1.1 behaviour, is
+the RTL patch of release 1.2, applied as an ECO on the 1.1 layout
+(``eco/release_1_2/energy_flag_rtl.patch``). They are listed in the next
+table.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +283,24 @@ change is the RTL patch of release 1.1, applied as an ECO on the 1.0 layout
        an event in the cycle of a FLAG_CLEAR leaves it set.
      - list_sat (cases ``sat``, ``sat_energy`` and ``sat_profile``)
      - fixed
+   * - R18
+     - SATURATED says that something clamped, not which remedy applies.
+       Energies that clamp need the energy shift raised, often by several
+       steps. In the reference model the input of case ``sat_energy``
+       clamps every energy at shifts 14 and 15 and none at 16. Sums that
+       carry while no energy clamps need at most log2 B more steps (one
+       for two bursts) or fewer bursts, and the input of case
+       ``sat_profile`` carries every sum of its second burst at shift 16
+       and none at 17. Firmware that reads SATURATED alone cannot tell the
+       two cases apart.
+     - medium
+     - STATUS bit 7 becomes ENERGY_SATURATED, a sticky core flag set by
+       every energy clamped in stage 4 of the energy unit, the same event
+       that sets SATURATED. It is cleared like SATURATED, and an event in
+       the cycle of a FLAG_CLEAR leaves it set. The ID reads 0xAD5A0002.
+     - list_sat (cases ``sat``, ``sat_energy`` and ``sat_profile``),
+       ring_regs (ID)
+     - fixed
 
 The patched testbench drives each kind of saturation alone. Case
 ``sat_energy`` saturates every energy of a single burst, and case
@@ -288,3 +309,12 @@ second burst. In each, FLAG_CLEAR commands are swept across the 32 events of
 an offset, and the status that each FLAG_CLEAR returns must show the event of
 its own cycle. ``list_sat`` passes on the patched RTL and fails on the 1.0
 RTL, which reads bit 15 as 0.
+
+The testbench patch of release 1.2 expects bit 7 with bit 15 in cases
+``sat`` and ``sat_energy`` and bit 7 at 0 in ``sat_profile`` and in every
+run without a clamped energy. Its FLAG_CLEAR sweep in ``sat_energy`` holds
+ENERGY_SATURATED to the events of its own cycle as SATURATED is held, and
+the sweep in ``sat_profile`` holds it at 0. A core reset then clears both
+flags. On the 1.1 RTL ``list_sat`` fails at the first burst of ``sat``
+that follows a clamped energy, which reads bit 7 as 0, and ``ring_regs``
+and ``resets`` fail on the ID.

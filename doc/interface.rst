@@ -170,7 +170,7 @@ in the next table.
 ===== ============= ====== ============ ===============================================
 REG   Name          Access Reset        Fields
 ===== ============= ====== ============ ===============================================
-0x00  ID            R      0xAD5A0001   constant
+0x00  ID            R      0xAD5A0002   constant, [7:0] revision
 0x01  COMMAND       W                   [2:0] command code
 0x02  CFG_NCO       RW     0            [23:0] NCO increment, signed
 0x03  CFG_SEARCH    RW     0            [7:0] W - 1, [10:8] B - 1, [15:11] energy shift
@@ -188,6 +188,18 @@ them affects only later commands. REF_ADDR steps by 1 whenever a REF_WRITE
 command is answered OK, whether or not the core later executes it, and wraps
 from 255 to 0. TIMING and TIMING_MAG hold the symbol-timing estimate of the
 Adwa-SRCH specification, section 3.9.
+
+The low byte of ID is the revision, and bits 31:8 read 0xAD5A00 in every
+release. The value of each release is given in the next table, where 1.1
+reads the same revision as 1.0.
+
+======= ===========
+Release ID
+======= ===========
+1.0     0xAD5A0001
+1.1     0xAD5A0001
+1.2     0xAD5A0002
+======= ===========
 
 5.2 STATUS
 ----------
@@ -208,7 +220,7 @@ Bit     Name             Source    Meaning
 4       IN_BURST         shadow    a burst is running
 5       STREAMING        shadow    the state is STREAM, or a stream runs on after an ABORT
 6       DONE_IRQ         shadow    ``done_irq``
-7       reserved                   reads 0
+7       ENERGY_SATURATED shadow    sticky, an energy saturated at 65535
 10:8    BURSTS_DONE      shadow    bursts completed since the last ARM, modulo 8
 11      OVERRUN          shadow    sticky, a sample was dropped
 12      STROBE_IGNORED   shadow    sticky, a strobe was ignored
@@ -224,7 +236,16 @@ profile sum that carries past 65535, as the Adwa-SRCH specification, section
 stream are not ordered by strength, and the search can be repeated with a
 larger energy shift.
 
-The core flags (bits 11 to 15) are cleared by FLAG_CLEAR and by a core reset.
+ENERGY_SATURATED is new in release 1.2. In releases 1.0 and 1.1 bit 7 is
+reserved and reads 0. The flag is set by every energy that the energy unit
+clamps, which sets SATURATED in the same cycle, and a profile sum that
+carries leaves it as it is. With SATURATED set, ENERGY_SATURATED = 1 asks
+for a shift raised until no energy clamps, and ENERGY_SATURATED = 0 for a
+shift raised by at most log2 B steps or fewer bursts (Adwa-SRCH
+specification, section 4.4).
+
+The core flags (bits 7 and 11 to 15) are cleared by FLAG_CLEAR and by a
+core reset. A flag event in the cycle of a FLAG_CLEAR leaves the flag set.
 DISCARD is cleared when a FLAG_CLEAR command is accepted into the command
 register, and by a ring reset. A burst counts as completed when the sample
 that starts its offset W - 1 is accepted. ARM clears BURSTS_DONE, and ABORT

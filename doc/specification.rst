@@ -346,7 +346,8 @@ and the shift field of CFG_SEARCH (0 to 31)::
 
 The sum is an unsigned 35-bit value, and the shift is logical, which truncates
 toward zero. Stage 4 of the energy unit shifts and clamps, and every energy
-that it clamps is a SATURATED event (section 4.4).
+that it clamps is an event of both SATURATED and ENERGY_SATURATED (section
+4.4).
 
 3.7 Profile
 -----------
@@ -359,8 +360,9 @@ burst. The macro has no write mask, so every write-back replaces only the slot
 of offset j and writes the other seven slots back as they were read.
 
 The accumulate forms old + E in 17 bits, and every sum whose carry is set is
-a SATURATED event. A sum of the first burst never carries. A sum held at
-65535 by an earlier burst carries again with every non-zero energy.
+a SATURATED event. It does not set ENERGY_SATURATED. A sum of the first burst
+never carries. A sum held at 65535 by an earlier burst carries again with
+every non-zero energy.
 
 3.8 Candidate list
 ------------------
@@ -511,32 +513,54 @@ rises on the 300th ``clk`` edge after the edge that samples its
 ``rx_valid``. This latency, L = 300 cycles, does not depend on the data, W, B
 or the configuration.
 
-4.4 Saturation flag
--------------------
+4.4 Saturation flags
+--------------------
 
 The energy shift of CFG_SEARCH is set by firmware. A shift too small for the
 input holds energies and profile sums at 65535, and the candidate list can
 then no longer order the strongest pairs. Release 1.1 therefore adds the
-sticky SATURATED flag, STATUS bit 15, as an ECO on the 1.0 layout. In
-release 1.0 the bit is reserved and reads 0. Ports, register addresses and
-stream timing are the same in both releases.
+sticky SATURATED flag, STATUS bit 15, as an ECO on the 1.0 layout.
 
-The flag takes its events from the two points in the next table, and the
+SATURATED does not tell which of the two remedies applies. An energy that
+clamps needs the shift raised until the largest energy fits in 16 bits,
+often by several steps. Sums that carry while no energy clamps need the
+shift raised by at most log2 B steps (one step for two bursts), or fewer
+bursts. Release 1.2 therefore adds the sticky ENERGY_SATURATED flag, STATUS
+bit 7, as an ECO on the 1.1 layout, and its ID register reads 0xAD5A0002.
+Bit 15 is reserved and reads 0 in release 1.0, and bit 7 in releases 1.0 and
+1.1. Ports, register addresses and stream timing are the same in all three
+releases.
+
+The flags take their events from the two points in the next table, and the
 cycles are those of section 4.3.
 
-================================= ================================ =========
-Event                             Taken at                         Cycle
-================================= ================================ =========
-energy of hypothesis h clamped    energy unit, stage 4             267 + h
-sum of hypothesis h carried       profile, register after the add  268 + h
-================================= ================================ =========
+================================= ================================ ========= =============================
+Event                             Taken at                         Cycle     Flags set
+================================= ================================ ========= =============================
+energy of hypothesis h clamped    energy unit, stage 4             267 + h   SATURATED, ENERGY_SATURATED
+sum of hypothesis h carried       profile, register after the add  268 + h   SATURATED
+================================= ================================ ========= =============================
 
-An event in cycle c sets the flag on the edge that ends cycle c. The flag is
-cleared like the other core flags, by FLAG_CLEAR and by a core reset, and a
-SATURATED event in the cycle of a FLAG_CLEAR leaves it set (section 4.2).
-ABORT leaves it as it is, and no event follows the ABORT cycle. The flag
-reaches STATUS through the shadow of the status word, and the ring side
-clears the shadow's copy during a core reset as it does for bits 11 to 14.
+An event in cycle c sets its flags on the edge that ends cycle c. Both flags
+are cleared like the other core flags, by FLAG_CLEAR and by a core reset,
+and an event in the cycle of a FLAG_CLEAR leaves its flags set (section
+4.2). ABORT leaves them as they are, and no event follows the ABORT cycle.
+The flags reach STATUS through the shadow of the status word, and the ring
+side clears the shadow's copies during a core reset as it does for bits 11
+to 14.
+
+Read after a search, the two flags select the remedy as the next table
+gives it.
+
+========= ================ ======================================= =====================================
+SATURATED ENERGY_SATURATED Meaning                                 Remedy
+========= ================ ======================================= =====================================
+0         0                nothing clamped                         none
+1         1                an energy clamped, sums may have        raise the energy shift until no
+                           carried too                             energy clamps, often several steps
+1         0                sums carried, no energy clamped         raise the shift by at most log2 B
+                                                                   steps, or search fewer bursts
+========= ================ ======================================= =====================================
 
 5 Memories
 ==========
@@ -922,7 +946,7 @@ the stored word. The next table lists the runs and what each one checks.
 Run                   Checks
 ===================== ===========================================================================
 workload              multi-burst search at the full sample rate, reference load over the ring,
-                      bit-exact results and timing estimate, throughput figure
+                      bit-exact results and timing estimate, throughput figure, search window
 r1_profile            profile accumulation with B = 2, W = 11 and B = 8, W = 3
 r2_tail               strobe in the tail of the previous burst
 r4                    all energies zero, fewer than eight distinct non-zero sums, shift 31
@@ -938,7 +962,8 @@ resets                each reset alone in mid-traffic, an access in the first cy
 flags_backpressure    OVERRUN, STROBE_IGNORED, REF_REFUSED, random ``res_ready`` stalls across
                       the next strobe
 list_sat              candidate-list ties and repeats, energy and profile saturation, SATURATED
-                      for each kind alone, against FLAG_CLEAR and across a core reset
+                      and ENERGY_SATURATED for each kind alone and for both, against FLAG_CLEAR
+                      and across a core reset
 cordic                CORDIC quadrants and the timing estimate
 ===================== ===========================================================================
 
@@ -963,7 +988,33 @@ and the gaps between bursts are not counted, because the window must fill
 before offset 0. The workload drives ``rx_valid`` every 256 cycles, and its
 run measures ``offset_cycles`` = 256 at the constant L = 300.
 
-10.3 Layout checks
+10.3 Search window
+------------------
+
+The workload run also gives the window in which the power check takes the
+IR drop while the block searches. The correlator's lane clock runs in
+cycles 5 to 261 of section 4.3 for every offset, from its first feed cycle
+to the cycle that adds its last sample, so the periods of consecutive
+offsets join when the samples that start them are 256 cycles apart. The
+testbench derives these cycles from the samples that it drives and finds the
+longest stretch of consecutive cycles in which the lane clock runs. A cycle
+is timed by the ``clk`` edge that ends it. The run prints the figures below.
+
+=================== ==============================================================
+Figure              Value in the workload run (W = 16, B = 3)
+=================== ==============================================================
+``search_from_ns``  93362.126, the first edge of the stretch (burst 0, offset 0)
+``search_to_ns``    97527.758, its last edge (burst 0, offset 15)
+``search_cycles``   4097, which is 256 W + 1
+=================== ==============================================================
+
+The three bursts give stretches of equal length, and the first is taken.
+The testbench reaches no signal inside the block, so the figures rest on
+the cycles of section 4.3. A scratch simulation of the same run that
+counted the edges of the lane clock itself found the same stretch, and
+12291 lane clock edges in the whole run, three times 4097.
+
+10.4 Layout checks
 ------------------
 
 The floorplan check script holds the placed design to the floorplan and scan

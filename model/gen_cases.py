@@ -447,6 +447,13 @@ SATURATED_BURST = {
     "sat_profile": 1,
 }
 
+# First burst with an ENERGY_SATURATED event in each case, None for none. The testbench keeps the same
+# table.
+ENERGY_SATURATED_BURST = {
+    "sat": 0,
+    "sat_energy": 0,
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the searcher test vectors")
@@ -470,6 +477,8 @@ def main():
         case, result, note = builder()
         expect(model.saturated_burst(result) == SATURATED_BURST.get(name), name,
                "first saturated burst %s" % model.saturated_burst(result))
+        expect(model.energy_saturated_burst(result) == ENERGY_SATURATED_BURST.get(name), name,
+               "first energy-saturated burst %s" % model.energy_saturated_burst(result))
         write_case(target, name, case, result)
         top = result.entries[0]
         timing = result.timing

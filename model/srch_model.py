@@ -210,7 +210,9 @@ def profile_add(old, value, first, counter=None):
 # ----------------------------------------------------------------------
 
 # STATUS bit of each flag. SATURATED is new in release 1.1, and bit 15 reads 0 in 1.0.
+# ENERGY_SATURATED is new in release 1.2, and bit 7 reads 0 in 1.0 and 1.1.
 FLAG_BITS = {
+    "energy_saturated": 7,
     "overrun": 11,
     "strobe_ignored": 12,
     "arm_refused": 13,
@@ -246,6 +248,14 @@ def saturated_burst(result):
     # First burst with an energy or profile saturation, or None
     for burst, offsets in enumerate(result.saturation):
         if any(energy_mask or profile_mask for energy_mask, profile_mask in offsets):
+            return burst
+    return None
+
+
+def energy_saturated_burst(result):
+    # First burst with an energy saturation, or None
+    for burst, offsets in enumerate(result.saturation):
+        if any(energy_mask for energy_mask, _ in offsets):
             return burst
     return None
 
@@ -357,16 +367,17 @@ def run_search(increment, window, bursts, shift, ref_words, samples, t0_list, fl
                 total = profile_add(profile.get((hyp, offset), 0), value, first, events)
                 profile[(hyp, offset)] = total
 
-                # SATURATED events, from energy unit stage 4 and the profile's accumulate
-                saturated = False
+                # SATURATED events, from energy unit stage 4 and the profile's accumulate, and
+                # ENERGY_SATURATED events from energy unit stage 4 alone
+                flag_events = set()
                 if events["energy_clamp"] > energy_clamps:
                     energy_mask |= 1 << hyp
-                    saturated = True
+                    flag_events |= {"saturated", "energy_saturated"}
                 if events["profile_clamp"] > profile_clamps:
                     profile_mask |= 1 << hyp
-                    saturated = True
+                    flag_events.add("saturated")
                 if flags is not None:
-                    flags.clock({"saturated"} if saturated else ())
+                    flags.clock(flag_events)
 
                 if last:
                     if offset == 0 and hyp == 0:

@@ -124,11 +124,18 @@ def test_profile_saturation():
 
 
 # ----------------------------------------------------------------------
-# SATURATED flag
+# SATURATED and ENERGY_SATURATED flags
 # ----------------------------------------------------------------------
 
 SATURATED = 1 << 15
+ENERGY_SATURATED = 1 << 7
 ALL_HYPOTHESES = (1 << model.HYPOTHESES) - 1
+
+
+def test_flag_bits():
+    assert sorted(model.FLAG_BITS.values()) == [7, 11, 12, 13, 14, 15]
+    assert model.FLAG_BITS["energy_saturated"] == 7
+    assert model.FLAG_BITS["saturated"] == 15
 
 
 def test_flag_set_hold_and_clear():
@@ -148,6 +155,21 @@ def test_flag_event_wins_over_clear():
     flags.clock({"saturated", "overrun"})
     flags.clock({"saturated"}, flag_clear=True)
     assert flags.status() == SATURATED
+    flags.core_reset()
+    assert flags.status() == 0
+
+
+def test_energy_flag_event_wins_over_clear():
+    flags = model.CoreFlags()
+    flags.clock({"saturated", "energy_saturated"})
+    flags.clock(flag_clear=True)
+    assert flags.status() == 0
+    flags.clock({"saturated", "energy_saturated"})
+    flags.clock({"saturated", "energy_saturated"}, flag_clear=True)
+    assert flags.status() == SATURATED | ENERGY_SATURATED
+    flags.clock({"saturated"}, flag_clear=True)
+    assert flags.status() == SATURATED
+    flags.clock({"energy_saturated", "saturated"})
     flags.core_reset()
     assert flags.status() == 0
 
@@ -173,7 +195,8 @@ def test_energy_saturation_sets_flag():
     result = tone_search(14, 1, flags)
     assert result.saturation == [[(ALL_HYPOTHESES, 0)] * 2]
     assert model.saturated_burst(result) == 0
-    assert flags.status() == SATURATED
+    assert model.energy_saturated_burst(result) == 0
+    assert flags.status() == SATURATED | ENERGY_SATURATED
 
 
 def test_profile_saturation_sets_flag():
@@ -181,6 +204,7 @@ def test_profile_saturation_sets_flag():
     result = tone_search(15, 2, flags)
     assert result.saturation == [[(0, 0)] * 2, [(0, ALL_HYPOTHESES)] * 2]
     assert model.saturated_burst(result) == 1
+    assert model.energy_saturated_burst(result) is None
     assert [entry.energy for entry in result.entries] == [65535] * 8
     assert flags.status() == SATURATED
 
@@ -190,6 +214,7 @@ def test_no_saturation_leaves_flag():
     result = tone_search(16, 2, flags)
     assert result.entries[0].energy == 39200
     assert model.saturated_burst(result) is None
+    assert model.energy_saturated_burst(result) is None
     assert flags.status() == 0
 
 
