@@ -44,9 +44,21 @@ ECO_RTL_FILES   := $(call ECO_DESIGN_KEY," ".join(d["files"]))
 ECO_BENCH_FILES := $(call ECO_DESIGN_KEY," ".join(d["bench"]["files"]))
 ECO_SIGNOFF     := signoff/adwa_srch_eco.toml
 
+# Release 1.2 is an ECO on the 1.1 database, from a copy of the sources
+# with the 1.1 patches and then its own under build/eco12.
+ECO12_DIR     := $(BUILD)/eco12
+ECO12_SRC     := $(ECO12_DIR)/src
+ECO12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
+ECO12_DESIGN_KEY = $(shell python3 -c 'import json; d = json.load(open("eco/release_1_2/design.json")); print($(1))')
+
+ECO12_RTL_FILES   := $(call ECO12_DESIGN_KEY," ".join(d["files"]))
+ECO12_BENCH_FILES := $(call ECO12_DESIGN_KEY," ".join(d["bench"]["files"]))
+ECO12_SIGNOFF     := signoff/adwa_srch_eco12.toml
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/eco12.mk
 include tools/mutants.mk
 
 # ----------------------------------------------------------------------
@@ -126,6 +138,8 @@ script-cases:
 	  | grep '^FAIL  dead_cells  *1 logic cells drive no load: stray_nand2 (1 unused spare cells excepted)$$' > /dev/null
 	! python3 scripts/power_sources.py tests/cases/utilization_crowded.def $(BUILD)/power_bad.toml
 	! $(PYTHON_EXE) scripts/drc_windows.py tests/cases
+	python3 scripts/layer_changes.py tests/cases/layers_before.def tests/cases/layers_after.def --frozen M8,M9 \
+	  | grep -q 'layer_changes: FAIL, frozen layers changed: M8'
 	@echo "script cases: every bad input rejected"
 
 # ----------------------------------------------------------------------
@@ -148,10 +162,12 @@ own-checks: views $(BUILD)/reports/clock_report.txt loop-path views-read worst-p
 # with its SPEF and the constraints of each mode, then the Liberty model inside a
 # small parent netlist, and the GDS and LEF against the netlist
 # The report targets read the 1.0 views unless REPORT_VIEWS,
-# REPORT_VIEW_DIR and REPORT_DIR name another build's.
+# REPORT_VIEW_DIR and REPORT_DIR name another build's, and REPORT_SDC
+# its func constraints.
 REPORT_VIEWS    ?= views
 REPORT_VIEW_DIR ?= $(VIEW_DIR)
 REPORT_DIR      ?= $(BUILD)/reports
+REPORT_SDC      ?=
 
 views-read: $(REPORT_VIEWS)
 	mkdir -p $(REPORT_DIR)
@@ -180,7 +196,7 @@ worst-paths: $(REPORT_VIEWS)
 	for run in $(WORST_PATH_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  report=$(REPORT_DIR)/worst_paths_$${mode}_$${corner}.txt; \
-	  VIEW_DIR=$(REPORT_VIEW_DIR) MODE=$$mode CORNER=$$corner \
+	  VIEW_DIR=$(REPORT_VIEW_DIR) SDC_FILE=$(REPORT_SDC) MODE=$$mode CORNER=$$corner \
 	    sta -no_splash -threads 4 -exit scripts/worst_paths.tcl > $$report 2>&1 || failed=1; \
 	  tail -n 1 $$report; \
 	done; \
@@ -193,15 +209,15 @@ picture: $(PNR_DIR)/6_final.def scripts/layout_picture.py
 # Worst path of the candidate-list loop at SS and FF, with the Vt of every cell
 loop-path: $(REPORT_VIEWS)
 	mkdir -p $(REPORT_DIR)
-	CORNER=SS VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_SS.txt
-	CORNER=FF VIEW_DIR=$(REPORT_VIEW_DIR) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_FF.txt
+	CORNER=SS VIEW_DIR=$(REPORT_VIEW_DIR) SDC_FILE=$(REPORT_SDC) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_SS.txt
+	CORNER=FF VIEW_DIR=$(REPORT_VIEW_DIR) SDC_FILE=$(REPORT_SDC) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_FF.txt
 	@grep -h '^Summary' $(REPORT_DIR)/loop_path_SS.txt $(REPORT_DIR)/loop_path_FF.txt
 
-# Every level from a clean checkout to GDS, the 1.0 database and the 1.1
-# ECO on it, then the sign-off command on release 1.1
-# (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
-signoff: own-checks-eco
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+# Every level from a clean checkout to GDS, the 1.0 database, the 1.1
+# ECO on it and the 1.2 ECO on that, then the sign-off command on
+# release 1.2 (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
+signoff: own-checks-eco12
+	signoff run $(ECO12_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------
 # Release 1.1 ECO
@@ -302,19 +318,141 @@ picture-eco: $(ECO_PNR_DIR)/6_final.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout.png --width 1000 \
 	  --highlight 'spare_c*:#ff00ff:spare cells' --highlight '$(ECO_NEW_CELLS):#000000:SATURATED flag (1.1)'
 
+# ----------------------------------------------------------------------
+# Release 1.2 checks
+# ----------------------------------------------------------------------
+
+.PHONY: own-checks-eco12 eco12-paths picture-eco12
+
+ECO12_CHECKS_DIR := $(ECO12_DIR)/checks
+ECO12_REPORT_DIR := $(ECO12_DIR)/reports
+ECO12_REPORTS    := REPORT_VIEWS=eco12-views REPORT_VIEW_DIR=$(ECO12_VIEW_DIR) REPORT_DIR=$(ECO12_REPORT_DIR) \
+                    REPORT_SDC=$(abspath $(ECO12_SDC_DIR))/$(TOP)_func.sdc
+
+# The spares taken in 1.2: three flops and seventeen gates
+ECO12_REGISTERS := spare_c00_flop_0 spare_c07_flop_0 spare_c08_flop_0
+ECO12_GATES     := spare_c00_aoi22_0 spare_c06_aoi21_0 spare_c06_inv_0 spare_c06_inv_1 spare_c06_mux_0 \
+                   spare_c06_nand2_0 spare_c06_nand2_1 spare_c06_nor2_0 spare_c06_nor2_1 spare_c07_buf_0 \
+                   spare_c07_inv_0 spare_c07_inv_1 spare_c07_nor2_0 spare_c07_oai21_0 spare_c08_inv_0 \
+                   spare_c08_mux_0 spare_c08_nor2_0
+
+# Worst setup path at SS and hold path at FF into, out of and through the
+# spares taken, in both modes
+eco12-paths: eco12-views
+	mkdir -p $(ECO12_REPORT_DIR)
+	@failed=0; \
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  report=$(ECO12_REPORT_DIR)/eco_paths_$${mode}_$${corner}.txt; \
+	  NEW_REGISTERS="$(ECO12_REGISTERS)" NEW_GATES="$(ECO12_GATES)" NEW_COUNTS="3 17" \
+	  SDC_FILE=$(ECO12_VIEW_DIR)/$(TOP)_$${mode}.sdc MODE=$$mode CORNER=$$corner VIEW_DIR=$(ECO12_VIEW_DIR) \
+	    sta -no_splash -threads 2 -exit scripts/eco_paths.tcl > $$report 2>&1 || { tail -n 1 $$report; failed=1; }; \
+	  sed -n '/^ECO PATHS/,$$p' $$report; \
+	done; \
+	exit $$failed
+
+# The own checks of release 1.2: the starts equal to their releases, the
+# final netlist equal to the patched RTL and told apart from the 1.1 RTL,
+# the four-state and scan runs, the SLVT share, the floorplan and chain
+# checks, the layers changed, the clock report, and the loop-path, view
+# read-back, worst-path and ECO-path tables of the 1.2 views.
+own-checks-eco12: eco12-views $(ECO12_REPORT_DIR)/clock_report.txt $(BUILD)/eco12_eq.pass
+	python3 scripts/def_checksum.py $(PNR_DIR)/6_final.def --expect eco/release_1_0.sha256
+	python3 scripts/def_checksum.py $(ECO_PNR_DIR)/6_final.def --expect eco/release_1_1.sha256
+	$(MAKE) eco12-eq-case
+	$(MAKE) reset-x-synth SYNTH_NETLIST=$(ECO12_SYNTH_DIR)/$(TOP).v CHECKS_DIR=$(ECO12_CHECKS_DIR)
+	$(MAKE) reset-x-final FINAL_NETLIST=$(ECO12_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(ECO12_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO12_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(ECO12_CHECKS_DIR)
+	python3 scripts/vt_share.py --limit 25 $(ECO12_PNR_DIR)/6_final.def
+	python3 scripts/check_floorplan.py $(ECO12_PNR_DIR)/6_final.def
+	python3 scripts/layer_changes.py $(ECO12_PNR_DIR)/6_release.def $(ECO12_PNR_DIR)/6_final.def --frozen M8,M9,V7,V8 --nets M6,M7
+	$(MAKE) loop-path views-read worst-paths $(ECO12_REPORTS)
+	$(MAKE) eco12-paths
+
+# The README's picture of release 1.2: the spares taken in 1.2 apart from
+# those still free, and the 1.1 flag's cells
+comma := ,
+empty :=
+space := $(empty) $(empty)
+picture-eco12: $(ECO12_PNR_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout.png --width 1000 \
+	  --highlight '$(subst $(space),$(comma),$(ECO12_REGISTERS) $(ECO12_GATES)):#ff0000:spares taken (1.2)' \
+	  --highlight 'spare_c*:#ff00ff:spare cells, free' \
+	  --highlight '$(ECO_NEW_CELLS):#000000:SATURATED flag (1.1)'
+
 # Release 1.0 as it was signed off, from its frozen sources
 signoff-1.0: own-checks
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
+
+# Release 1.1 as it was signed off, from the 1.0 database and its ECO
+signoff-1.1: own-checks-eco
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------
+# Release 1.2 ECO
+# ----------------------------------------------------------------------
+
+.PHONY: eco12-src eco12-synth eco12-bench eco12-start eco12-change eco12-timing eco12-final eco12-views signoff-1.1
+
+# The patched copy: the frozen RTL and bench with the 1.1 patches and
+# then those of 1.2
+$(eval $(call content_stamp,eco12_src,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(ECO12_PATCHES)))
+$(ECO12_SRC)/.patched: $(STAMPS)/eco12_src.sha
+	rm -rf $(ECO12_SRC)
+	mkdir -p $(ECO12_SRC)
+	cp -r rtl tb $(ECO12_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO12_PATCHES); do patch -p1 -s -d $(ECO12_SRC) < $$patch_file || exit 1; done
+	touch $@
+
+$(ECO12_RTL_FILES) $(ECO12_BENCH_FILES): $(ECO12_SRC)/.patched
+
+eco12-src: $(ECO12_SRC)/.patched
+
+eco12-synth: $(ECO12_SYNTH_DIR)/$(TOP).v
+
+eco12-bench: $(ECO12_BENCH_DIR)/V$(BENCH_TOP)
+	@python3 -c 'import json; [print(run) for run in json.load(open("eco/release_1_2/design.json"))["bench"]["plusargs"]]' \
+	  > $(ECO12_BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  log=$(ECO12_BENCH_DIR)/run_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 120 $(ECO12_BENCH_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$plusargs"; \
+	  else \
+	    echo "FAIL $$plusargs (see $$log)"; failed=1; \
+	  fi; \
+	done < $(ECO12_BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# The start of the 1.2 ECO is the 1.1 database, rebuilt from 1.0 and the
+# 1.1 ECO and held to the checksum of 1.1's final DEF.
+$(ECO12_PNR_DIR)/6_release.def: $(ECO_PNR_DIR)/6_final.def eco/release_1_1.sha256 scripts/def_checksum.py
+	@mkdir -p $(@D)
+	python3 scripts/def_checksum.py $< --expect eco/release_1_1.sha256
+	cp $(ECO_PNR_DIR)/6_final.odb $(ECO12_PNR_DIR)/6_release.odb
+	cp $< $@
+
+eco12-start: $(ECO12_PNR_DIR)/6_release.def
+
+eco12-change: $(ECO12_PNR_DIR)/8_1_change.def
+
+eco12-timing: $(ECO12_PNR_DIR)/8_2_timing.def
+
+eco12-final: $(ECO12_PNR_DIR)/6_final.def
+
+ECO12_VIEW_FILES = $(addprefix $(ECO12_VIEW_DIR)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+eco12-views: $(ECO12_VIEW_FILES)
 
 # ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
 # What CI runs: the model and script checks, the bench, coverage and
-# mutants under sign-off, the bench of the patched 1.1 copy, the flow
-# through placement, the equivalence proof, the proofs of the two
-# surviving mutants and their bad case, the early sign-off, the floorplan
-# check and the feed points.
+# mutants under sign-off, the benches of the patched 1.1 and 1.2 copies,
+# the flow through placement, the equivalence proof, the proofs of the
+# two surviving mutants on the 1.2 RTL and their bad case, the early
+# sign-off, the floorplan check and the feed points.
 # Make stops at the first failure.
 check: tools-present
 	$(MAKE) model-check
@@ -322,11 +460,13 @@ check: tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) eco-src
 	signoff run $(ECO_SIGNOFF) --only design,bench --out $(BUILD)/signoff/ci_eco
+	$(MAKE) eco12-src
+	signoff run $(ECO12_SIGNOFF) --only design,bench --out $(BUILD)/signoff/ci_eco12
 	$(MAKE) ci-flow
 	$(MAKE) eq
-	$(MAKE) mutant-proof-cases
-	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proof-cases-eco12
+	$(MAKE) mutant-proofs-eco12
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) power-sources-check
-	@echo "11 passed, 0 failed"
+	@echo "12 passed, 0 failed"

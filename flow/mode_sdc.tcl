@@ -11,7 +11,8 @@ set sdc_mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
 if {$sdc_mode ni {func shift}} {
   error "mode_sdc: SDC_MODE must be func or shift, not $sdc_mode"
 }
-set ::env(SDC_FILE) [file normalize [file join [file dirname [info script]] .. constraints adwa_srch_$sdc_mode.sdc]]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : [file join [file dirname [info script]] .. constraints]}]
+set ::env(SDC_FILE) [file normalize [file join $sdc_dir adwa_srch_$sdc_mode.sdc]]
 
 set ::clock_tree_built 1
 set start_from 6_final

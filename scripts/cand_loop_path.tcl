@@ -65,7 +65,11 @@ read_spef $spef
 # The port budgets are taken from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 cd $root
-read_sdc constraints/adwa_srch_func.sdc
+if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc constraints/adwa_srch_func.sdc
+}
 
 # Reading the parasitics again refreshes the net models that the budget search reduced before set_load.
 read_spef $spef

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco_paths.tcl
-# Worst paths through the logic of the 1.1 ECO
+# Worst paths through the logic of an ECO
 # ----------------------------------------------------------------------
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
@@ -38,9 +38,15 @@ foreach vt {RVT LVT SLVT} {
 # The macros have a typical view only, used at both corners.
 lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x128.lib
 
+# MODE names the mode and SDC_FILE its constraints, func and the
+# project's func constraints by default.
+set mode    [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
 set netlist $views/adwa_srch.v
 set spef    $views/adwa_srch_${corner}.spef
 set sdc     $root/constraints/adwa_srch_func.sdc
+if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+    set sdc [file normalize $::env(SDC_FILE)]
+}
 foreach file [concat $libraries [list $netlist $spef $sdc]] {
     if {![file isfile $file] || [file size $file] == 0} {
         fail "missing or empty file $file"
@@ -70,30 +76,42 @@ set_operating_conditions -analysis_type on_chip_variation
 # New logic
 # ----------------------------------------------------------------------
 
-set new_registers [get_cells -quiet {
-    u_back.u_energy.out_saturated$_DFF_P_
-    u_back.u_profile.sum_saturated$_DFF_P_
-    u_search_ctrl.saturated_flag$_DFF_P_
-    u_cmd_core.status_held[57]$_DFFE_PP_
-    u_reg_bank.shadow[57]$_DFFE_PP_
-}]
-# The 13 gates of the flag, and the buffers of long new scan wires
-set new_gates {}
-set scan_buffers 0
-foreach cell [get_cells -quiet eco_sat_*] {
-    if {[string match eco_sat_scan_buffer_* [get_full_name $cell]]} {
-        incr scan_buffers
-    } else {
-        lappend new_gates $cell
+# The 1.1 ECO by default. NEW_REGISTERS and NEW_GATES name another's
+# cells, with NEW_COUNTS giving how many of each must be found.
+if {[info exists ::env(NEW_REGISTERS)]} {
+    set new_registers [get_cells -quiet $::env(NEW_REGISTERS)]
+    set new_gates     [get_cells -quiet $::env(NEW_GATES)]
+    lassign $::env(NEW_COUNTS) register_count gate_count
+    set scan_buffers 0
+} else {
+    set new_registers [get_cells -quiet {
+        u_back.u_energy.out_saturated$_DFF_P_
+        u_back.u_profile.sum_saturated$_DFF_P_
+        u_search_ctrl.saturated_flag$_DFF_P_
+        u_cmd_core.status_held[57]$_DFFE_PP_
+        u_reg_bank.shadow[57]$_DFFE_PP_
+    }]
+    set register_count 5
+    set gate_count     13
+
+    # The 13 gates of the flag, and the buffers of long new scan wires
+    set new_gates {}
+    set scan_buffers 0
+    foreach cell [get_cells -quiet eco_sat_*] {
+        if {[string match eco_sat_scan_buffer_* [get_full_name $cell]]} {
+            incr scan_buffers
+        } else {
+            lappend new_gates $cell
+        }
     }
 }
-if {[llength $new_registers] != 5} {
-    fail "[llength $new_registers] of the 5 new registers found in $netlist"
+if {[llength $new_registers] != $register_count} {
+    fail "[llength $new_registers] of the $register_count new registers found in $netlist"
 }
-if {[llength $new_gates] != 13} {
-    fail "[llength $new_gates] of the 13 new gates found in $netlist"
+if {[llength $new_gates] != $gate_count} {
+    fail "[llength $new_gates] of the $gate_count new gates found in $netlist"
 }
-puts "New logic: 5 registers, 13 gates and $scan_buffers scan buffers"
+puts "New logic: $register_count registers, $gate_count gates and $scan_buffers scan buffers"
 
 # ----------------------------------------------------------------------
 # Worst paths
@@ -123,7 +141,7 @@ foreach {title selection} $groups {
     lappend summary [format "%-24s %8.1f ps  %s -> %s" $title $slack $start $finish]
 }
 
-puts "ECO PATHS $corner ($check, func)"
+puts "ECO PATHS $corner ($check, $mode)"
 foreach line $summary {
     puts "  $line"
 }

@@ -402,8 +402,11 @@ def draw(layout, sizes, sites, width, highlights):
     if unmatched:
         raise design_files.FormatError(f"no cell matches the highlight pattern {', '.join(unmatched)}")
 
-    # highlighted cells over the unit colours
-    highlight_layers = [picture.layer(highlight.colour, highlight.colour) for highlight in highlights]
+    # highlighted cells over the unit colours, the first highlight on top:
+    # layers are drawn in the order they are made
+    highlight_layers = {}
+    for index in reversed(range(len(highlights))):
+        highlight_layers[index] = picture.layer(highlights[index].colour, highlights[index].colour)
     least = HIGHLIGHT_PIXELS * picture.pixel
     for index, centre_x, centre_y, cell_width, cell_height in marked:
         half_width, half_height = max(cell_width, least) / 2, max(cell_height, least) / 2

@@ -100,6 +100,9 @@ lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib $lib_
 set netlist $views/adwa_srch.v
 set spef    $views/adwa_srch_${corner}.spef
 set sdc     $root/constraints/adwa_srch_${mode}.sdc
+if {$mode eq "func" && [info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+    set sdc [file normalize $::env(SDC_FILE)]
+}
 
 # The shift constraints hold scan_en at the port, which leaves the registers behind the clock gates
 # unclocked in OpenSTA. Shift is read from its view, which holds scan_en on the loads instead.
