@@ -67,7 +67,18 @@ $(ECO12_PNR_DIR)/6_final.def: $(STAMPS)/eco12_final.sha
 	@mkdir -p $(ECO12_VIEW_DIR)
 	$(call ECO12_RUN,6_final,flow/finish.tcl,,FINISH_FROM=8_2_timing)
 
-$(addprefix $(ECO12_VIEW_DIR)/$(TOP),.lef .v _SS.spef _FF.spef): $(ECO12_PNR_DIR)/6_final.def
+$(addprefix $(ECO12_VIEW_DIR)/$(TOP),.lef .v): $(ECO12_PNR_DIR)/6_final.def
+	@test -s $@ || { echo "missing view: $@"; exit 1; }
+
+# The router's extraction differs from sign-off's (runs/19), so the
+# hand-off SPEF of 1.2 is extracted again in OpenROAD from the final DEF
+# and replaces the one that the finish stage wrote.
+$(ECO12_DIR)/spef.done: $(ECO12_PNR_DIR)/6_final.def flow/spef.tcl
+	BUILD_DIR=$(abspath $(ECO12_DIR)) openroad -no_splash -no_init -threads 1 -exit flow/spef.tcl \
+	  > $(ECO12_PNR_DIR)/6_spef.log 2>&1 || { tail -n 20 $(ECO12_PNR_DIR)/6_spef.log; exit 1; }
+	touch $@
+
+$(addprefix $(ECO12_VIEW_DIR)/$(TOP),_SS.spef _FF.spef): $(ECO12_DIR)/spef.done
 	@test -s $@ || { echo "missing view: $@"; exit 1; }
 
 $(ECO12_VIEW_DIR)/$(TOP)_%.sdc: $(ECO12_PNR_DIR)/6_final.def flow/mode_sdc.tcl $(ECO12_SDC_DIR)/$(TOP)_%.sdc
