@@ -70,7 +70,7 @@ $(ECO12_PNR_DIR)/6_final.def: $(STAMPS)/eco12_final.sha
 $(addprefix $(ECO12_VIEW_DIR)/$(TOP),.lef .v): $(ECO12_PNR_DIR)/6_final.def
 	@test -s $@ || { echo "missing view: $@"; exit 1; }
 
-# The router's extraction differs from sign-off's (runs/19), so the
+# The router's extraction differs from sign-off's (runs/18), so the
 # hand-off SPEF of 1.2 is extracted again in OpenROAD from the final DEF
 # and replaces the one that the finish stage wrote.
 $(ECO12_DIR)/spef.done: $(ECO12_PNR_DIR)/6_final.def flow/spef.tcl
@@ -107,6 +107,14 @@ $(ECO12_DIR)/reports/clock_report.txt: $(ECO12_PNR_DIR)/6_final.def scripts/cloc
 # finds the difference, which STATUS bit 7 and the ID make.
 ECO12_EQ_DIR = $(realpath $(BUILD))/eco12_eq
 
+# The spare flops keep their layout names. In the checker's copy of the
+# netlist only, they take the names synthesis gives their registers, so
+# that the synthesis stages guide the search: without them the search
+# ended without an answer twice (9 and 22 minutes).
+ECO12_FLOP_NAMES := spare_c07_flop_0=u_search_ctrl.energy_saturated_flag$$_DFF_P_ \
+                    spare_c00_flop_0=u_cmd_core.status_held[58]$$_DFFE_PP_ \
+                    spare_c08_flop_0=u_reg_bank.shadow[58]$$_DFFE_PP_
+
 define eco12_equivalence
 	rm -rf $(ECO12_EQ_DIR)/$(1)
 	mkdir -p $(ECO12_EQ_DIR)/$(1)/in
@@ -114,6 +122,7 @@ define eco12_equivalence
 	  --findings $(ECO12_EQ_DIR)/$(1)/in/findings.txt -o $(ECO12_EQ_DIR)/$(1)/in/ref.v $(2) > $(ECO12_EQ_DIR)/$(1)/ref.log 2>&1 \
 	  || { tail -n 20 $(ECO12_EQ_DIR)/$(1)/ref.log; exit 1; }
 	python3 tools/remove_port.py scan_out $(ECO12_VIEW_DIR)/$(TOP).v $(ECO12_EQ_DIR)/$(1)/in/net.v
+	python3 tools/rename_cells.py $(ECO12_EQ_DIR)/$(1)/in/net.v $(foreach pair,$(ECO12_FLOP_NAMES),'$(pair)')
 	cp -r $(ECO12_SYNTH_DIR)/stages $(ECO12_EQ_DIR)/$(1)/in/stages
 	cp tools/eqcheck.yaml $(ECO12_EQ_DIR)/$(1)/job.yaml
 endef
