@@ -336,15 +336,17 @@ ECO12_GATES     := spare_c00_aoi22_0 spare_c06_aoi21_0 spare_c06_inv_0 spare_c06
                    spare_c07_inv_0 spare_c07_inv_1 spare_c07_nor2_0 spare_c07_oai21_0 spare_c08_inv_0 \
                    spare_c08_mux_0 spare_c08_nor2_0
 
-# Worst setup path at SS and hold path at FF into, out of and through the
+# Worst setup and hold paths at SS and FF into, out of and through the
 # spares taken, in both modes
+ECO12_PATH_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach check,setup hold,$(mode)_$(corner)_$(check))))
+
 eco12-paths: eco12-views
 	mkdir -p $(ECO12_REPORT_DIR)
 	@failed=0; \
-	for run in func_SS func_FF shift_SS shift_FF; do \
-	  mode=$${run%_*}; corner=$${run#*_}; \
-	  report=$(ECO12_REPORT_DIR)/eco_paths_$${mode}_$${corner}.txt; \
-	  NEW_REGISTERS="$(ECO12_REGISTERS)" NEW_GATES="$(ECO12_GATES)" NEW_COUNTS="3 17" \
+	for run in $(ECO12_PATH_RUNS); do \
+	  mode=$${run%%_*}; rest=$${run#*_}; corner=$${rest%_*}; check=$${rest#*_}; \
+	  report=$(ECO12_REPORT_DIR)/eco_paths_$${run}.txt; \
+	  NEW_REGISTERS="$(ECO12_REGISTERS)" NEW_GATES="$(ECO12_GATES)" NEW_COUNTS="3 17" CHECK=$$check \
 	  SDC_FILE=$(ECO12_VIEW_DIR)/$(TOP)_$${mode}.sdc MODE=$$mode CORNER=$$corner VIEW_DIR=$(ECO12_VIEW_DIR) \
 	    sta -no_splash -threads 2 -exit scripts/eco_paths.tcl > $$report 2>&1 || { tail -n 1 $$report; failed=1; }; \
 	  sed -n '/^ECO PATHS/,$$p' $$report; \

@@ -117,9 +117,16 @@ puts "New logic: $register_count registers, $gate_count gates and $scan_buffers 
 # Worst paths
 # ----------------------------------------------------------------------
 
-# Each group gives its worst path for setup at SS and for hold at FF.
-set side [dict get {SS max FF min} $corner]
+# Each group gives its worst path for setup at SS and for hold at FF, or
+# for the check that CHECK names.
 set check [dict get {SS setup FF hold} $corner]
+if {[info exists ::env(CHECK)] && $::env(CHECK) ne ""} {
+    set check $::env(CHECK)
+}
+if {$check ni {setup hold}} {
+    fail "CHECK must be setup or hold, not '$check'"
+}
+set side [dict get {setup max hold min} $check]
 set groups [list \
     "into the new registers"  [list -to [get_pins -of_objects $new_registers -filter "direction == input"]] \
     "from the new registers"  [list -from $new_registers] \
