@@ -12,16 +12,20 @@ Adwa-SRCH is delivered as one flat hard block, ``adwa_srch``, in ASAP7, with
 eight SRAM macros inside it. The ports and registers are specified in the
 Adwa-SRCH interface, and the function, floorplan and budgets in the
 Adwa-SRCH specification. These notes give what the parent level needs from
-release 1.1. Every figure names the run that measured it, and the runs are
+release 1.2. Every figure names the run that measured it, and the runs are
 listed in the project's run table.
 
 Release 1.1 is an ECO on the layout of release 1.0. It adds STATUS bit 15,
 SATURATED, with five registers and a few gates, and 384 spare cells, and
 leaves every cell, pin and wire of 1.0 where it was outside the new cells'
-routes. Ports, pin places, the outline and the register map are those of
-1.0, so a parent built for 1.0 takes 1.1 with new views and no other change.
-Run 09 signed off the 1.0 layout and run 11 released it. Run 12 built the
-ECO, and run 16 is the release run of 1.1.
+routes. Release 1.2 is a metal-only ECO on the layout of 1.1. It makes
+STATUS bit 7 ENERGY_SATURATED and raises the ID to 0xAD5A0002 with 20 of
+the spare cells, and every cell of 1.1, the fillers included, stays with
+its master and place. Ports, pin places, the outline and the register
+addresses are those of 1.0, so a parent built for 1.0 takes 1.2 with new
+views and no other change. Run 09 signed off the 1.0 layout and run 11
+released it. Run 12 built the 1.1 ECO and run 16 released it. Run 17 built
+the 1.2 ECO, and run 21 is the release run of 1.2.
 
 1 Outline and pins
 ==================
@@ -72,17 +76,17 @@ Clock        func                  shift         Entry
 The digital front end, which drives the samples, and the L1 controller,
 which drives the strobe and takes the results, balance their own ``clk``
 trees to the block's insertion delay. The port budgets of section 4 rest on
-that balance. The next table gives the insertion delay of release 1.1 at SS
-(0.63 V, 100 C, run 16), from the extracted layout with derates. The ECO
-hangs its five registers on existing leaves of the trees, so the figures
-equal those of 1.0 (run 09) to 0.1 ps. The SRAM clock pins lie within
-11.1 ps of the register mean.
+that balance. The next table gives the insertion delay of release 1.2 at SS
+(0.63 V, 100 C, run 17), from the extracted layout with derates. Both ECOs
+hang their registers on existing leaves of the trees, so the figures equal
+those of 1.0 (run 09) to 0.1 ps. The SRAM clock pins lie within 11.1 ps of
+the register mean.
 
 ============ ====== ========= ========= ========= =========
 Clock        Sinks  Mean (ps) Late (ps) Skew (ps) Limit
 ============ ====== ========= ========= ========= =========
-``clk``      6,811  217.4     246.2     17.7      350 ps
-``ring_clk`` 349    71.2      80.8      4.9
+``clk``      6,813  217.4     246.2     17.7      350 ps
+``ring_clk`` 350    71.3      80.8      4.8
 ============ ====== ========= ========= ========= =========
 
 Both clocks must run while their reset is asserted, because the logic behind
@@ -144,12 +148,15 @@ Sign-off hold slack inside the block is at least +10 ps at SS and FF in both
 modes, on top of the 10 ps hold uncertainty. The 10 ps is an allowance for
 the parent's flat timing, which can read hold inside the block worse than
 the block's own timing does. No run of this project has measured that step.
-Release 1.1 signed off with +13.5 ps of hold at FF and +37.3 ps at SS
-(run 12), the worst paths being those of 1.0 (run 09). The ECO's own
-paths keep at least +16.5 ps at FF. The layout flow repairs hold to 15 ps after the clock
-tree and at global route and to 12 ps after routing. Hold at the ports
-depends on the parent's wires, since the minimum external delay is 0: the
-timing views carry the hold arcs of every input.
+Release 1.2 signed off with +13.5 ps of hold at FF and +37.3 ps at SS
+(run 17), the worst paths being those of 1.0 (run 09). The paths of the
+spare cells taken in 1.2 keep at least +20.7 ps at FF, and those of the 1.1
+ECO +16.5 ps (run 12). The layout flow repairs hold to 15 ps after the
+clock tree and at global route and to 12 ps after routing. The SPEF view of
+1.0 and 1.1 reads hold up to 2.9 ps better than sign-off (section 8), which
+the allowance covers. Hold at the ports depends on the parent's wires,
+since the minimum external delay is 0: the timing views carry the hold arcs
+of every input.
 
 6 Power feed
 ============
@@ -166,47 +173,53 @@ new analysis:
 * 5 mW drawn by every SRAM macro, in addition to the logic.
 
 The limit is 3 % of the 0.7 V supply on each rail from the bump to the cell.
-The drop in the package and the bumps belongs to the parent. The next table
-gives the worst static drop of release 1.1 on the workload at TT (run 12),
-both at the window SRAM WIN0.
+The drop in the package and the bumps belongs to the parent. From release
+1.2 the sign-off command judges the drop over the longest stretch of
+continuous searching in the bench's workload run, where the correlator
+array evaluates in every ``clk`` cycle. The workload loads the reference
+and then takes three bursts of 16 offsets. Each burst waits 65,408 cycles
+(66.5 us) for its sample window to fill and then correlates its offsets in
+4,097 consecutive cycles, which the bench prints as ``search_from_ns`` and
+``search_to_ns`` (93,362.1 to 97,527.8 ns, the first burst). Over the
+whole run of 240.8 us the array evaluates 5.2 % of the time.
 
-====== ================== ========
-Rail   Worst drop         Limit
-====== ================== ========
-VDD    1.27 % (8.9 mV)    3 %
-VSS    1.74 % (12.2 mV)   3 %
-====== ================== ========
+The next table gives the worst static drop at TT over the search window and
+over the whole workload, each with its run. Every worst drop is at the
+window SRAM WIN0.
 
-The block draws 66.2 mW at TT over the bench's workload run, which lasts
-240.8 us. The next table splits that figure by group, as the sign-off
-command's power check of run 12 reports it.
+====== ======================= ======================= ======================= ========
+Rail   1.2, search window      1.1, search window      1.1, whole workload     Limit
+       (run 17)                (run 19)                (run 12)
+====== ======================= ======================= ======================= ========
+VDD    1.32 % (9.2 mV)         1.32 % (9.2 mV)         1.27 % (8.9 mV)         3 %
+VSS    1.86 % (13.0 mV)        1.86 % (13.0 mV)        1.74 % (12.2 mV)        3 %
+====== ======================= ======================= ======================= ========
 
-================================ ========= ===================================================
-Group                            Power     Basis
-================================ ========= ===================================================
-SRAM macros                      62.2 mW   22.2 mW from their Liberty models, and 40 mW (8 x
-                                           5 mW) assumed by the specification's limits for IR
-                                           drop and added on top
-Clock tree and clock pins        1.3 mW    simulated activity
-Sequential cells                 2.2 mW    simulated activity
-Combinational cells              0.5 mW    simulated activity
-Total                            66.2 mW
-================================ ========= ===================================================
+The next table splits the power at TT by group, as the sign-off command's
+power check reports it.
 
-The logic therefore draws about 4.0 mW. Of the 26.2 mW that the Liberty
-models and the activity give (all but the assumed 40 mW), 1.1 mW is
-leakage at TT, cells and macros together. Both SRAM figures are assumptions: the macros have typical
-views only, their Liberty power is not characterized for this use, and the
-5 mW per macro is the figure that the IR-drop limit assumes, not a
+================================ ============= ============== ===================================================
+Group                            Search window Whole workload Basis
+                                 (run 17, 1.2) (run 12, 1.1)
+================================ ============= ============== ===================================================
+SRAM macros                      62.2 mW       62.2 mW        22.2 mW from their Liberty models, and 40 mW (8 x
+                                                              5 mW) assumed by the specification's limits for IR
+                                                              drop and added on top
+Clock tree and clock pins        2.7 mW        1.3 mW         simulated activity
+Sequential cells                 6.5 mW        2.2 mW         simulated activity
+Combinational cells              8.1 mW        0.5 mW         simulated activity
+Total                            79.5 mW       66.2 mW
+================================ ============= ============== ===================================================
+
+The logic draws 17.3 mW while searching, of which the correlator array
+draws 10.9 mW (run 19), against 4.0 mW on average over the workload.
+Leakage at TT is 1.1 mW in both, cells and macros together. Searching adds
+0.3 mV of drop on VDD and 0.9 mV on VSS at WIN0, because the worst drop is
+set by the 5 mW assumed for every SRAM macro, and the lane array is spread
+over the whole core. Both SRAM figures are assumptions: the macros have
+typical views only, their Liberty power is not characterized for this use,
+and the 5 mW per macro is the figure that the IR-drop limit assumes, not a
 measurement. A parent must replace them with the figures of the real SRAMs.
-
-The workload does not search all the time. It loads the reference (the
-first 23 us), then takes three bursts of 16 offsets. Each burst waits
-65,408 cycles (66.5 us) for its sample window to fill and then correlates
-its 16 offsets in 16 x 256 cycles. The correlator array therefore
-evaluates offsets for 12,288 cycles (12.5 us, 5.2 % of the run), and the
-logic's power over a burst of continuous searching is higher than the
-average above. That figure was not simulated.
 
 7 Scan
 ======
@@ -216,27 +229,28 @@ scan flop has only an inverted output, and timing repair put inverters on
 some chains, so the table gives the inverting stages of each chain from
 scan input to scan output. An even count returns the shifted value
 unchanged and an odd count inverts it. The figures are those of release
-1.1 (run 16), where a pattern was shifted through every chain of the final
-netlist. The ECO put each of its five registers into the shortest chain of
-its clock, after the register of that chain nearest to it, so chains 1, 3,
-4 and 6 and the ring chain are one flop and one inversion longer than in
-1.0 and the core chains stay within one flop of each other.
+1.2 (``make own-checks-eco12`` on the build of run 17), where a pattern was
+shifted through every chain of the final netlist. Each ECO put its
+registers into the shortest chain of their clock, after the register of
+that chain nearest to them, so the core chains stay within one flop of each
+other. In 1.2 the spare flop of the held status bit joined chain 0 through
+spare cluster 0, the flag's spare flop chain 3 and the shadow's chain 8.
 
-====== ============ ====== ========== ===================================== ==========================================
-Chain  Clock        Flops  Inversions Ports                                 Register added in 1.1
-====== ============ ====== ========== ===================================== ==========================================
-0      ``clk``      850    864        ``scan_in[0]``, ``scan_out[0]``
-1      ``clk``      851    881        ``scan_in[1]``, ``scan_out[1]``       ``u_cmd_core.status_held[57]``
+====== ============ ====== ========== ================================= ==================================== ======================
+Chain  Clock        Flops  Inversions Ports                             Register added in 1.1                Spare taken in 1.2
+====== ============ ====== ========== ================================= ==================================== ======================
+0      ``clk``      851    865        ``scan_in[0]``, ``scan_out[0]``                                        ``spare_c00_flop_0``
+1      ``clk``      851    881        ``scan_in[1]``, ``scan_out[1]``   ``u_cmd_core.status_held[57]``
 2      ``clk``      851    865        ``scan_in[2]``, ``scan_out[2]``
-3      ``clk``      851    877        ``scan_in[3]``, ``scan_out[3]``       ``u_search_ctrl.saturated_flag``
-4      ``clk``      851    879        ``scan_in[4]``, ``scan_out[4]``       ``u_back.u_profile.sum_saturated``
+3      ``clk``      852    878        ``scan_in[3]``, ``scan_out[3]``   ``u_search_ctrl.saturated_flag``     ``spare_c07_flop_0``
+4      ``clk``      851    879        ``scan_in[4]``, ``scan_out[4]``   ``u_back.u_profile.sum_saturated``
 5      ``clk``      851    859        ``scan_in[5]``, ``scan_out[5]``
-6      ``clk``      851    861        ``scan_in[6]``, ``scan_out[6]``       ``u_back.u_energy.out_saturated``
+6      ``clk``      851    861        ``scan_in[6]``, ``scan_out[6]``   ``u_back.u_energy.out_saturated``
 7      ``clk``      851    855        ``scan_in[7]``, ``scan_out[7]``
-8      ``ring_clk`` 343    343        ``scan_in[8]``, ``scan_out[8]``       ``u_reg_bank.shadow[57]``
-====== ============ ====== ========== ===================================== ==========================================
+8      ``ring_clk`` 344    344        ``scan_in[8]``, ``scan_out[8]``   ``u_reg_bank.shadow[57]``            ``spare_c08_flop_0``
+====== ============ ====== ========== ================================= ==================================== ======================
 
-The 48 spare flops of section 10 are on no chain.
+The 45 spare flops that stay free (section 10) are on no chain.
 
 The inversion counts follow the layout, so a parent's test program must take
 them from the released netlist. No chain crosses a
@@ -250,11 +264,12 @@ synchronizers are not on the chains.
 8 Hand-off views
 ================
 
-``make eco-views`` writes the views of release 1.1 in the next table into
-``build/eco/views/`` from the routed block, and ``make views`` those of 1.0
-into ``build/views/``. None of them is committed. Each view of 1.1 was read
-back in run 16 as a parent would, both SDC views with the netlist and SPEF
-at SS and FF (``make own-checks-eco``).
+``make eco12-views`` writes the views of release 1.2 in the next table into
+``build/eco12/views/`` from the routed block, ``make eco-views`` those of
+1.1 into ``build/eco/views/`` and ``make views`` those of 1.0 into
+``build/views/``. None of them is committed. Each view of 1.2 was read back
+as a parent would, both SDC views with the netlist and SPEF at SS and FF
+(``make own-checks-eco12`` on the build of run 17).
 
 ================== ============================================================
 View               Content
@@ -266,7 +281,8 @@ LEF                abstract with the die as SIZE, the pins, and routing
 Liberty, SS        timing model at 0.63 V, 100 C, area of the die
 Liberty, FF        timing model at 0.77 V, 0 C, area of the die
 Netlist            scan-inserted, routed netlist without filler and tap cells
-SPEF, SS and FF    parasitics of the routed block
+SPEF, SS and FF    parasitics of the routed block, extracted from the final
+                   DEF as sign-off extracts it (from 1.2)
 SDC, func          constraints of the ``func`` mode as applied after the tree
 SDC, shift         constraints of the ``shift`` mode as applied after the tree
 ================== ============================================================
@@ -282,6 +298,15 @@ The views carry these caveats:
   sign-off DRC read them as metal against the router's pin stubs.
 * ASAP7 has one set of extraction rules, so the SS and FF parasitics hold the
   same values, and the corners differ only in their cell libraries.
+* The SPEF of 1.2 equals the sign-off command's extraction byte for byte,
+  date aside, and the block's worst slacks read from it equal sign-off's to
+  0.1 ps (run 18). The SPEF of 1.0 and 1.1 came from the router's own
+  extraction, which holds 10.6 % more capacitance than sign-off's. Read with
+  it, setup inside the block is the more pessimistic (every setup endpoint
+  within 30 ps of the worst at SS 1.3 to 8.2 ps worse, +23.5 ps at worst
+  against +27.8 ps) and hold the less pessimistic (at most 2.9 ps better
+  among the endpoints under 20 ps at FF). A parent that keeps a 1.1 SPEF
+  must keep the 10 ps allowance of section 5 for hold.
 * Each Liberty model was written in a session with its corner alone, from the
   ``func`` constraints without the driving cells, so the parent's own drivers
   apply. The models describe the ``func`` mode: ``scan_en`` has no arc.
@@ -303,24 +328,25 @@ check. Every other pin carries the value that case analysis on the port
 gives it, and the rising clock arrival at every register equals that of the
 ``func`` view.
 
-The next table gives the figures of the ``shift`` view of release 1.1, read
-in OpenSTA with its netlist and SPEF (run 16). Run 14 found the cause and
-measured the same counts on the 1.0 layout.
+The next table gives the figures of the ``shift`` view of release 1.2, read
+in OpenSTA with its netlist and SPEF (the build of run 17). Run 14 found
+the cause and measured the same counts on the 1.0 layout.
 
 ============================  ===========  ===========
 Figure                        SS           FF
 ============================  ===========  ===========
 Unclocked registers           0            0
 Unconstrained endpoints       0            0
-Worst setup slack, ``clk``    +558.1 ps    +789.5 ps
-Worst hold slack, ``clk``     +38.0 ps     +13.7 ps
+Worst setup slack, ``clk``    +561.4 ps    +791.5 ps
+Worst hold slack, ``clk``     +37.3 ps     +13.5 ps
 ============================  ===========  ===========
 
 A parent that writes its own shift constraints for the block must keep the
 gates' SE pins free in the same way. The block's own constraints hold
 ``scan_en`` on the port, and the sign-off command, which reads them, times
-the gated registers itself. The 48 spare flops of section 10 have their
-clock pins tied low and are counted apart, not as unclocked registers.
+the gated registers itself. The 45 free spare flops of section 10 have
+their clock pins tied low and are counted apart, not as unclocked
+registers.
 
 10 Spare cells
 ==============
@@ -368,6 +394,27 @@ and the tie nets of its cluster ``spare_cNN_tiehi_net`` and
 of a cluster by name. Note that a spare flop taken into use must be stitched
 into a scan chain to keep full scan.
 
+Release 1.2 took the 20 spares of the next table into use by metal only
+(run 17). Each taken input left its tie net, every tie cell keeps other
+loads, and the taken spares stay dont_touch. The three flops are clocked
+from ungated leaf nets of their clock's tree and sit on scan chains 0, 3
+and 8 (section 7). The status bit crosses from ``clk`` to ``ring_clk`` on
+``spare_c00_flop_0`` and ``spare_c08_flop_0``, which the status crossing of
+the mode constraints does not name, so ``constraints/adwa_srch_spares.sdc``
+bounds it like every other crossing and each SDC view of 1.2 carries it.
+364 spares stay free: 45 flops and 319 gates.
+
+========= ==================================================== =====================================
+Cluster   Spares taken in 1.2                                  Use
+========= ==================================================== =====================================
+spare_c00 flop_0, aoi22_0                                      status_held bit of ENERGY_SATURATED
+spare_c06 nor2_0, nor2_1, nand2_0, nand2_1, inv_0, inv_1,      ID bits 0 and 1, and the read of
+          aoi21_0, mux_0                                       STATUS bit 7
+spare_c07 flop_0, inv_0, inv_1, nor2_0, oai21_0, buf_0         the flag, and a buffer that adds hold
+                                                               on its scan input
+spare_c08 flop_0, inv_0, nor2_0, mux_0                         shadow bit of ENERGY_SATURATED
+========= ==================================================== =====================================
+
 The next table gives the centre of each cluster in die coordinates, as
 placed in run 16, with the unit that has most cells near it.
 
@@ -403,15 +450,22 @@ spare_c23 214.92 95.76  16    ``u_back.u_cand_list``  grid
 11 Known weaknesses
 ===================
 
-The following items stay open at release 1.1:
+The following items stay open at release 1.2:
 
 * Two mutants of the sign-off command's mutation run still count as
-  survivors there, on 1.0 and on the patched copy of 1.1. Mutant 11 inverts
-  ``eval_first`` in the window unit, and mutant 27 removes the reset of the
-  offset counter. Run 13 proved each equal to the RTL of 1.0 from reset with
-  the equivalence checker, so no test can catch either. The proofs treat
-  the units that neither mutant reaches as black boxes and rest on
-  hand-written invariants, and they were not run on the patched copy.
+  survivors there, on 1.0 and on the patched copies of 1.1 and 1.2 (12 and
+  27 in the draw of run 17). Mutant 11 inverts ``eval_first`` in the window
+  unit, and mutant 27 removes the reset of the offset counter. Each was
+  proved equal from reset with the equivalence checker, on the RTL of 1.0
+  (run 13) and on that of 1.2 (``make mutant-proofs-eco12``), so no test
+  can catch either. The proofs treat the units that neither mutant reaches
+  as black boxes and rest on hand-written invariants.
+* The registers of ENERGY_SATURATED are spare flops and keep their layout
+  names (``spare_c07_flop_0``, ``spare_c00_flop_0``, ``spare_c08_flop_0``)
+  in the netlist, the SPEF and the SDC views. Sign-off's equivalence check
+  pairs them by behaviour. The project's own equivalence job closes only
+  when its copy of the netlist gives them the names that synthesis gives
+  the registers.
 * The sign-off DRC deck ran on 141 of the die's 288 windows over five draws
   (run 15). The other 147 windows were not checked.
 * The figures that rest on the typical-only SRAM views (SRAM paths, power,

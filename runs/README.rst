@@ -205,3 +205,36 @@ that decided something.
      - 44,569
      - 6,470
      - `16 Release 1.1 <16_release_1_1.rst>`_
+   * - 17
+     - c80dad3
+     - release 1.2 ECO: 1.0 and 1.1 rebuilt, 20 spare cells taken by metal only, sign-off of the ECO, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 44,569
+     - 6,470
+     - `17 Release 1.2 metal-only ECO on 1.1 <17_release_1_2_eco.rst>`_
+   * - 18
+     - c80dad3
+     - 1.1 and 1.2 views, shipped SPEF re-timed against sign-off's extraction
+     - +27.8
+     - 0
+     - +13.5 (FF)
+     - not run
+     - not run
+     - 44,569
+     - 6,470
+     - `18 Hand-off SPEF and sign-off <18_spef_against_signoff.rst>`_
+   * - 19
+     - 3d902be
+     - 1.1 layout, power and IR drop over the search window
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 44,569
+     - 6,470
+     - `19 IR drop while searching <19_ir_drop_while_searching.rst>`_

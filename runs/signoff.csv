@@ -27,3 +27,20 @@ adwa_srch-eco,setup_slack_ns,0.027774
 adwa_srch-eco,synth_cells,37537
 adwa_srch-eco,timed_endpoints,30390
 adwa_srch-eco,wire_length_um,212143
+adwa_srch-eco12,bench_offset_cycles,256
+adwa_srch-eco12,bench_search_cycles,4097
+adwa_srch-eco12,bench_search_from_ns,93362.1
+adwa_srch-eco12,bench_search_to_ns,97527.8
+adwa_srch-eco12,cell_area_um2,6469.58
+adwa_srch-eco12,core_area_um2,25231.6
+adwa_srch-eco12,die_area_um2,27209.8
+adwa_srch-eco12,excepted_endpoints,728
+adwa_srch-eco12,exceptions,24
+adwa_srch-eco12,hold_slack_ns,0.013511
+adwa_srch-eco12,max_delays_ns,1.017
+adwa_srch-eco12,period_ns,1.017
+adwa_srch-eco12,power_mw,79.5444
+adwa_srch-eco12,setup_slack_ns,0.027774
+adwa_srch-eco12,synth_cells,37577
+adwa_srch-eco12,timed_endpoints,30402
+adwa_srch-eco12,wire_length_um,212469
