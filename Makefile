@@ -138,6 +138,15 @@ script-cases:
 	  | grep '^FAIL  dead_cells  *1 logic cells drive no load: stray_nand2 (1 unused spare cells excepted)$$' > /dev/null
 	! python3 scripts/power_sources.py tests/cases/utilization_crowded.def $(BUILD)/power_bad.toml
 	! $(PYTHON_EXE) scripts/drc_windows.py tests/cases
+	rm -rf $(BUILD)/drc_unreadable && mkdir -p $(BUILD)/drc_unreadable
+	$(PYTHON_EXE) -c 'import klayout.db as db; layout = db.Layout(); \
+	  layout.create_cell("window0").shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); \
+	  layout.write("$(BUILD)/drc_unreadable/whole.gds")'
+	head -c 100 $(BUILD)/drc_unreadable/whole.gds > $(BUILD)/drc_unreadable/window0.gds
+	rm $(BUILD)/drc_unreadable/whole.gds
+	echo 'DECK FINISHED' > $(BUILD)/drc_unreadable/window0.log
+	! $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/drc_unreadable > $(BUILD)/drc_unreadable.out \
+	  && grep -q 'drc_windows: FAIL, .*window0.gds cannot be read as GDS' $(BUILD)/drc_unreadable.out
 	python3 scripts/layer_changes.py tests/cases/layers_before.def tests/cases/layers_after.def --frozen M8,M9 \
 	  | grep -q 'layer_changes: FAIL, frozen layers changed: M8'
 	@echo "script cases: every bad input rejected"
