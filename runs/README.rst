@@ -238,3 +238,25 @@ that decided something.
      - 44,569
      - 6,470
      - `19 IR drop while searching <19_ir_drop_while_searching.rst>`_
+   * - 20
+     - 04a2fd1
+     - run 17 GDS (equal to run 21's), sign-off DRC on further window draws
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 44,569
+     - 6,470
+     - `20 DRC of the whole die <20_drc_whole_die.rst>`_
+   * - 21
+     - 04a2fd1
+     - release 1.2: clean checkout, 1.0, 1.1 and the 1.2 ECO to GDS, sign-off with the release bars, SIGNOFF PASS
+     - +27.8
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 44,569
+     - 6,470
+     - `21 Release 1.2 <21_release_1_2.rst>`_
