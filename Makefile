@@ -128,7 +128,8 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # Each of the project's own checks rejects its bad input (the DRC window
-# count a folder that holds no window of a sign-off run)
+# count a folder that holds no window of a sign-off run, or a window
+# content whose cell masters no LEF gives)
 script-cases:
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt.v | grep -q 'vt_share: FAIL'
 	python3 scripts/utilization.py --expect 53 tests/cases/utilization_crowded.def | grep -q 'utilization: FAIL'
@@ -147,6 +148,13 @@ script-cases:
 	echo 'DECK FINISHED' > $(BUILD)/drc_unreadable/window0.log
 	! $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/drc_unreadable > $(BUILD)/drc_unreadable.out \
 	  && grep -q 'drc_windows: FAIL, .*window0.gds cannot be read as GDS' $(BUILD)/drc_unreadable.out
+	rm -rf $(BUILD)/drc_nolef && mkdir -p $(BUILD)/drc_nolef
+	$(PYTHON_EXE) -c 'import klayout.db as db; layout = db.Layout(); \
+	  layout.create_cell("window0").shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); \
+	  layout.write("$(BUILD)/drc_nolef/window0.gds")'
+	echo 'DECK FINISHED' > $(BUILD)/drc_nolef/window0.log
+	! $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/drc_nolef --def tests/cases/utilization_crowded.def > $(BUILD)/drc_nolef.out \
+	  && grep -q 'drc_windows: FAIL, .* master .* is in no LEF given' $(BUILD)/drc_nolef.out
 	python3 scripts/layer_changes.py tests/cases/layers_before.def tests/cases/layers_after.def --frozen M8,M9 \
 	  | grep -q 'layer_changes: FAIL, frozen layers changed: M8'
 	@echo "script cases: every bad input rejected"
@@ -390,6 +398,17 @@ picture-eco12: $(ECO12_PNR_DIR)/6_final.def scripts/layout_picture.py
 	  --highlight '$(subst $(space),$(comma),$(ECO12_REGISTERS) $(ECO12_GATES)):#ff0000:spares taken (1.2)' \
 	  --highlight 'spare_c*:#ff00ff:spare cells, free' \
 	  --highlight '$(ECO_NEW_CELLS):#000000:SATURATED flag (1.1)'
+
+# DRC windows that the sign-off drc draws on the 1.2 GDS covered together,
+# with a map of draws per window and the logic-cell area and macro share of
+# each window that no draw reached. DRC_RUNS names the drc folders of the
+# draws, in the order they finished.
+DRC_RUNS ?= build/signoff/adwa_srch-eco12/drc
+DRC_LEFS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
+            $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef fakeram_256x128.lef)
+.PHONY: drc-windows
+drc-windows: $(ECO12_PNR_DIR)/6_final.def
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --map --def $< --lef $(DRC_LEFS)
 
 # Release 1.0 as it was signed off, from its frozen sources
 signoff-1.0: own-checks

@@ -21,6 +21,12 @@ parser.add_argument("--drawn", action="store_true",
                     help="take windows whose deck has not run, from runs stopped once the layouts are written")
 parser.add_argument("--cover", action="store_true",
                     help="take the runs in greedy order, each adding the most windows, and drop those adding none")
+parser.add_argument("--map", action="store_true",
+                    help="print how many runs drew each window, as a map of the die with its top row first")
+parser.add_argument("--def", dest="def_file", metavar="DEF",
+                    help="the placed design, to give each window's logic-cell area and macro share")
+parser.add_argument("--lef", nargs="*", default=[], metavar="LEF",
+                    help="the cell and macro LEFs of the masters in --def")
 args = parser.parse_args()
 
 columns, rows = args.grid
@@ -82,6 +88,66 @@ for folder in args.folders:
         fail(f"{folder}: {len(gds_files)} windows fall on {len(cells)} grid cells")
     windows[folder] = cells
 
+# Content of each window
+# Each cell counts in the window of its centre. Taps, fill, decaps and tie
+# cells are not logic; a block master (CLASS BLOCK) is a macro, whose area
+# is shared out over the windows it overlaps.
+logic = {}
+macro = {}
+if args.def_file:
+    sizes = {}
+    blocks = set()
+    for lef_file in args.lef:
+        master = None
+        for line in open(lef_file, errors="replace"):
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "MACRO":
+                master = fields[1]
+            elif master and len(fields) >= 4 and fields[0] == "SIZE":
+                sizes[master] = (float(fields[1]), float(fields[3]))
+            elif master and len(fields) >= 2 and fields[0] == "CLASS" and fields[1] == "BLOCK":
+                blocks.add(master)
+    units = None
+    in_components = False
+    placed = 0
+    for line in open(args.def_file, errors="replace"):
+        if units is None:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = float(match.group(1))
+            continue
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if not in_components:
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+        if not match:
+            continue
+        master = match.group(2)
+        if master not in sizes:
+            fail(f"{args.def_file}: master {master} is in no LEF given")
+        w, h = sizes[master]
+        if match.group(5) in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        x0 = int(match.group(3)) / units
+        y0 = int(match.group(4)) / units
+        placed += 1
+        if master in blocks:
+            for column in range(columns):
+                for row in range(rows):
+                    dx = min(x0 + w, (column + 1) * width) - max(x0, column * width)
+                    dy = min(y0 + h, (row + 1) * height) - max(y0, row * height)
+                    if dx > 0 and dy > 0:
+                        macro[(column, row)] = macro.get((column, row), 0.0) + dx * dy
+        elif not re.match(r"(TAPCELL|FILLER|DECAP|TIE)", master):
+            key = (int((x0 + w / 2) // width), int((y0 + h / 2) // height))
+            logic[key] = logic.get(key, 0.0) + w * h
+    if units is None or not in_components or placed == 0:
+        fail(f"{args.def_file} gives no placed components")
+
 # Union run by run
 order = list(args.folders)
 if args.cover:
@@ -114,7 +180,42 @@ missing = sorted((column, row) for column in range(columns) for row in range(row
                  if (column, row) not in union)
 if missing:
     print(f"drc_windows: {len(missing)} windows not reached")
-    print(f"{'column':>6s} {'row':>4s} {'x0 um':>8s} {'y0 um':>8s} {'x1 um':>8s} {'y1 um':>8s}")
+    header = f"{'column':>6s} {'row':>4s} {'x0 um':>8s} {'y0 um':>8s} {'x1 um':>8s} {'y1 um':>8s}"
+    if args.def_file:
+        header += f" {'logic um2':>9s} {'macro %':>7s}"
+    print(header)
     for column, row in missing:
-        print(f"{column:6d} {row:4d} {column * width:8.2f} {row * height:8.2f} "
-              f"{(column + 1) * width:8.2f} {(row + 1) * height:8.2f}")
+        line = (f"{column:6d} {row:4d} {column * width:8.2f} {row * height:8.2f} "
+                f"{(column + 1) * width:8.2f} {(row + 1) * height:8.2f}")
+        if args.def_file:
+            line += (f" {logic.get((column, row), 0.0):9.2f}"
+                     f" {100.0 * macro.get((column, row), 0.0) / (width * height):7.1f}")
+        print(line)
+
+# How often each window was drawn
+if args.map:
+    counts = {(column, row): sum((column, row) in cells for cells in windows.values())
+              for column in range(columns) for row in range(rows)}
+    print(f"drc_windows: draws of each window over {len(windows)} runs, top row first")
+    print("row  " + " ".join(f"{column:3d}" for column in range(columns)))
+    for row in reversed(range(rows)):
+        print(f"{row:3d}  " + " ".join(f"{counts[(column, row)]:3d}" for column in range(columns)))
+    histogram = {}
+    for count in counts.values():
+        histogram[count] = histogram.get(count, 0) + 1
+    print("drc_windows: windows by draws: " +
+          ", ".join(f"{count} draws {histogram[count]}" for count in sorted(histogram)))
+
+# Draws against logic-cell area
+if args.def_file:
+    bins = [(0.0, 1.0), (1.0, 20.0), (20.0, 40.0), (40.0, 60.0), (60.0, 1e9)]
+    print(f"drc_windows: draws against logic-cell area over {len(windows)} runs")
+    print(f"{'logic um2':>12s} {'windows':>7s} {'never drawn':>11s} {'mean draws':>10s}")
+    for low, high in bins:
+        members = [(column, row) for column in range(columns) for row in range(rows)
+                   if low <= logic.get((column, row), 0.0) < high]
+        if not members:
+            continue
+        draws = [sum(cell in cells for cells in windows.values()) for cell in members]
+        label = f"{low:.0f}-{high:.0f}" if high < 1e9 else f"{low:.0f}+"
+        print(f"{label:>12s} {len(members):7d} {draws.count(0):11d} {sum(draws) / len(draws):10.2f}")
