@@ -466,8 +466,12 @@ The following items stay open at release 1.2:
   pairs them by behaviour. The project's own equivalence job closes only
   when its copy of the netlist gives them the names that synthesis gives
   the registers.
-* The sign-off DRC deck ran on 141 of the die's 288 windows over five draws
-  (run 15). The other 147 windows were not checked.
+* The sign-off DRC deck read 243 of the die's 288 windows of the 1.2 GDS
+  over 29 draws, with 0 violations (run 20). The other 45 windows were
+  read by no draw. They lie on the SRAM macros and at the die's edges, with
+  at most 2.1 um2 of logic cells each, and run 20 lists them by place. A
+  parent that needs the whole die read runs the flow's deck on those
+  windows itself.
 * The figures that rest on the typical-only SRAM views (SRAM paths, power,
   IR drop) are estimates.
 * Review finding R6 holds with a bound of two BUSY answers per word in a

@@ -239,8 +239,8 @@ that decided something.
      - 6,470
      - `19 IR drop while searching <19_ir_drop_while_searching.rst>`_
    * - 20
-     - 04a2fd1
-     - run 17 GDS (equal to run 21's), sign-off DRC on further window draws
+     - e0b3215
+     - 1.2 GDS rebuilt (final DEF equal to run 21's), sign-off DRC on 29 window draws, 243 of 288 windows read
      - not run
      - not run
      - not run

@@ -78,7 +78,7 @@ the row says otherwise.
 | Signal routing on M1 to M7, power on M8 and M9 | as stated | as stated | `scripts/check_floorplan.py`, `signoff` routing |
 | Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.32 % on VDD, 1.86 % (13.0 mV) on VSS | `signoff` ir |
 | Cell count | at most 85,000 synthesized | 37,577 synthesized from the patched RTL, 44,569 placed (384 of them spares, 20 in use) | `signoff` size, placement |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations on every window drawn (see run 20 for the windows covered), LVS pass | `signoff` drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations on every window drawn; 29 draws read 243 of the die's 288 windows and 45 (on SRAM macros and the die's edges) none (run 20); LVS pass | `signoff` drc, lvs; `make drc-windows` |
 | Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, 7,153 flops, flushed | `make scan-shift` |
 | No unknown control output after reset | none | none, synthesized and final netlists | `make reset-x-synth reset-x-final` |
 | Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; 0 unclocked registers in either mode; the SPEF equals sign-off's extraction | `make views-read`, run 18 |
@@ -98,7 +98,8 @@ Closed:
   fresh synthesis of the patched RTL, coverage and mutants of the patched
   copy, gate-level simulation, crossings, timing in both modes at SS, TT
   and FF, placement, routing, the power grid, IR drop over the search
-  window, DRC, LVS and the die-area goal; the pending list is empty
+  window, DRC on the windows drawn, LVS and the die-area goal; the pending
+  list holds one row of the project's own, the DRC of the whole die (below)
 - the project's own checks on 1.2: the 1.0 and 1.1 databases equal to
   their releases, the 1.2 netlist equal to the patched RTL and told apart
   from the 1.1 RTL, insertion delay, SLVT share, die and floorplan, cells
@@ -119,8 +120,15 @@ Closed:
 - a repeatable layout at four threads (`runs/07_repeatable_layout.rst`)
 
 Open or limited, each written down where it belongs:
-- DRC of the whole die: see `runs/20_drc_whole_die.rst` for the windows
-  that the draws covered and those that none reached.
+- DRC of the whole die. The sign-off drc check reads 58 of the die's 288
+  windows a draw, and draws windows with little or no logic seldom or
+  never. 29 draws on the 1.2 GDS found 0 violations and read 243 windows;
+  45 windows, on the SRAM macros and at the die's edges with at most 2.1
+  um2 of logic each, were read by none. The row `whole-die-drc` in
+  `signoff/pending` keeps the item open with a reason that starts with
+  'tool:', and `make drc-windows` (`scripts/drc_windows.py`), which counts
+  the windows that the draws read and lists the others, stands in for a
+  whole-die check (`runs/20_drc_whole_die.rst`).
 - The sign-off command still counts mutants 11 and 27 (12 and 27 in the
   draw on the patched copy) as survivors, because its own proof gives up
   after about a minute. The own proofs box the units that neither mutant
@@ -170,7 +178,10 @@ netlist, SPEF at SS and FF and the SDC of both modes) into
 and `make views` those of 1.0 into `build/views/`. The integration notes
 (`doc/integration.rst`) describe the views, the spare cells and their
 caveats. Builds run at four threads (`THREADS=4`), at which the layout
-repeats exactly.
+repeats exactly. After drc draws of the 1.2 GDS, each `signoff run
+signoff/adwa_srch_eco12.toml --only drc --seed N --out FOLDER`, `make
+drc-windows DRC_RUNS="FOLDER/drc ..."` counts the windows that they read
+together and lists those that none read (run 20).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the team's synthesis, place-and-route, simulation and equivalence
