@@ -41,15 +41,15 @@ folder:
    signoff run signoff/adwa_srch_eco12.toml --only drc --seed N -j 3 --out build/signoff/drc12_seed_N
 
 The draws ran three at a time while the sign-off run above used six cores,
-and five at a time after it, so the 15 cores were in use throughout. The
-seeds after seed 3 were chosen ahead of the run by a greedy cover: a drc
-run stopped once it has written its window layouts (about three minutes on
-one core) shows which windows its seed draws, and ``drc_windows.py
---drawn`` reads such folders. Those probe runs were made on an earlier build
-of the same GDS on the replaced machine, and their folders were lost with
-it, so no figure below rests on them. The last two seeds, 2001 and 2003,
-were chosen in this run from twelve probe runs (seeds 2001 to 2012) as the
-two that added the most windows to the union of the first 27 draws.
+and five at a time after it. The first 26 seeds were taken from a list made
+before this run, most of them picked by a greedy cover: a drc run stopped
+once it has written its window layouts (about three minutes on one core)
+shows which windows its seed draws, and ``drc_windows.py --drawn`` reads
+such folders. Those probe runs were made on an earlier build of the same
+GDS on the replaced machine, and their folders were lost with it, so no
+figure below rests on them. The last two seeds, 2001 and 2003, were chosen
+in this run from twelve probe runs (seeds 2001 to 2012, two at a time) as
+the two that added the most windows to the union of the first 27 draws.
 
 Every draw ended ``PASS  drc  3 of 3 items passed`` (the GDS held to the
 database in cells and wires, and no marker beyond the rules that stock
