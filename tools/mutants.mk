@@ -9,9 +9,9 @@
 MUTANT_PROOFS := 11 27
 
 # The proofs run on the RTL of one release: the frozen 1.0 sources by
-# default, or with MUTANT_RTL=eco12 the patched copy of release 1.2, which
-# eco12-src makes from the 1.1 and 1.2 patches. Each release has a folder
-# of its own.
+# default, with MUTANT_RTL=eco12 the patched copy of release 1.2, which
+# eco12-src makes from the 1.1 and 1.2 patches, or with MUTANT_RTL=r20 that
+# of release 2.0, which r20-src makes. Each release has a folder of its own.
 MUTANT_RTL ?= frozen
 
 ifeq ($(MUTANT_RTL),frozen)
@@ -27,8 +27,16 @@ MUTANT_INPUTS := $(ECO12_SRC)/.patched
 ifeq ($(and $(ECO12_SRC),$(ECO12_RTL_FILES)),)
 $(error MUTANT_RTL=eco12 needs ECO12_SRC and ECO12_RTL_FILES from the Makefile)
 endif
+else ifeq ($(MUTANT_RTL),r20)
+MUTANT_DIR     = $(realpath $(BUILD))/mutants_r20
+MUTANT_SRC    := $(R20_SRC)/rtl
+MUTANT_GOLDEN := $(R20_RTL_FILES)
+MUTANT_INPUTS := $(R20_SRC)/.patched
+ifeq ($(and $(R20_SRC),$(R20_RTL_FILES)),)
+$(error MUTANT_RTL=r20 needs R20_SRC and R20_RTL_FILES from the Makefile)
+endif
 else
-$(error MUTANT_RTL is frozen or eco12, not $(MUTANT_RTL))
+$(error MUTANT_RTL is frozen, eco12 or r20, not $(MUTANT_RTL))
 endif
 
 # Units that neither mutant reaches are black boxes on both sides. The

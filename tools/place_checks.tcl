@@ -8,4 +8,5 @@
 # and every end is constrained.
 check_run {placement power_grid clocked timed}
 
-source flow/place.tcl
+# The layout of each release names its own placement script.
+source [expr {[info exists ::env(PLACE_SCRIPT)] ? $::env(PLACE_SCRIPT) : "flow/place.tcl"}]
