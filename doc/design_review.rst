@@ -254,12 +254,14 @@ the RTL closes it. It is listed in the next table.
 4 Changes after freeze
 ======================
 
-Two findings led to RTL changes after the freeze. R17, on the 1.0
+Three findings led to RTL changes after the freeze. R17, on the 1.0
 behaviour, is the RTL patch of release 1.1, applied as an ECO on the 1.0
 layout (``eco/saturated_flag_rtl.patch``). R18, on the 1.1 behaviour, is
 the RTL patch of release 1.2, applied as an ECO on the 1.1 layout
-(``eco/release_1_2/energy_flag_rtl.patch``). They are listed in the next
-table.
+(``eco/release_1_2/energy_flag_rtl.patch``). R19, on the power of 1.2, is
+the RTL patch of release 2.0, which is a new layout in the outline and pins
+of 1.2 (``release_2_0/sram_clock_gate_rtl.patch``). They are listed in the
+next table.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +303,23 @@ table.
      - list_sat (cases ``sat``, ``sat_energy`` and ``sat_profile``),
        ring_regs (ID)
      - fixed
+   * - R19
+     - Run 19's power table gives 62.2 mW for the eight SRAM macros over
+       the whole workload and over the search window alike. 22.2 mW of it
+       is their Liberty power, charged on every ``clk`` edge whether or not
+       a macro is read or written, while the correlator array evaluates in
+       5.2 % of the workload. The rest is the 5 mW per macro that the
+       IR-drop limit assumes.
+     - medium
+     - Each SRAM wrapper clocks its macro through its own clock gate,
+       enabled by the wrapper's ``ce`` and held open by ``scan_en`` in
+       shift. The macro's chip enable stays ``ce & ~scan_en``. The gates
+       hang on the register tree with a lead that gives the SRAM inputs
+       their hold (Adwa-SRCH specification, sections 7.2 and 8.3).
+     - power goals over the whole workload (``power_mw`` <= 48,
+       ``macro_power_mw`` <= 44) of ``signoff/adwa_srch_2_0_workload.toml``,
+       the locked testbench on the 2.0 RTL
+     - open
 
 The patched testbench drives each kind of saturation alone. Case
 ``sat_energy`` saturates every energy of a single burst, and case
@@ -318,3 +337,184 @@ the sweep in ``sat_profile`` holds it at 0. A core reset then clears both
 flags. On the 1.1 RTL ``list_sat`` fails at the first burst of ``sat``
 that follows a clamped energy, which reads bit 7 as 0, and ``ring_regs``
 and ``resets`` fail on the ID.
+
+R19 stays open until the 2.0 layout has been built and the workload
+configuration has judged its power. The 12 runs of the testbench pass on
+the 2.0 RTL (``make r20-bench``), and a counting simulation of the workload
+run estimates 1.4 mW of Liberty power for the gated macros (Adwa-SRCH
+release 2.0 plan, section 2.3).
+
+5 Release 2.0 plan review
+=========================
+
+The Adwa-SRCH release 2.0 plan was reviewed before layout work started, by
+working its cases through against the 2.0 RTL, the flow scripts of 2.0
+and the kit's Liberty views. Each finding is shown with a concrete failing
+case and led to a fix in the plan, and in the specification where that was
+wrong or inexact as well. Timing figures without a run are Liberty
+estimates. The status column says whether the fix is complete in the plan
+or waits for its measurement in the 2.0 layout run. The findings are
+listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R20
+     - The wrapper's gate is an ICGx1, which drives the 0.025 pF clock pin
+       of a macro with 183.6 ps from CLK to GCLK at SS and a slew of 357
+       to 399 ps, over the macros' 0.227 ns limit on transition. At FF the
+       delay is 78.5 to 86.3 ps. No lead can then be reached. A gate hung near a
+       leaf puts the macro clock past 350 ps, and the enable setup comes
+       to about -50 ps.
+     - high
+     - The clock-tree stage replaces each SRAM gate's ICGx1 by an LVT
+       ICGx4 (``ICGx4_ASAP7_75t_L``) before the tree is built, and the lead
+       budget is derived again for that cell. The RTL keeps the ICGx1 in
+       the wrapper, and the lane, snapshot and list gates are unchanged.
+       In the first 2.0 layout (run 22) the placement estimate of the
+       macro clock pin slew at SS is about 62 ps, against about 287 ps with
+       the ICGx1.
+     - the 2.0 clock report, ``scripts/clock_report.tcl`` run by
+       ``make r20-own-checks`` (gate CLK arrival, GCLK slew and macro pin
+       arrival for each macro), the sign-off slack and electrical checks
+       of ``signoff/adwa_srch_2_0.toml`` (slew and capacitance at SS and
+       FF)
+     - open, measured in the 2.0 layout run
+   * - R21
+     - The bounds of the lead leave no window. A lead of at least 75 ps at
+       FF is 150 ps or more at SS at an SS/FF delay ratio of about 2.0,
+       which leaves no room under the bound of 150 ps at SS. The true
+       upper bound is the hold of
+       the read paths at SS. The macro's 218 ps clock-to-output, typical
+       only, is 196.2 ps early with the 10 % derate at every corner, and
+       the capture flops ask for -0.3 to 14.7 ps of hold at SS, so read
+       hold slack falls under +10 ps once the lead at SS passes about 161
+       to 176 ps. The lower bound leaves out the driving flop's
+       clock-to-output, 36 to 41 ps at FF.
+     - medium
+     - The lead is budgeted for each input pin. The lower bound is the
+       hold at FF with the driving flop's minimum clock-to-output (about
+       40 ps at FF). The upper bound is the read hold at SS against the
+       latest read capture (``old_sample``, ``sum_i`` and ``sum_q``,
+       ``feed_sample``, ``feed_ref``, ``read_word``) and the SRAM input and
+       enable setup at SS. The 10 % derate applies to the macros'
+       clock-to-output, not to their checks. In run 22, on placement
+       estimates after the tree, the gates hang 25.3 to 53.7 ps ahead of
+       the mean register arrival at SS, and the tree's hold repair left no
+       hold buffer on an SRAM input.
+     - the 2.0 clock report of ``make r20-own-checks`` (lead at FF against
+       the earliest driver, at SS against the latest driver and capture),
+       ``make r20-paths``, the sign-off slack and electrical checks of
+       ``signoff/adwa_srch_2_0.toml`` (hold at SS and FF)
+     - open, measured in the 2.0 layout run
+   * - R22
+     - The plan puts the enable setup slack at about 100 ps at SS, which is
+       too optimistic. The ENA setup at SS is 55.6 to 66.3 ps for an ICGx1
+       and 85.3 to 117.6 ps for an ICGx8DC, against the macros' 50 ps.
+       Worked from the 281.9 ps of SRAM input setup slack of 1.2, the
+       enable loses the lead, the gate's delay and that excess, which
+       leaves about 34 ps with an ICGx8DC at a lead of 150 ps. The enable
+       of REF, ``ref_wr_en``, runs from the command state of
+       ``srch_cmd_core`` through ``in_burst`` of the search control and
+       ``read_active`` of ``srch_window`` across the block.
+     - medium
+     - The enable setup is budgeted for each gate with the ICGx4, which
+       leaves about 64 ps at SS at a lead of 150 ps (estimate). The enables are kept
+       shallow, and every path to a ``u_clock_gate/u_icg/ENA`` pin is timed
+       as a class of its own in the worst-path tables.
+     - ``make r20-paths`` (the SRAM-gate enable class at SS), the sign-off
+       slack and electrical checks of ``signoff/adwa_srch_2_0.toml``
+     - open, measured in the 2.0 layout run
+   * - R23
+     - An executed REF_WRITE clocks REF for one cycle in STREAM, TAIL and
+       ARMED as well as in IDLE, because ``ref_wr_en`` asks only that no
+       burst runs and that ``read_active`` is low. The specification
+       says that no macro is clocked during the result stream and gives
+       REF no cycle in ARMED. The phase table of the plan gives REF none in
+       the stream and has no row for TAIL, and its row for ARMED leaves out
+       the 255 bank reads, the 256 REF reads and the profile update of the
+       last offset, which fall in ARMED or TAIL.
+     - low
+     - Both tables give one REF cycle per executed REF_WRITE in IDLE,
+       ARMED, TAIL and STREAM, and show the work of the last offset of a
+       burst in ARMED and TAIL.
+     - the locked bench on the 2.0 RTL
+     - fixed in the plan
+   * - R24
+     - The plan puts the macros of a parent that searches continuously at
+       the search-window share, 28 % of 1.2's cycles and up to 7.0 mW of
+       Liberty power. The search window leaves out the window fill, and
+       bursts back to back clock the macros in 1.9 % of the cycles at
+       W = 16 and in 14.3 % at W = 256.
+     - low
+     - The plan quotes the bound for bursts of W = 256 back to back,
+       14.3 % and about 4.1 mW, and 1.9 % for W = 16.
+     - the sign-off power of ``signoff/adwa_srch_2_0_workload.toml``
+     - fixed in the plan
+   * - R25
+     - Two statements of the plan are inexact. Logic does read a macro
+       output outside the cycle after a read, because ``read_word`` of
+       ``srch_profile`` loads it in every cycle and ``held_word`` copies
+       it, which is harmless since only the words loaded in the cycle
+       after a read are used. Not every enable is formed from registers of
+       its own unit, because ``delay_ce`` takes ``sample_accepted`` from
+       ``srch_input`` and ``ref_ce`` takes the state of the search control
+       and of ``srch_cmd_core``.
+     - low
+     - Both statements are reworded.
+     - the locked bench on the 2.0 RTL
+     - fixed in the plan
+   * - R26
+     - The hold table of the plan is empty while its target of 2,740 is
+       fixed. The power of the eight gates is not given, nor is the scan
+       coverage lost at their ENA and GCLK pins and at the ``ce`` logic,
+       which drive only black-box macros. The plan does not say how
+       activity reaches each ``u_macro/clk`` in the power run, where a
+       clock pin without activity could be given the full clock activity.
+     - low
+     - The table holds the counts of the final 1.2 layout by endpoint
+       class (run 22). The plan states the gates' power as not yet
+       measured, to come from the 2.0 sign-off power run, and states the
+       coverage lost. The sign-off power check simulates the workload on
+       the final netlist with the activity of clock pins counted, and the
+       2.0 power run will show each macro's clock activity against its
+       counted share (REF 5.30 % over the workload).
+     - ``scripts/hold_classes.py``, the sign-off power of
+       ``signoff/adwa_srch_2_0_workload.toml``
+     - open, measured in the 2.0 layout run
+
+R20 to R22 rest on Liberty figures and on the placement estimates of the
+tree stage of run 22, and none of them has been measured on the final 2.0
+layout. The REF cycles of a REF_WRITE executed in ARMED, TAIL or STREAM
+(R23) have been counted by no recorded run. R24 is arithmetic on the
+formulas of the plan, and the workload power run covers W = 16 alone. The
+hold table of R26 is filled, while the gates' power and the macros' clock
+activity wait for the 2.0 power run.
+
+The other cases of the plan held. The first access after a long gated
+stretch is an ordinary edge, because the gate's latch is refreshed in every
+low phase of ``clk`` and the macro keeps its contents and its last read
+word. An ABORT or an ARM changes the enables only at the edge that ends
+its cycle, and a read or write due in that cycle still takes its edge, as
+in 1.2. A core reset forms no enable, so no gate changes before the next
+edge and every enable is 0 until the reset ends. A REF_WRITE during a
+search is refused in a burst or a feed period and opens no gate, and an
+executed one cannot meet a read. The window banks and the profile macros
+never take a read and a write in the same cycle, so no access needs a
+second edge. In scan shift every SRAM gate is held open and every macro
+idle, and in capture a macro is clocked only when its ``ce`` is 1, which
+captures the same state as 1.2. A scan hop whose capture clock is not
+later than its launch clock meets hold through the flop's clock-to-output,
+and ordering the chains by leaf after the tree cut the hops between leaves
+of run 22 from 2,693 to 259. The clocked-cycle counts of the plan follow
+from its formulas, and its power arithmetic from the kit's Liberty
+figures. The register tree keeps the root, buffers and skew bound of 1.2,
+so its insertion delay and skew budgets stand. The ID stays 0xAD5A0002, because
+the register map is that of 1.2.

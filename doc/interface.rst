@@ -189,9 +189,9 @@ command is answered OK, whether or not the core later executes it, and wraps
 from 255 to 0. TIMING and TIMING_MAG hold the symbol-timing estimate of the
 Adwa-SRCH specification, section 3.9.
 
-The low byte of ID is the revision, and bits 31:8 read 0xAD5A00 in every
-release. The value of each release is given in the next table, where 1.1
-reads the same revision as 1.0.
+The low byte of ID names the revision of the register map, and bits 31:8
+read 0xAD5A00 in every release. The value of each release is given in the
+next table, where 1.1 reads the same revision as 1.0.
 
 ======= ===========
 Release ID
@@ -199,7 +199,13 @@ Release ID
 1.0     0xAD5A0001
 1.1     0xAD5A0001
 1.2     0xAD5A0002
+2.0     0xAD5A0002
 ======= ===========
+
+Release 2.0 keeps 0xAD5A0002 because its register map is that of 1.2. It
+changes only how the block is clocked and laid out, and its ports, frames,
+registers, commands, flags and stream timing are those of 1.2. Firmware
+therefore cannot tell 2.0 from 1.2, since nothing that it sees differs.
 
 5.2 STATUS
 ----------

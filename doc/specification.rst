@@ -87,6 +87,8 @@ lane gate is enabled while the feed or the broadcast registers hold a valid
 word, the snapshot gate for the load and the 32 shift edges of each offset,
 and the list gate for a reset, an ABORT that clears the list, and every
 accepted insertion.
+From release 2.0 on each SRAM macro has a gate of its own as well, enabled
+in the cycles in which the macro is read or written (section 8.3).
 
 2.2 Resets
 ----------
@@ -700,8 +702,9 @@ south and form two pairs whose pins face each other across an 18 um
 channel. Each channel holds the read, sum
 and write-back logic of its pair, and the candidate list and the result port
 lie in the strip above the profile memories. Each SRAM input needs about
-50 ps of hold at every corner, and the channels leave room for those
-buffers.
+50 ps of hold at every corner, and the channels leave room for the hold
+buffers of releases 1.0 to 1.2. Release 2.0 gives that hold by the clock
+lead of section 7.2 instead.
 
 Rows are cut 1.62 um beside and 1.08 um above and below every macro, so an
 18 um channel keeps rows of 14.76 um. Tap cells stand every 20 um in a
@@ -803,12 +806,41 @@ on M4 to M7. They are not widened, because ASAP7 allows only odd multiples
 of the minimum width on those layers.
 
 The tree builder would clock the SRAM macros from a separate tree well ahead
-of the registers. Their clock pins are therefore taken off before the tree is
-built and each is then connected to a copy of the nearest leaf buffer of the
-register tree. ``ring_clk`` has no insertion target beyond its port budgets.
+of the registers, so they are kept off the tree while it is built. In
+release 2.0 every macro is clocked through its own clock gate (section 8.3).
+The gates' clock pins are taken off before the tree is built, each gate is
+placed next to its macro's clock pin, and each is then hung on a copy of a
+tree buffer of the register tree chosen so that the macro's clock pin
+arrives ahead of the registers that drive its inputs. This lead gives the
+macro inputs their 50 ps of hold without hold buffers. The RTL's ICGx1
+cannot drive the 0.025 pF macro clock pin within the macros' 0.227 ns
+limit on transition, so the layout flow replaces each SRAM gate by an LVT
+ICGx4 (``ICGx4_ASAP7_75t_L``) before the tree is built.
 
-The clock report of run 09 gives the figures below at SS, with derates, from
-the extracted layout.
+The lead is budgeted for each macro input pin. At FF, counted with derates
+from the macro clock pin to the clock pin of the driving register, the
+lead, the register's minimum clock-to-output and the delay of the path
+must together cover the macro hold, the 10 ps hold uncertainty and the
+15 ps hold repair margin of the layout flow, 75 ps in all. At SS the lead
+is at most 150 ps. That bound keeps the hold slack of the read paths at
++10 ps or more against the latest register that captures a read, because
+the macros' clock-to-output delay is 196.2 ps early at every corner. It
+also leaves at least 131.9 ps of the 281.9 ps setup slack that the SRAM
+inputs had in run 09, and positive setup slack at every gate enable. The
+10 % derate of section 5 applies to the macros' clock-to-output delay, not
+to their setup and hold checks. Releases 1.0 to 1.2 have no
+SRAM gates and connect each macro clock pin to a copy of the nearest leaf
+buffer of the register tree, so their macros arrive with the registers.
+``ring_clk`` has no insertion target beyond its port budgets.
+
+In release 2.0 the mean insertion delay of ``clk`` at the registers must
+stay within 20 ps of release 1.2's 217.4 ps, because the parent's trees and
+the port budgets of section 7.3 count from it. The skew bound of 40 ps
+applies to the register clock pins, and the macro clock pins are held to
+their lead instead.
+
+The clock report of run 09 gives the figures of releases 1.0 to 1.2 below at
+SS, with derates, from the extracted layout.
 
 ============ ====== ========== ========= ========= ========= ========= =========
 Clock        Sinks  Early (ps) Late (ps) Mean (ps) Skew (ps) SRAM (ps) Slew (ps)
@@ -819,7 +851,7 @@ Clock        Sinks  Early (ps) Late (ps) Mean (ps) Skew (ps) SRAM (ps) Slew (ps)
 
 Early and late are the first and last arrival at any sink. The SRAM column
 gives the largest distance of a macro clock pin from the mean arrival at the
-registers.
+registers. It applies to releases 1.0 to 1.2 only.
 
 7.3 Port budgets
 ----------------
@@ -907,6 +939,90 @@ that of M6. With M8 and M9 at a 10.8 um pitch and the 2:1 die, VSS dropped
 pitch was halved to 5.4 um, and the worst drop became 1.27 % on VDD and
 1.74 % on VSS (run 09).
 
+8.3 SRAM clocks
+---------------
+
+In releases 1.0 to 1.2 every SRAM macro is clocked on every ``clk`` edge,
+and its Liberty power, 22.2 mW of the 62.2 mW of the macros in run 19, is
+charged on those edges whether or not the macro is read or written. From
+release 2.0 on each SRAM wrapper clocks its macro through its own clock gate
+(instance ``u_clock_gate``, an ICGx1 with SE on ``scan_en`` in the RTL,
+which the layout flow replaces by an LVT ICGx4, section 7.2). The gate is
+enabled by the wrapper's ``ce``, which is 1 in a cycle with a read or a
+write, so the macro receives an edge at the end of those cycles alone. The
+macro's own chip enable remains ``ce & ~scan_en``.
+
+The next table gives the enable of each gate and the cycles in which the
+macro is clocked in each phase of a search. Cycles are counted as in section
+4.3, from the cycle in which the ``rx_valid`` of a sample is 1 (cycle 0).
+r is the number of the profile macro, and i runs from 0 to 7. An executed
+REF_WRITE clocks ``u_ref_ram`` for one cycle in IDLE, ARMED, TAIL and
+STREAM. No other macro is clocked in IDLE or STREAM. After a burst that
+leaves bursts to run, ARMED also takes the cycles of the TAIL column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 13 13 14 13 13
+
+   * - Macro
+     - Gate enable
+     - ARMED
+     - Window fill, per sample
+     - Search, offset j
+     - Profile update of offset j
+     - TAIL
+   * - ``u_delay_ram``
+     - ``delay_ce`` (sample accepted, CP read, line write)
+     - 2, 21, 22 per sample
+     - 2, 21, 22
+     - 2, 21, 22
+     - none
+     - 21, 22 of the last offset
+   * - ``u_window_ram0``, ``u_window_ram1``
+     - ``bank0_ce``, ``bank1_ce`` (bank write, or read of the active bank)
+     - none
+     - 12 on both banks (write)
+     - 3 to 257 on the active bank (read), 3 and 12 on the idle bank
+       (write)
+     - none
+     - those of the last offset
+   * - ``u_ref_ram``
+     - ``ref_ce`` (feed read, or executed REF_WRITE)
+     - 1 per executed REF_WRITE
+     - none
+     - 3 to 258 (read)
+     - none
+     - 3 to 258 of the last offset (read), 1 per executed REF_WRITE
+   * - ``u_profile_ram0`` to ``u_profile_ram3``
+     - ``ram_ce[r]`` (read ahead of hypothesis h = r + 4i, or its
+       write-back)
+     - none
+     - none
+     - none
+     - 265 + r + 4i (read), 268 + r + 4i (write)
+     - updates of the last two offsets
+
+The update of offset j thus runs in the period of offset j + 1. A burst
+ends in cycle 2 of the period of its last offset, so the rest of that
+period and the updates of the last two offsets run after the burst, in
+ARMED or TAIL.
+A burst of W offsets clocks ``u_delay_ram`` in 3 (W + 255) cycles,
+``u_ref_ram`` in 256 W, each profile macro in 16 W, and each window bank in
+about 128.5 W + 255. An
+ABORT or a core reset closes every gate from the next cycle on. A read or
+write in the ABORT cycle itself, such as a profile write-back already due,
+still takes its edge.
+
+In ``shift`` every gate is held open through SE and every macro stays idle
+through its chip enable. In capture a macro is clocked only when its ``ce``
+is 1.
+
+A counting simulation of the workload run on the 2.0 RTL found the eight
+macros clocked in 31,978 of 8 x 236,793 macro cycles, 1.69 % of those of
+release 1.2, and in 28.1 % over the search window (Adwa-SRCH release 2.0
+plan, section 2.3). It puts the Liberty power of the macros over the
+workload at about 1.4 mW (estimate), of which 1.03 mW is their leakage.
+
 9 Test
 ======
 
@@ -928,8 +1044,9 @@ cells have only an inverted output, so the shifted value inverts at every
 flop of a chain, and timing repair can add inverters between flops. The
 inverting stages of each chain of the released layout are listed in the
 Adwa-SRCH integration notes. Clock gates are ICGx1 cells with SE tied to ``scan_en``,
-and ``scan_en`` is driven through its own buffer tree. The RTL ties
-``scan_out`` to 0, and the stitched netlist drives it.
+except the SRAM gates of release 2.0, which the layout flow makes LVT ICGx4
+cells (section 7.2), and ``scan_en`` is driven through its own buffer tree.
+The RTL ties ``scan_out`` to 0, and the stitched netlist drives it.
 
 10 Verification
 ===============
