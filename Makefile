@@ -55,10 +55,23 @@ ECO12_RTL_FILES   := $(call ECO12_DESIGN_KEY," ".join(d["files"]))
 ECO12_BENCH_FILES := $(call ECO12_DESIGN_KEY," ".join(d["bench"]["files"]))
 ECO12_SIGNOFF     := signoff/adwa_srch_eco12.toml
 
+# Release 2.0 is a new layout of the 1.2 function, built from a copy of
+# the sources with the 1.1 and 1.2 patches and then its own under
+# build/r20.
+R20_DIR     := $(BUILD)/r20
+R20_SRC     := $(R20_DIR)/src
+R20_PATCHES := $(sort $(wildcard release_2_0/*.patch))
+R20_DESIGN_KEY = $(shell python3 -c 'import json; d = json.load(open("release_2_0/design.json")); print($(1))')
+
+R20_RTL_FILES   := $(call R20_DESIGN_KEY," ".join(d["files"]))
+R20_BENCH_FILES := $(call R20_DESIGN_KEY," ".join(d["bench"]["files"]))
+R20_SIGNOFF     := signoff/adwa_srch_2_0.toml
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/eco12.mk
+include tools/r20.mk
 include tools/mutants.mk
 
 # ----------------------------------------------------------------------
@@ -157,6 +170,12 @@ script-cases:
 	  && grep -q 'drc_windows: FAIL, .* master .* is in no LEF given' $(BUILD)/drc_nolef.out
 	python3 scripts/layer_changes.py tests/cases/layers_before.def tests/cases/layers_after.def --frozen M8,M9 \
 	  | grep -q 'layer_changes: FAIL, frozen layers changed: M8'
+	python3 scripts/hold_classes.py tests/checks/hold_classes_small.def \
+	  | grep -q '^hold_classes: 6 hold buffers, 8 endpoints, 1 mixed'
+	! python3 scripts/hold_classes.py tests/checks/hold_classes_small.def --max 5 > $(BUILD)/hold_over.out \
+	  && grep -q '^hold_classes: FAIL, 6 hold buffers, over the limit of 5$$' $(BUILD)/hold_over.out
+	! python3 scripts/hold_classes.py tests/checks/hold_classes_unknown_instance.def > $(BUILD)/hold_unknown.out \
+	  && grep -q '^hold_classes: FAIL, .*net hop2 names instance u_front.u_core.ff_x, not in COMPONENTS$$' $(BUILD)/hold_unknown.out
 	@echo "script cases: every bad input rejected"
 
 # ----------------------------------------------------------------------
@@ -230,11 +249,13 @@ loop-path: $(REPORT_VIEWS)
 	CORNER=FF VIEW_DIR=$(REPORT_VIEW_DIR) SDC_FILE=$(REPORT_SDC) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_FF.txt
 	@grep -h '^Summary' $(REPORT_DIR)/loop_path_SS.txt $(REPORT_DIR)/loop_path_FF.txt
 
-# Every level from a clean checkout to GDS, the 1.0 database, the 1.1
-# ECO on it and the 1.2 ECO on that, then the sign-off command on
-# release 1.2 (SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv)
-signoff: own-checks-eco12
-	signoff run $(ECO12_SIGNOFF) $(SIGNOFF_FLAGS)
+# Release 2.0 from synthesis to GDS with its own checks, after the
+# rebuild of release 1.2 that its frozen check starts from, then the
+# sign-off command on 2.0 and its power over the whole workload
+# (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
+signoff: own-checks-r20
+	signoff run $(R20_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run $(R20_WORKLOAD) --only bench,power,goals --out $(BUILD)/signoff/adwa_srch-2.0-workload
 
 # ----------------------------------------------------------------------
 # Release 1.1 ECO
@@ -378,6 +399,7 @@ eco12-paths: eco12-views
 own-checks-eco12: eco12-views $(ECO12_REPORT_DIR)/clock_report.txt $(BUILD)/eco12_eq.pass
 	python3 scripts/def_checksum.py $(PNR_DIR)/6_final.def --expect eco/release_1_0.sha256
 	python3 scripts/def_checksum.py $(ECO_PNR_DIR)/6_final.def --expect eco/release_1_1.sha256
+	python3 scripts/def_checksum.py $(ECO12_PNR_DIR)/6_final.def --expect eco/release_1_2.sha256
 	$(MAKE) eco12-eq-case
 	$(MAKE) reset-x-synth SYNTH_NETLIST=$(ECO12_SYNTH_DIR)/$(TOP).v CHECKS_DIR=$(ECO12_CHECKS_DIR)
 	$(MAKE) reset-x-final FINAL_NETLIST=$(ECO12_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(ECO12_CHECKS_DIR)
@@ -475,28 +497,178 @@ ECO12_VIEW_FILES = $(addprefix $(ECO12_VIEW_DIR)/$(TOP),.gds .lef .v _SS.lib _FF
 eco12-views: $(ECO12_VIEW_FILES)
 
 # ----------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------
+
+.PHONY: r20-src r20-synth r20-bench r20-floorplan r20-place r20-cts r20-route r20-eco r20-final r20-views
+
+# The copy of the sources: the frozen RTL and bench with the 1.1 and 1.2
+# patches and then those of 2.0
+$(eval $(call content_stamp,r20_src,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(ECO12_PATCHES) $(R20_PATCHES)))
+$(R20_SRC)/.patched: $(STAMPS)/r20_src.sha
+	rm -rf $(R20_SRC)
+	mkdir -p $(R20_SRC)
+	cp -r rtl tb $(R20_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO12_PATCHES) $(R20_PATCHES); do patch -p1 -s -d $(R20_SRC) < $$patch_file || exit 1; done
+	touch $@
+
+$(R20_RTL_FILES) $(R20_BENCH_FILES): $(R20_SRC)/.patched
+
+r20-src: $(R20_SRC)/.patched
+
+r20-synth: $(R20_SYNTH_DIR)/$(TOP).v
+
+r20-floorplan: $(R20_PNR_DIR)/2_2_pdn.def
+
+r20-place: $(R20_PNR_DIR)/3_place.def
+
+r20-cts: $(R20_PNR_DIR)/4_cts.def
+
+r20-route: $(R20_PNR_DIR)/5_3_fill.def
+
+r20-eco: $(R20_PNR_DIR)/6_1_eco.def
+
+r20-final: $(R20_PNR_DIR)/6_final.def
+
+R20_VIEW_FILES = $(addprefix $(R20_VIEW_DIR)/$(TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+r20-views: $(R20_VIEW_FILES)
+
+# Every run of the bench on the 2.0 RTL, as for the earlier releases
+r20-bench: $(R20_BENCH_DIR)/V$(BENCH_TOP)
+	@python3 -c 'import json; [print(run) for run in json.load(open("release_2_0/design.json"))["bench"]["plusargs"]]' \
+	  > $(R20_BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  log=$(R20_BENCH_DIR)/run_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 120 $(R20_BENCH_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$plusargs"; \
+	  else \
+	    echo "FAIL $$plusargs (see $$log)"; failed=1; \
+	  fi; \
+	done < $(R20_BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
+# Release 2.0 checks and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: own-checks-r20 r20-own-checks r20-paths hold-classes-r20 picture-r20 signoff-1.2
+
+R20_CHECKS_DIR := $(R20_DIR)/checks
+R20_REPORT_DIR := $(R20_DIR)/reports
+R20_REPORTS    := REPORT_VIEWS=r20-views REPORT_VIEW_DIR=$(R20_VIEW_DIR) REPORT_DIR=$(R20_REPORT_DIR)
+R20_WORKLOAD   := signoff/adwa_srch_2_0_workload.toml
+
+# The start of the frozen check is the final database of release 1.2,
+# rebuilt through 1.0 and 1.1 and held to its checksum.
+$(R20_DIR)/start/6_release.def: $(ECO12_PNR_DIR)/6_final.def eco/release_1_2.sha256 scripts/def_checksum.py
+	@mkdir -p $(@D)
+	python3 scripts/def_checksum.py $< --expect eco/release_1_2.sha256
+	cp $< $@
+
+# Hold buffers by endpoint class, held to half of release 1.2's 5,480
+HOLD_LEFS := $(addprefix --lef=$(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+               asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+               fakeram_256x64.lef fakeram7_256x32.lef fakeram_256x128.lef)
+
+hold-classes-r20: $(R20_PNR_DIR)/6_final.def scripts/hold_classes.py
+	@mkdir -p $(R20_REPORT_DIR)
+	python3 scripts/hold_classes.py $< $(HOLD_LEFS) --max 2740 --csv $(R20_REPORT_DIR)/hold_classes.csv \
+	  > $(R20_REPORT_DIR)/hold_classes.txt || { tail -n 1 $(R20_REPORT_DIR)/hold_classes.txt; exit 1; }
+	@tail -n 1 $(R20_REPORT_DIR)/hold_classes.txt
+
+# The own checks of release 2.0: the 1.2 start held to its checksum, the
+# final netlist equal to the RTL, the four-state and scan runs, the SLVT
+# share, the floorplan and chain checks, the hold classes, the clock
+# report with the mean that a parent balances to, and the loop-path, view
+# read-back and worst-path tables of the 2.0 views.
+own-checks-r20: r20-views $(R20_REPORT_DIR)/clock_report.txt $(BUILD)/r20_eq.pass $(R20_DIR)/start/6_release.def
+	$(MAKE) reset-x-synth SYNTH_NETLIST=$(R20_SYNTH_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
+	$(MAKE) reset-x-final FINAL_NETLIST=$(R20_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(R20_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
+	python3 scripts/vt_share.py --limit 25 $(R20_PNR_DIR)/6_final.def
+	python3 scripts/check_floorplan.py $(R20_PNR_DIR)/6_final.def
+	$(MAKE) hold-classes-r20
+	$(MAKE) loop-path views-read worst-paths $(R20_REPORTS)
+
+r20-own-checks: own-checks-r20
+
+# Worst setup and hold paths of both modes by endpoint class, the SRAM
+# clock-gate enables among them
+r20-paths:
+	$(MAKE) worst-paths $(R20_REPORTS)
+
+# The README's picture of release 2.0, with the SRAM clock gates, the
+# lag of the lane gate and the spare clusters marked
+picture-r20: $(R20_PNR_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout.png --width 1000 \
+	  --highlight '*.u_clock_gate.u_icg,*_u_macro_clkbuf:#ff0000:SRAM clock gates' \
+	  --highlight 'u_back_u_correlator_lane_lag_*:#0000ff:lane gate lag' \
+	  --highlight 'spare_c*:#ff00ff:spare cells'
+
+# Release 1.2 as it was signed off, from the 1.1 database and its ECO
+signoff-1.2: own-checks-eco12
+	signoff run $(ECO12_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------
+# Mutant proofs of release 2.0
+# ----------------------------------------------------------------------
+
+.PHONY: mutant-proofs-r20 mutant-proof-cases-r20
+
+# Mutants 11 and 27 and the bad mutant on the 2.0 RTL, where sign-off
+# numbers the survivors 12 and 27
+mutant-proofs-r20:
+	$(MAKE) mutant-proofs MUTANT_RTL=r20
+
+mutant-proof-cases-r20:
+	$(MAKE) mutant-proof-cases MUTANT_RTL=r20
+
+# ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
 # What CI runs: the model and script checks, the bench, coverage and
-# mutants under sign-off, the benches of the patched 1.1 and 1.2 copies,
-# the flow through placement, the equivalence proof, the proofs of the
-# two surviving mutants on the 1.2 RTL and their bad case, the early
-# sign-off, the floorplan check and the feed points.
+# mutants of release 2.0 under sign-off, the benches of 1.0 and of the
+# patched 1.1 and 1.2 copies, the 2.0 flow through placement, the
+# equivalence proof of its placed netlist, the proofs of the two
+# surviving mutants on the 2.0 RTL and their bad case, the early sign-off,
+# the floorplan check and the feed points of the 2.0 placement.
 # Make stops at the first failure.
 check: tools-present
 	$(MAKE) model-check
 	$(MAKE) script-cases
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) r20-src
+	signoff run $(R20_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF) --only design,bench --out $(BUILD)/signoff/ci_1_0
 	$(MAKE) eco-src
 	signoff run $(ECO_SIGNOFF) --only design,bench --out $(BUILD)/signoff/ci_eco
 	$(MAKE) eco12-src
 	signoff run $(ECO12_SIGNOFF) --only design,bench --out $(BUILD)/signoff/ci_eco12
-	$(MAKE) ci-flow
-	$(MAKE) eq
-	$(MAKE) mutant-proof-cases-eco12
-	$(MAKE) mutant-proofs-eco12
-	$(MAKE) early
-	$(MAKE) floorplan-check
-	$(MAKE) power-sources-check
-	@echo "12 passed, 0 failed"
+	$(MAKE) r20-ci-flow
+	$(MAKE) r20-eq-place
+	$(MAKE) mutant-proof-cases-r20
+	$(MAKE) mutant-proofs-r20
+	$(MAKE) r20-early
+	$(MAKE) r20-floorplan-check
+	$(MAKE) r20-power-sources-check
+	@echo "13 passed, 0 failed"
+
+.PHONY: r20-ci-flow r20-eq-place r20-early r20-floorplan-check r20-power-sources-check
+
+# Synthesis through placement of 2.0, with the netlist that the
+# equivalence proof reads
+r20-ci-flow: $(R20_PNR_DIR)/3_place.v
+
+r20-eq-place: $(BUILD)/r20_eq_place.pass
+
+r20-early: $(R20_PNR_DIR)/3_place.def
+	signoff run $(R20_SIGNOFF) --early $< --out $(BUILD)/signoff/r20_early
+
+r20-floorplan-check: $(R20_PNR_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $<
+
+# The feed points are those of the 1.0 grid, which 2.0 keeps.
+r20-power-sources-check: $(R20_PNR_DIR)/2_2_pdn.def
+	python3 scripts/power_sources.py $< signoff/adwa_srch_power.toml --check

@@ -7,6 +7,8 @@
 #   CLOCK_LIMIT_PS  insertion delay limit in ps (default 350)
 #   CLOCK_STAGE     database under build/pnr (default 6_final)
 #   CLOCK_REPORT    file that receives a copy of the table
+#   CLOCK_MEAN_PS   mean register arrival of clk that a parent balances
+#                   to, held within CLOCK_MEAN_TOLERANCE_PS (default 20)
 
 set limit [expr {[info exists ::env(CLOCK_LIMIT_PS)] ? $::env(CLOCK_LIMIT_PS) : 350}]
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
@@ -128,6 +130,12 @@ foreach clock [all_clocks] {
 
   if {$latest > $limit} {
     lappend failed [format "%s insertion delay %.1f ps is over the limit of %.0f ps" $clock_name $latest $limit]
+  }
+  if {$clock_name eq "clk" && [info exists ::env(CLOCK_MEAN_PS)]} {
+    set tolerance [expr {[info exists ::env(CLOCK_MEAN_TOLERANCE_PS)] ? $::env(CLOCK_MEAN_TOLERANCE_PS) : 20}]
+    if {abs($mean - $::env(CLOCK_MEAN_PS)) > $tolerance} {
+      lappend failed [format "clk mean arrival %.1f ps is more than %.0f ps from %.1f ps" $mean $tolerance $::env(CLOCK_MEAN_PS)]
+    }
   }
 }
 

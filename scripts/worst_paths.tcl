@@ -36,7 +36,7 @@ sta::set_thread_count 4
 # name: instance/pin for a cell pin, the port name for a port. An endpoint belongs to a class when
 # it matches one of its patterns and none of its exclusions; one that matches two classes fails
 # the run, one that matches none is counted under Other.
-set unit_excluded {*/SI *.u_macro/*}
+set unit_excluded {*/SI *.u_macro/* *.u_clock_gate.u_icg/*}
 set classes [list \
     [list "Correlator lanes"           {u_back.u_correlator.*}                       $unit_excluded] \
     [list "CP autocorrelator"          {u_front.u_cp_autocorr.* u_front.u_delay_ram.*} $unit_excluded] \
@@ -50,6 +50,7 @@ set classes [list \
     [list "Window and reference"       {u_front.u_input.* u_front.u_window.* u_front.u_window_ram*.* u_front.u_ref_store.* u_front.u_ref_ram.*} $unit_excluded] \
     [list "Search control"             {u_search_ctrl.*}                             $unit_excluded] \
     [list "SRAM inputs"                {*.u_macro/*}                                 {}] \
+    [list "SRAM clock gates"           {*.u_clock_gate.u_icg/*}                      {}] \
     [list "Core command channel"       {u_cmd_core.* u_cmd_ring.*}                   [concat $unit_excluded {u_cmd_ring.u_core_reset_sync.*}]] \
     [list "Ring node / register bank"  {u_ring_node.* u_reg_bank.*}                  $unit_excluded] \
     [list "Reset synchronizers"        {u_core_reset_sync.* u_ring_reset_sync.* u_cmd_ring.u_core_reset_sync.*} $unit_excluded] \
