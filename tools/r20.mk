@@ -50,7 +50,7 @@ R20_RUN = BUILD_DIR=$(abspath $(R20_DIR)) THREADS=$(THREADS) $(4) \
 
 R20_SETUP := $(R20_FLOW)/setup.tcl $(SDC_FUNC)
 
-$(eval $(call content_stamp,r20_1_floorplan,$(R20_SYNTH_DIR)/$(TOP).v $(R20_SETUP) $(R20_FLOW)/floorplan.tcl))
+$(eval $(call content_stamp,r20_1_floorplan,$(R20_SYNTH_DIR)/$(TOP).v $(R20_SETUP) $(R20_FLOW)/floorplan.tcl $(R20_FLOW)/pins.tcl))
 $(R20_PNR_DIR)/1_floorplan.def: $(STAMPS)/r20_1_floorplan.sha
 	@mkdir -p $(@D)
 	$(call R20_RUN,1_floorplan,$(R20_FLOW)/floorplan.tcl)
