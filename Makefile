@@ -176,6 +176,9 @@ script-cases:
 	  && grep -q '^hold_classes: FAIL, 6 hold buffers, over the limit of 5$$' $(BUILD)/hold_over.out
 	! python3 scripts/hold_classes.py tests/checks/hold_classes_unknown_instance.def > $(BUILD)/hold_unknown.out \
 	  && grep -q '^hold_classes: FAIL, .*net hop2 names instance u_front.u_core.ff_x, not in COMPONENTS$$' $(BUILD)/hold_unknown.out
+	python3 scripts/pin_table.py tests/checks/pins_1_2.def flow_2_0/pins.tcl --check
+	! python3 scripts/pin_table.py tests/checks/pins_moved.def flow_2_0/pins.tcl --check > $(BUILD)/pins_moved.out \
+	  && grep -q '^pin_table: FAIL, .* 1 pins changed, first res_valid$$' $(BUILD)/pins_moved.out
 	@echo "script cases: every bad input rejected"
 
 # ----------------------------------------------------------------------
@@ -255,7 +258,7 @@ loop-path: $(REPORT_VIEWS)
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: own-checks-r20
 	signoff run $(R20_SIGNOFF) $(SIGNOFF_FLAGS)
-	signoff run $(R20_WORKLOAD) --only bench,power,goals --out $(BUILD)/signoff/adwa_srch-2.0-workload
+	signoff run $(R20_WORKLOAD) --only bench,power,placement,goals --out $(BUILD)/signoff/adwa_srch-2.0-workload
 
 # ----------------------------------------------------------------------
 # Release 1.1 ECO
@@ -553,7 +556,7 @@ r20-bench: $(R20_BENCH_DIR)/V$(BENCH_TOP)
 # Release 2.0 checks and sign-off
 # ----------------------------------------------------------------------
 
-.PHONY: own-checks-r20 r20-own-checks r20-paths hold-classes-r20 picture-r20 signoff-1.2
+.PHONY: own-checks-r20 r20-own-checks r20-paths hold-classes-r20 picture-r20 signoff-1.2 r20-pin-table
 
 R20_CHECKS_DIR := $(R20_DIR)/checks
 R20_REPORT_DIR := $(R20_DIR)/reports
@@ -566,6 +569,10 @@ $(R20_DIR)/start/6_release.def: $(ECO12_PNR_DIR)/6_final.def eco/release_1_2.sha
 	@mkdir -p $(@D)
 	python3 scripts/def_checksum.py $< --expect eco/release_1_2.sha256
 	cp $< $@
+
+# The pins of 2.0, taken from the 1.2 database that make signoff rebuilds
+r20-pin-table: $(R20_DIR)/start/6_release.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< $(R20_FLOW)/pins.tcl
 
 # Hold buffers by endpoint class, held to half of release 1.2's 5,480
 HOLD_LEFS := $(addprefix --lef=$(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
@@ -589,6 +596,8 @@ own-checks-r20: r20-views $(R20_REPORT_DIR)/clock_report.txt $(BUILD)/r20_eq.pas
 	$(MAKE) scan-shift SCAN_NETLIST=$(R20_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
 	python3 scripts/vt_share.py --limit 25 $(R20_PNR_DIR)/6_final.def
 	python3 scripts/check_floorplan.py $(R20_PNR_DIR)/6_final.def
+	python3 scripts/pin_table.py $(R20_DIR)/start/6_release.def $(R20_FLOW)/pins.tcl --check
+	python3 scripts/pin_table.py $(R20_PNR_DIR)/6_final.def $(R20_FLOW)/pins.tcl --check
 	$(MAKE) hold-classes-r20
 	$(MAKE) loop-path views-read worst-paths $(R20_REPORTS)
 

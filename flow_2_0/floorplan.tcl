@@ -146,44 +146,10 @@ foreach index {0 1 2 3} {
 # Pins
 # ----------------------------------------------------------------------
 
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-
-# Edges are measured on the die, whose origin is 0 0.
-set centre_x    [expr {$die_width / 2.0}]
-set delay_low   [expr {$delay_y - 1.0}]
-set delay_high  [expr {$delay_y + $ram64_height + 1.0}]
-set sources_low [expr {$sources_x - 1.0}]
-set sources_end [expr {$sources_x + $ram64_width + 1.0}]
-set profile_top [expr {$core_y0 + $profile_height + 1.0}]
-
-# The clock enters at the centre of the south edge. M5 takes only the
-# widths 0.024 and 0.120 um, and the narrow one breaks the minimum area.
-place_pin -pin_name clk -layer M5 -location [list $centre_x 0] \
-  -pin_size {0.120 0.48} -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [port_names {rx_* tmr_win_start}] \
-  -region left:*
-set_io_pin_constraint -pin_names [port_names {res_* done_irq}] \
-  -region right:$profile_top-$die_height
-set_io_pin_constraint -pin_names [port_names {ring_*}] \
-  -region top:[expr {$centre_x - $die_width / 4.0}]-[expr {$centre_x + $die_width / 4.0}]
-set_io_pin_constraint -pin_names [port_names {rst_n}] \
-  -region bottom:[expr {$centre_x - 4.0}]-[expr {$centre_x + 4.0}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] \
-  -region bottom:[expr {$sources_end + 2.0}]-[expr {$centre_x - 6.0}]
-
-# Pins stay off the stretches of edge that a flush macro covers.
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.384 \
-  -exclude left:$delay_low-$delay_high \
-  -exclude bottom:$sources_low-$sources_end \
-  -exclude bottom:[expr {$profile_x - 1.0}]-$die_width \
-  -exclude right:0-$profile_top
+# A parent drops 2.0 in where 1.2 sits, so every signal pin takes the
+# layer, shape and place that it has in the 1.2 database. The pin placer
+# would order them anew from this netlist.
+source $flow_dir/pins.tcl
 
 # ----------------------------------------------------------------------
 # Tap cells
