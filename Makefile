@@ -435,6 +435,30 @@ DRC_LEFS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_
 drc-windows: $(ECO12_PNR_DIR)/6_final.def
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --map --def $< --lef $(DRC_LEFS)
 
+# The own stand-in for a DRC of the whole die: the flow's deck, which
+# sign-off's drc runs too, over every window that no sign-off draw of the
+# same GDS read, grown by a 1 um margin. It fails on any rule with markers
+# there that no draw reported. DRC_STANDIN_GDS and DRC_RUNS name the GDS
+# and the drc folders of its draws, the 1.2 GDS and its draws by default.
+DRC_STANDIN_GDS ?= $(ECO12_VIEW_DIR)/$(TOP).gds
+DRC_STANDIN_DIR ?= $(BUILD)/drc_standin
+DRC_PLANT       ?= 7 0
+.PHONY: drc-standin drc-standin-case
+drc-standin: $(DRC_STANDIN_GDS)
+	mkdir -p $(DRC_STANDIN_DIR)
+	$(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR) --margin 1.0 --threads 4 \
+	  > $(DRC_STANDIN_DIR)/standin.log || { tail -n 5 $(DRC_STANDIN_DIR)/standin.log; exit 1; }
+	@tail -n 1 $(DRC_STANDIN_DIR)/standin.log
+
+# The stand-in on a copy of the same GDS with one M3 spacing error drawn
+# in the unread window DRC_PLANT (column and row) must fail on M3.S.1.
+drc-standin-case: $(DRC_STANDIN_GDS)
+	mkdir -p $(DRC_STANDIN_DIR)_case
+	! $(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR)_case --margin 1.0 --threads 4 \
+	  --plant $(DRC_PLANT) > $(DRC_STANDIN_DIR)_case/standin.log \
+	  && grep -q '^drc_standin: FAIL, M3.S.1 has 1 markers (windows $(subst $(space),$(comma),$(DRC_PLANT)))' $(DRC_STANDIN_DIR)_case/standin.log
+	@grep '^drc_standin: FAIL' $(DRC_STANDIN_DIR)_case/standin.log
+
 # Release 1.0 as it was signed off, from its frozen sources
 signoff-1.0: own-checks
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
