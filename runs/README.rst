@@ -260,3 +260,36 @@ that decided something.
      - 44,569
      - 6,470
      - `21 Release 1.2 <21_release_1_2.rst>`_
+   * - 22
+     - ff1c1f5, 5353a3f
+     - release 2.0 layout attempts, router's figures; 1.2 hold buffers by class
+     - +21.1 (router)
+     - 0
+     - +14.7 (FF, router)
+     - 0
+     - 0
+     - 40,229
+     - 6,102
+     - `22 Hold classes and the 2.0 layout <22_release_2_0_layout.rst>`_
+   * - 23
+     - ff1c1f5
+     - first sign-off of 2.0, SIGNOFF FAIL: frozen pins, no record
+     - +31.0
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 40,617
+     - 6,116
+     - `23 First sign-off of 2.0 <23_release_2_0_first_signoff.rst>`_
+   * - 24
+     - 5353a3f
+     - sign-off of the 2.0 layout with the 1.2 pins, SIGNOFF PASS, recorded
+     - +27.7
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 40,229
+     - 6,102
+     - `24 Sign-off of 2.0 <24_release_2_0_signoff.rst>`_

@@ -13,6 +13,23 @@ adwa_srch,setup_slack_ns,0.027774
 adwa_srch,synth_cells,37553
 adwa_srch,timed_endpoints,30370
 adwa_srch,wire_length_um,211384
+adwa_srch-2.0,bench_offset_cycles,256
+adwa_srch-2.0,bench_search_cycles,4097
+adwa_srch-2.0,bench_search_from_ns,93362.1
+adwa_srch-2.0,bench_search_to_ns,97527.8
+adwa_srch-2.0,cell_area_um2,6102.02
+adwa_srch-2.0,core_area_um2,25231.6
+adwa_srch-2.0,die_area_um2,27209.8
+adwa_srch-2.0,excepted_endpoints,728
+adwa_srch-2.0,exceptions,22
+adwa_srch-2.0,hold_slack_ns,0.014385
+adwa_srch-2.0,max_delays_ns,1.017
+adwa_srch-2.0,period_ns,1.017
+adwa_srch-2.0,power_mw,64.1564
+adwa_srch-2.0,setup_slack_ns,0.027652
+adwa_srch-2.0,synth_cells,37641
+adwa_srch-2.0,timed_endpoints,30418
+adwa_srch-2.0,wire_length_um,229345
 adwa_srch-eco,bench_offset_cycles,256
 adwa_srch-eco,cell_area_um2,6469.58
 adwa_srch-eco,core_area_um2,25231.6

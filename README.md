@@ -11,21 +11,23 @@ Firmware controls it over a register ring on its own 100 MHz clock. From
 release 1.1 on, STATUS bit 15 (SATURATED) tells it when an energy or a
 profile sum saturated at 16 bits, and from release 1.2 on, STATUS bit 7
 (ENERGY_SATURATED) tells it whether an energy did, with the ID reading
-0xAD5A0002. The block is one flat ASAP7 level, `adwa_srch`, at 983.04 MHz,
-with eight SRAM macros and full scan.
+0xAD5A0002. Release 2.0 implements the 1.2 function anew in the same die
+and pins, with each SRAM macro's clock gated while the macro is idle and
+the hold buffers cut at their causes, as a drop-in replacement for 1.2.
+The block is one flat ASAP7 level, `adwa_srch`, at 983.04 MHz, with eight
+SRAM macros and full scan.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout above (release 1.2, run 17, drawn by
-`scripts/layout_picture.py` with `make picture-eco12`) has a 2:1 die of
+The routed layout above (release 2.0, the layout of runs 24 and 26, drawn
+by `scripts/layout_picture.py` with `make picture-r20`) has a 2:1 die of
 233.28 x 116.64 um. Samples enter on the west edge through the delay-line
 SRAM (DLY), the window and reference SRAMs (WIN0, WIN1, REF) feed the 64
 correlator lanes in the middle, and the four profile SRAMs (PRF0 to PRF3)
 and the candidate list sit next to the result pins on the east. The clock
-enters at the centre of the south edge. The 24 spare-cell clusters are
-magenta, the 20 spares that release 1.2 took into use are red (clusters 0,
-6, 7 and 8, near the control logic), and the cells that release 1.1 added
-for the SATURATED flag are black.
+enters at the centre of the south edge. The eight SRAM clock gates and
+their feed buffers are red, the lag buffer of the correlator's lane gate
+is blue and the 24 spare-cell clusters are magenta.
 
 ## Releases
 
@@ -34,117 +36,127 @@ commit.
 
 | Release | Commit | Content | Release run |
 |---|---|---|---|
+| 2.0 | named after its release run | the 1.2 function laid out anew in the 1.2 die and pins: SRAM clocks gated while idle, hold buffers cut from 5,480 to 1,039, power over the whole workload from 66.2 to 45.4 mW | not yet run |
 | 1.2 | 04a2fd1 | STATUS bit 7, ENERGY_SATURATED, and ID 0xAD5A0002 as a metal-only ECO on the 1.1 layout (20 spare cells taken); hand-off SPEF equal to sign-off's extraction; IR drop judged while searching | run 21 |
 | 1.1 | 2d4de12 | STATUS bit 15, SATURATED, as an ECO on the 1.0 layout; 384 spare cells; a shift SDC view under which OpenSTA clocks every register | run 16 |
 | 1.0 | b9f9b9a | first release | run 11 |
 
-Neither ECO changes a port, register address or stream timing. The RTL and
-bench changes of 1.1 are patches in `eco/` and those of 1.2 patches in
-`eco/release_1_2/`, which make applies in turn to copies in
-`build/eco/src` and `build/eco12/src`. The frozen RTL, bench and layout
-scripts still rebuild the 1.0 database, which is checked against
-`eco/release_1_0.sha256`; the 1.1 ECO scripts rebuild the 1.1 database on
-it, which is checked against `eco/release_1_1.sha256`; and the 1.2 ECO
-script runs on that. To rebuild release 1.0 or 1.1 as it was signed off,
-run `make signoff-1.0` or `make signoff-1.1` in this tree, which rebuild the
-same databases, or check out b9f9b9a or 2d4de12 and run `make signoff`
-there.
+No release changes a port, register address or stream timing, and
+firmware cannot tell 2.0 from 1.2. The RTL and bench changes of 1.1 are
+patches in `eco/`, those of 1.2 patches in `eco/release_1_2/` and the RTL
+change of 2.0, the SRAM clock gates and nothing else, the patch in
+`release_2_0/`. Make applies them in turn to copies in `build/eco/src`,
+`build/eco12/src` and `build/r20/src`, so 2.0 is built from the frozen
+RTL and bench with all three patches applied. The frozen RTL, bench and
+layout scripts still rebuild the 1.0 database, which is checked against
+`eco/release_1_0.sha256`, the 1.1 ECO scripts rebuild the 1.1 database on
+it (`eco/release_1_1.sha256`) and the 1.2 ECO scripts the 1.2 database on
+that (`eco/release_1_2.sha256`). Release 2.0 is synthesized and laid out
+from scratch with the scripts of `flow_2_0`, and its frozen check starts
+from the rebuilt 1.2 database. To rebuild an earlier release as it was
+signed off, run `make signoff-1.0`, `make signoff-1.1` or `make
+signoff-1.2` in this tree, which rebuild the same databases and hold them
+to their checksums, or check out its commit and run `make signoff` there.
 
 ## Targets and results
 
-Every figure below is of release 1.2 and comes from run 21, the release run
-on a fresh clone of commit 04a2fd1: `make signoff THREADS=4
-SIGNOFF_FLAGS="--release -j 6"`, which rebuilt 1.0 and 1.1 against their
-checksums, ran the 1.2 ECO, passed the project's own checks and ended
-`SIGNOFF PASS` with the release bars and nothing open
-(`runs/21_release_1_2.rst`). Its figures equal those of run 17 (commit
-c80dad3), which `runs/signoff.csv` records. Slack is in the func mode unless
-the row says otherwise.
+Every figure below is of release 2.0 and comes from run 24, the sign-off
+of the 2.0 layout in the work tree at commit 5353a3f (`signoff run
+signoff/adwa_srch_2_0.toml --record -j 6`, SIGNOFF PASS), or from the own
+checks and the whole-workload configuration run on the same build
+(`runs/24_release_2_0_signoff.rst`). Release 1.2's figure stands beside
+each that 2.0 moves. Slack is in the func mode unless the row says
+otherwise.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, 983.04 MHz (1.017 ns) at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup slack >= 0 | +27.8 ps, worst path from a delay-line SRAM read to the CP autocorrelator's moving sum (`sum_q[19]`), as in 1.0 | `signoff` slack |
-| Hold at SS and FF, 10 ps uncertainty, both modes | hold slack >= +10 ps | +37.3 ps at SS, +13.5 ps at FF, worst path a scan hop `u_energy.low_square[0][6]` to `low_square[0][7]`, as in 1.0 | `signoff` slack |
-| Scan shift mode at 100 MHz | slack >= 0 | +561.4 ps setup at SS, +13.5 ps hold at FF | `signoff` slack |
-| ECO 1.2: metal only, on spare cells | 0 cells added, removed, moved or resized; base layers, M8 and M9 unchanged | 0, 0, 0, 0; 20 spares taken, 48 nets rerouted, M1 to M7 changed, M8, M9, V7 and V8 unchanged | `signoff` frozen, goals; `scripts/layer_changes.py` |
-| Paths of the spares taken | slack >= 0, hold >= +10 ps | setup +590.5 ps at SS, hold +20.7 ps at FF, both modes | `make eco12-paths` |
-| Core clock insertion delay at SS, SRAM clock pins included | at most 350 ps | 217.4 ps mean, 246.2 ps latest, 17.7 ps skew, SRAMs within 11.1 ps of the mean | `scripts/clock_report.tcl` |
-| Input delay on samples and strobe, output delay on results and interrupt, ring ports | 460 ps, 510 ps, 4 ns | met, from the mean clock arrival | `signoff` sdc, slack, clocks |
-| Throughput: cycles between offset results in a burst | at most 256 | 256 | `signoff` goals (bench workload) |
-| Candidate-list loop (compare, merge, shift) in one cycle | slack >= 0 at SS and FF | +149.7 ps setup and +95.6 ps hold at SS, +519.4 ps and +40.3 ps at FF | `make loop-path` |
-| SLVT share of cells | at most 25 % | 7.46 % | `scripts/vt_share.py` |
-| Die area, the block's outline for the parent | at most 27,210 um2, 2:1 | 27,209.8 um2, 233.28 x 116.64 um, die and core 2:1 | `signoff` goals, `scripts/check_floorplan.py` |
-| Pins: samples and strobe west, results east, ring north | as stated, unchanged from 1.0 | as stated, 0 pin changes | `scripts/check_floorplan.py`, `signoff` frozen |
-| Signal routing on M1 to M7, power on M8 and M9 | as stated | as stated | `scripts/check_floorplan.py`, `signoff` routing |
-| Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.32 % on VDD, 1.86 % (13.0 mV) on VSS | `signoff` ir |
-| Cell count | at most 85,000 synthesized | 37,577 synthesized from the patched RTL, 44,569 placed (384 of them spares, 20 in use) | `signoff` size, placement |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations on every window drawn; 29 draws read 243 of the die's 288 windows and 45 (on SRAM macros and the die's edges) none (run 20); LVS pass | `signoff` drc, lvs; `make drc-windows` |
-| Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, 7,153 flops, flushed | `make scan-shift` |
-| No unknown control output after reset | none | none, synthesized and final netlists | `make reset-x-synth reset-x-final` |
-| Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; 0 unclocked registers in either mode; the SPEF equals sign-off's extraction | `make views-read`, run 18 |
-| Power at TT over the search window | (no limit) | 79.5 mW, of which 62.2 mW is the SRAMs' (assumed in part); 66.2 mW over the whole workload (run 12) | `signoff` power |
+| Target | Specification | Measured (2.0) | 1.2 | Source |
+|---|---|---|---|---|
+| Core clock, 983.04 MHz (1.017 ns) at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup slack >= 0 | +27.7 ps, worst path from a correlator group's broadcast sign to a lane accumulator | +27.8 ps | `signoff` slack |
+| Hold at SS and FF, 10 ps uncertainty, both modes | hold slack >= +10 ps | +36.3 ps at SS, +14.4 ps at FF, worst path a scan hop between two lane accumulators | +37.3, +13.5 ps | `signoff` slack |
+| Scan shift mode at 100 MHz | slack >= 0 | +615.2 ps setup at SS, +14.4 ps hold at FF | +561.4 ps | `signoff` slack |
+| Power at TT over the whole workload | at most 48 mW | 45.37 mW | 66.20 mW | `signoff` power, goals (`adwa_srch_2_0_workload.toml`) |
+| Macros over the whole workload, with the 5 mW each that the limits assume | at most 44 mW (Liberty share at most 4 mW) | 41.39 mW (1.39 mW) | 62.19 mW (22.19 mW) | `signoff` power, goals |
+| Power at TT over the search window | at most 1.2's | 64.16 mW, of which 47.04 mW macros | 79.54 mW | `signoff` power |
+| Hold buffers | at most 2,740 | 1,039 (67.0 um2) | 5,480 (448.9 um2) | `scripts/hold_classes.py` |
+| Drop-in for 1.2: die, pins, pin order, outline | as in the 1.2 database | unchanged | | `signoff` frozen, `scripts/pin_table.py` |
+| Signal routing on M1 to M7, power on M8 and M9 | as stated | as stated | | `scripts/check_floorplan.py`, `signoff` routing |
+| Core clock insertion delay at SS | mean within 20 ps of 1.2's 217.4 ps, at most 350 ps | 224.1 ps mean, 262.0 ps latest; SRAM clock pins 78 to 81 ps ahead of the mean | 217.4 ps mean, 246.2 ps latest | `scripts/clock_report.tcl` |
+| Input delay on samples and strobe, output delay on results and interrupt, ring ports | 460 ps, 510 ps, 4 ns | met, from the mean clock arrival | | `signoff` sdc, slack, clocks |
+| Throughput: cycles between offset results in a burst | at most 256 | 256 | | `signoff` goals (bench workload) |
+| Candidate-list loop (compare, merge, shift) in one cycle | slack >= 0 at SS and FF | +157.2 ps setup and +105.2 ps hold at SS, +523.1 ps and +42.3 ps at FF | +149.7 ps setup at SS | `make loop-path` |
+| SLVT share of cells | at most 25 % | 10.23 % | 7.46 % | `scripts/vt_share.py` |
+| Die area, the block's outline for the parent | at most 27,210 um2, 2:1 | 27,209.8 um2, 233.28 x 116.64 um | | `signoff` goals, `scripts/check_floorplan.py` |
+| Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.10 % on VDD, 1.53 % (10.7 mV) on VSS | 1.32, 1.86 % | `signoff` ir |
+| Cell count | at most 85,000 synthesized | 37,641 synthesized, 40,229 placed (384 of them spares, all free) | 37,577, 44,569 | `signoff` size, placement |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations on the window drawn; LVS pass | | `signoff` drc, lvs; `make drc-standin` |
+| Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, eight of 851 or 852 flops and one of 344, 7,153 flops, flushed | | `make scan-shift`, `scripts/check_floorplan.py` |
+| No unknown control output after reset | none | none, synthesized and final netlists | | `make reset-x-synth reset-x-final` |
+| Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; Liberty arcs at the ports compared with 1.2's in the integration notes | | `make views-read`, `scripts/compare_liberty.py` |
+| Spare cells | at least 1.1's 384, near the control logic and over the die | 384 in 24 clusters, tied off | 364 free | integration notes |
 
 ## Status
 
 RTL freeze was declared at commit cf782a1, with the core outline frozen at
-224.64 x 112.32 um. Release 1.0 is signed off (runs 09 and 11), release 1.1
-(runs 12 and 16) and release 1.2 (runs 17 and 21), released as commit
-04a2fd1.
+224.64 x 112.32 um. Releases 1.0 (runs 09 and 11), 1.1 (runs 12 and 16)
+and 1.2 (runs 17 and 21) are signed off. Release 2.0 is signed off in the
+work tree (run 24); its release run from a fresh clone is still to come.
 
 Closed:
-- every check of the sign-off command on release 1.2 (runs 17 and 21),
-  including the frozen check of base layers, pins, outline and the M8 and
-  M9 layers, the ECO's four goals, equivalence of the final netlist with a
-  fresh synthesis of the patched RTL, coverage and mutants of the patched
-  copy, gate-level simulation, crossings, timing in both modes at SS, TT
-  and FF, placement, routing, the power grid, IR drop over the search
-  window, DRC on the windows drawn, LVS and the die-area goal; the pending
-  list holds one row of the project's own, the DRC of the whole die (below)
-- the project's own checks on 1.2: the 1.0 and 1.1 databases equal to
-  their releases, the 1.2 netlist equal to the patched RTL and told apart
-  from the 1.1 RTL, insertion delay, SLVT share, die and floorplan, cells
-  without loads (unused spares excepted), balanced chains, the layers
-  changed, four-state reset, scan shift through all nine chains, the
-  candidate-list loop at SS and FF, the worst paths by class in both modes,
-  the paths of the spares taken, and the read-back of the hand-off views
-- design review findings R1 to R18 (`doc/design_review.rst`); R17 and R18
-  are the reasons for the 1.1 and 1.2 changes
-- surviving mutants 11 and 27: each proved by the equivalence checker to
-  change no output from reset, on the 1.0 and the 1.2 RTL (`make
-  mutant-proofs mutant-proofs-eco12`, `runs/13_mutants_11_27.rst`)
-- the hand-off SPEF: the 4.3 ps between the own tables and sign-off was the
-  router's extraction, and the 1.2 SPEF is extracted as sign-off extracts
-  it (`runs/18_spef_against_signoff.rst`)
-- IR drop while searching: judged over the bench's search window
-  (`runs/19_ir_drop_while_searching.rst`)
-- a repeatable layout at four threads (`runs/07_repeatable_layout.rst`)
+- every check of the sign-off command on release 2.0 (run 24),
+  including the frozen check of pins, pin order, ports and outline against
+  the rebuilt 1.2 database, equivalence and the rtl check of the final
+  netlist, coverage and mutants of the 2.0 RTL under the locked bench,
+  gate-level simulation, crossings, timing in both modes at SS, TT and FF,
+  placement, routing, the power grid, IR drop over the search window, DRC
+  on the windows drawn, LVS and the goals; and the whole-workload power
+  goals of `signoff/adwa_srch_2_0_workload.toml`
+- the project's own checks on 2.0: the 1.2 start held to its checksum, the
+  final netlist equal to the 2.0 RTL, the pins equal to 1.2's, insertion
+  delay with the mean held within 20 ps of 1.2's, SLVT share, floorplan,
+  chains, the hold classes held to 2,740, four-state reset, scan shift
+  through all nine chains, the candidate-list loop, the worst paths by
+  class with the SRAM gate enables as a class of their own, and the
+  read-back of the hand-off views
+- the review of the 2.0 plan: R19 to R26 in `doc/design_review.rst`
+- surviving mutants 12 and 27 of the 2.0 draw (11 and 27 of 1.0): each
+  proved by the equivalence checker to change no output from reset, on the
+  1.0, the 1.2 and the 2.0 RTL (`make mutant-proofs-r20`,
+  `runs/13_mutants_11_27.rst`)
+- the rtl check's random cycles: the count followed the check's time-out
+  under load, and with `patience = 2` 63 points of multiplier outputs rest
+  on random cycles in run 24 (`runs/24_release_2_0_signoff.rst`)
+- a repeatable layout at four threads (`runs/07_repeatable_layout.rst`);
+  the 2.0 final DEF of two builds in separate folders was the same
 
 Open or limited, each written down where it belongs:
 - DRC of the whole die. The sign-off drc check reads 58 of the die's 288
-  windows a draw, and draws windows with little or no logic seldom or
-  never. 29 draws on the 1.2 GDS found 0 violations and read 243 windows;
-  45 windows, on the SRAM macros and at the die's edges with at most 2.1
-  um2 of logic each, were read by none. The row `whole-die-drc` in
-  `signoff/pending` keeps the item open with a reason that starts with
-  'tool:', and `make drc-windows` (`scripts/drc_windows.py`), which counts
-  the windows that the draws read and lists the others, stands in for a
-  whole-die check (`runs/20_drc_whole_die.rst`).
-- The sign-off command still counts mutants 11 and 27 (12 and 27 in the
-  draw on the patched copy) as survivors, because its own proof gives up
-  after about a minute. The own proofs box the units that neither mutant
-  reaches and rest on hand-written invariants.
-- The registers of ENERGY_SATURATED are spare flops and keep their spare
-  names in the netlist and the views; the own equivalence job renames them
-  in its copy to close.
-- The SRAM timing views are typical only, so the SRAM paths (the worst
-  setup path among them), power and IR drop are estimates; the SRAM power
-  is in part the 5 mW per macro that the IR-drop limit assumes. The GDS
-  holds the SRAMs as placeholder cells with their outline and pin labels.
+  windows a draw. The row `whole-die-drc` in `signoff/pending` keeps the
+  item open with a reason that starts with 'tool:'. The own stand-in,
+  `make drc-standin` (`scripts/drc_standin.py`), runs the flow's deck that
+  the check runs over every window that no sign-off draw of the same GDS
+  read, with a 1 um margin, and fails on any rule there that the draws did
+  not report. It passed on the 1.2 GDS with its 29 draws, in 6 minutes at
+  four CPUs, and fails on a copy with one M3 spacing error drawn in an
+  unread window. On the 2.0 GDS the sign-off draws are still running, so
+  the stand-in has not yet run there. It cannot judge the latch-up rule,
+  which looks 30 um around, and it accepts any number of markers in the
+  stock rules that the draws report.
+- The sign-off command still counts mutants 12 and 27 as survivors and
+  sets aside mutant 21, the delay-line gate's enable stuck at 1, by rule
+  and without proof. No own proof covers mutant 21.
+- The 2.0 SRAM inputs carry 401 hold buffers, more than 1.2's 217,
+  although the macro clock pins lead the registers. They were not traced.
+- The SRAM timing views are typical only, so the SRAM paths, power and IR
+  drop are estimates; the SRAM power is in part the 5 mW per macro that
+  the IR-drop limit assumes. The GDS holds the SRAMs as placeholder cells
+  with their outline and pin labels.
 - The layout repeats exactly at four threads; other thread counts were not
   tried, so `THREADS=4` is the build's setting.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply. The 10 ps of hold kept for a parent's flat timing is an allowance,
   not a measured figure.
+- The Liberty arcs of the scan ports and of `res_ready` moved by up to
+  about 145 ps against 1.2's, within their budgets; a parent that reuses
+  1.2's timing for them must read the 2.0 views (integration notes).
 
 ## Building and checking
 
@@ -153,35 +165,42 @@ The test command, which CI runs, is:
     make check
 
 It runs the model's self-checks, the project's own checks on their bad
-inputs, `signoff run signoff/adwa_srch.toml --only lock,design,bench,coverage,mutants`,
-the benches of the patched 1.1 and 1.2 copies under `signoff run
-signoff/adwa_srch_eco.toml --only design,bench` and the same on
-`signoff/adwa_srch_eco12.toml`, the flow through placement, the equivalence
-proof of the placed netlist against the RTL, the proofs of the two
-surviving mutants on the 1.2 RTL with their bad case, `signoff run --early`
-on the placed DEF, the floorplan check and the check of the supply feed
-points.
+inputs, `signoff run signoff/adwa_srch_2_0.toml --only
+lock,design,bench,coverage,mutants` on the 2.0 sources (the locked bench
+with the twelve runs of the 2.0 design list), the benches of 1.0 and of the
+patched 1.1 and 1.2 copies under `--only design,bench`, the 2.0 flow
+through placement, the equivalence proof of the placed netlist against the
+2.0 RTL, the proofs of the two surviving mutants on the 2.0 RTL with their
+bad case, `signoff run --early` on the placed DEF, the floorplan check and
+the check of the supply feed points.
 
-`make signoff` rebuilds the 1.0 database from synthesis to GDS, checks it
-against the release's checksum, runs the ECO of release 1.1 on it
-(`eco/change.tcl` with `eco/saturated_flag.tcl` and `eco/spare_cells.tcl`,
-then `eco/timing.tcl` and the flow's finishing stage) and checks its final
-DEF against the 1.1 checksum, runs the metal-only ECO of release 1.2 on
-that (`eco/release_1_2/change.tcl` with `energy_flag.tcl`, then its
-`timing.tcl`, the finishing stage and `flow/spef.tcl`), runs the project's
-own checks on 1.2 and then the whole sign-off of
-`signoff/adwa_srch_eco12.toml`. `make signoff-1.0` and `make signoff-1.1`
-sign off the earlier releases instead. `make eco12-views` writes the
-hand-off views of 1.2 (GDS, LEF, Liberty at SS and FF, the scan-inserted
-netlist, SPEF at SS and FF and the SDC of both modes) into
-`build/eco12/views/`, `make eco-views` those of 1.1 into `build/eco/views/`
-and `make views` those of 1.0 into `build/views/`. The integration notes
-(`doc/integration.rst`) describe the views, the spare cells and their
-caveats. Builds run at four threads (`THREADS=4`), at which the layout
-repeats exactly. After drc draws of the 1.2 GDS, each `signoff run
-signoff/adwa_srch_eco12.toml --only drc --seed N --out FOLDER`, `make
-drc-windows DRC_RUNS="FOLDER/drc ..."` counts the windows that they read
-together and lists those that none read (run 20).
+`make signoff` rebuilds the 1.0 database from synthesis to GDS, runs the
+1.1 and 1.2 ECOs on it and holds each final DEF to its release's checksum,
+so that the 1.2 database is the start of the frozen check of 2.0. It then
+synthesizes the 2.0 sources, lays them out with the scripts of
+`flow_2_0` (floorplan with the pins of `flow_2_0/pins.tcl`, scan swap,
+grid, placement, clock tree with the SRAM gates hung at a lead, the lane
+gate's lag, the chains reordered by clock leaf and the spare cells,
+routing, post-route ECO and finishing), writes the hand-off views of 2.0
+(GDS, LEF, Liberty at SS and FF, the scan-inserted netlist, SPEF at SS and
+FF and the SDC of both modes) into `build/r20/views/`, runs the project's
+own checks on 2.0 (`make own-checks-r20`), the whole sign-off of
+`signoff/adwa_srch_2_0.toml` and the power goals of
+`signoff/adwa_srch_2_0_workload.toml` over the whole workload.
+`SIGNOFF_FLAGS=--release` gives the release bars and `--record` writes the
+figures to `runs/signoff.csv`. `make signoff-1.0`, `make signoff-1.1` and
+`make signoff-1.2` sign off the earlier releases instead, and `make
+views`, `make eco-views` and `make eco12-views` write their views. The
+integration notes (`doc/integration.rst`) describe the views, the spare
+cells, what changes for a parent in 2.0 and their caveats. Builds run at
+four threads (`THREADS=4`), at which the layout repeats exactly.
+
+After drc draws of a GDS, each `signoff run CONFIG --only drc --seed N
+--out FOLDER`, `make drc-windows DRC_RUNS="FOLDER/drc ..."` counts the
+windows that they read together and lists those that none read, and `make
+drc-standin DRC_STANDIN_GDS=GDS DRC_RUNS="FOLDER/drc ..."` runs the flow's
+deck over those windows; `make drc-standin-case` shows it failing on a
+planted spacing error. `make picture-r20` draws the picture above.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the team's synthesis, place-and-route, simulation and equivalence
@@ -194,17 +213,20 @@ OpenROAD flow scripts' platform folder on the machine.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | the design, one module per file, with SRAM, clock-gate and synchronizer wrappers |
+| `rtl/` | the frozen design of 1.0, one module per file, with SRAM, clock-gate and synchronizer wrappers |
 | `sim/` | simulation models of the three SRAM macros |
 | `model/` | the bit-exact reference model and the generator of the test vectors |
 | `tb/` | the self-checking testbench and the benches of the project's own checks |
 | `tests/cases/` | generated test vectors and the bad inputs of the project's own checks |
+| `tests/checks/` | the good and bad inputs of the hold-class and pin-table checks |
 | `tests/mutants/` | deliberate mutants of the RTL for the equivalence proofs of the surviving mutants |
 | `constraints/` | one SDC for each mode, `func` and `shift`, and the exceptions of the spare cells taken in 1.2 |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and finishing scripts of the frozen design, and the SPEF extraction of 1.2 |
-| `eco/` | release 1.1: RTL and bench patches, the design list of the patched copy, the ECO scripts and the 1.0 checksum; the 1.1 checksum; `eco/release_1_2/`, the same for release 1.2 |
+| `flow_2_0/` | the same of release 2.0, with the pin table of 1.2, the chain reordering and the spare cells |
+| `eco/` | release 1.1: RTL and bench patches, the design list of the patched copy, the ECO scripts and the 1.0 checksum; the 1.1 and 1.2 checksums; `eco/release_1_2/`, the same for release 1.2 |
+| `release_2_0/` | the RTL patch of release 2.0 and its design list |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | the sign-off configurations of 1.0, 1.1 and 1.2, the specification's limits and the pending list |
-| `doc/` | specification, interface, integration notes and design review |
+| `signoff/` | the sign-off configurations of 1.0, 1.1, 1.2 and 2.0, the specification's limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review and the plan of 2.0 |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool layer |
