@@ -587,6 +587,9 @@ R20_REPORT_DIR := $(R20_DIR)/reports
 R20_REPORTS    := REPORT_VIEWS=r20-views REPORT_VIEW_DIR=$(R20_VIEW_DIR) REPORT_DIR=$(R20_REPORT_DIR)
 R20_WORKLOAD   := signoff/adwa_srch_2_0_workload.toml
 
+# The floorplan check reads the 2.0 netlist and the 2.0 layout scripts.
+R20_FLOORPLAN_ARGS := --netlist $(R20_SYNTH_DIR)/$(TOP).v --setup $(R20_FLOW)/setup.tcl --pdn $(R20_FLOW)/pdn.tcl
+
 # The start of the frozen check is the final database of release 1.2,
 # rebuilt through 1.0 and 1.1 and held to its checksum.
 $(R20_DIR)/start/6_release.def: $(ECO12_PNR_DIR)/6_final.def eco/release_1_2.sha256 scripts/def_checksum.py
@@ -619,13 +622,34 @@ own-checks-r20: r20-views $(R20_REPORT_DIR)/clock_report.txt $(BUILD)/r20_eq.pas
 	$(MAKE) reset-x-final FINAL_NETLIST=$(R20_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
 	$(MAKE) scan-shift SCAN_NETLIST=$(R20_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
 	python3 scripts/vt_share.py --limit 25 $(R20_PNR_DIR)/6_final.def
-	python3 scripts/check_floorplan.py $(R20_PNR_DIR)/6_final.def
+	python3 scripts/check_floorplan.py $(R20_PNR_DIR)/6_final.def $(R20_FLOORPLAN_ARGS)
 	python3 scripts/pin_table.py $(R20_DIR)/start/6_release.def $(R20_FLOW)/pins.tcl --check
 	python3 scripts/pin_table.py $(R20_PNR_DIR)/6_final.def $(R20_FLOW)/pins.tcl --check
 	$(MAKE) hold-classes-r20
+	$(MAKE) r20-liberty-compare
 	$(MAKE) loop-path views-read worst-paths $(R20_REPORTS)
 
 r20-own-checks: own-checks-r20
+
+# The Liberty arcs at the ports of 2.0 against those of 1.2, at SS and
+# FF, for the integration notes. A copy of the 2.0 SS view without the
+# res_valid pin must be told apart.
+LIBERTY_COMPARE_DIR := $(BUILD)/liberty_compare
+.PHONY: r20-liberty-compare
+r20-liberty-compare: $(ECO12_VIEW_DIR)/$(TOP)_SS.lib $(ECO12_VIEW_DIR)/$(TOP)_FF.lib \
+                     $(R20_VIEW_DIR)/$(TOP)_SS.lib $(R20_VIEW_DIR)/$(TOP)_FF.lib scripts/compare_liberty.py
+	mkdir -p $(LIBERTY_COMPARE_DIR)
+	python3 scripts/compare_liberty.py --labels 1.2 2.0 \
+	  $(ECO12_VIEW_DIR)/$(TOP)_SS.lib $(R20_VIEW_DIR)/$(TOP)_SS.lib \
+	  $(ECO12_VIEW_DIR)/$(TOP)_FF.lib $(R20_VIEW_DIR)/$(TOP)_FF.lib \
+	  --out $(LIBERTY_COMPARE_DIR)/r20_against_eco12.txt > $(LIBERTY_COMPARE_DIR)/r20_against_eco12.out \
+	  || { tail -n 3 $(LIBERTY_COMPARE_DIR)/r20_against_eco12.out; exit 1; }
+	@tail -n 1 $(LIBERTY_COMPARE_DIR)/r20_against_eco12.out
+	sed '/^    pin("res_valid") {/,/^    }/d' $(R20_VIEW_DIR)/$(TOP)_SS.lib > $(LIBERTY_COMPARE_DIR)/adwa_srch_SS_no_res_valid.lib
+	! python3 scripts/compare_liberty.py $(ECO12_VIEW_DIR)/$(TOP)_SS.lib $(LIBERTY_COMPARE_DIR)/adwa_srch_SS_no_res_valid.lib \
+	  > $(LIBERTY_COMPARE_DIR)/no_res_valid.out \
+	  && grep -q '^compare_liberty: FAIL, SS: 1 differences in pins, arcs or attributes, first pin res_valid only in ' \
+	  $(LIBERTY_COMPARE_DIR)/no_res_valid.out
 
 # Worst setup and hold paths of both modes by endpoint class, the SRAM
 # clock-gate enables among them
@@ -700,7 +724,7 @@ r20-early: $(R20_PNR_DIR)/3_place.def
 	signoff run $(R20_SIGNOFF) --early $< --out $(BUILD)/signoff/r20_early
 
 r20-floorplan-check: $(R20_PNR_DIR)/3_place.def
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< $(R20_FLOORPLAN_ARGS)
 
 # The feed points are those of the 1.0 grid, which 2.0 keeps.
 r20-power-sources-check: $(R20_PNR_DIR)/2_2_pdn.def
