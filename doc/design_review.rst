@@ -318,8 +318,9 @@ next table.
        their hold (Adwa-SRCH specification, sections 7.2 and 8.3).
      - power goals over the whole workload (``power_mw`` <= 48,
        ``macro_power_mw`` <= 44) of ``signoff/adwa_srch_2_0_workload.toml``,
-       the locked testbench on the 2.0 RTL
-     - open
+       met in run 24 with 45.37 mW and 41.39 mW, the locked testbench on
+       the 2.0 RTL
+     - fixed, run 24
 
 The patched testbench drives each kind of saturation alone. Case
 ``sat_energy`` saturates every energy of a single burst, and case
@@ -338,11 +339,13 @@ flags. On the 1.1 RTL ``list_sat`` fails at the first burst of ``sat``
 that follows a clamped energy, which reads bit 7 as 0, and ``ring_regs``
 and ``resets`` fail on the ID.
 
-R19 stays open until the 2.0 layout has been built and the workload
-configuration has judged its power. The 12 runs of the testbench pass on
-the 2.0 RTL (``make r20-bench``), and a counting simulation of the workload
-run estimates 1.4 mW of Liberty power for the gated macros (Adwa-SRCH
-release 2.0 plan, section 2.3).
+R19 is closed by run 24, the sign-off of the 2.0 layout. Over the whole
+workload at TT the block draws 45.37 mW and the macros 41.39 mW, against
+66.20 mW and 62.19 mW for 1.2 measured in the same way beside run 24. The
+Liberty power of the macros falls from 22.19 mW to 1.39 mW, as the
+counting simulation of the workload run had estimated (Adwa-SRCH release
+2.0 plan, section 2.3). The 12 runs of the testbench pass on the 2.0 RTL
+and, in run 24, on the synthesized and the final netlist.
 
 5 Release 2.0 plan review
 =========================
@@ -353,8 +356,8 @@ and the kit's Liberty views. Each finding is shown with a concrete failing
 case and led to a fix in the plan, and in the specification where that was
 wrong or inexact as well. Timing figures without a run are Liberty
 estimates. The status column says whether the fix is complete in the plan
-or waits for its measurement in the 2.0 layout run. The findings are
-listed in the next table.
+or was measured on the final 2.0 layout, whose sign-off is run 24. The
+findings are listed in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +388,12 @@ listed in the next table.
        ``make r20-own-checks`` (gate CLK arrival, GCLK slew and macro pin
        arrival for each macro), the sign-off slack and electrical checks
        of ``signoff/adwa_srch_2_0.toml`` (slew and capacitance at SS and
-       FF)
-     - open, measured in the 2.0 layout run
+       FF). In run 24 every SRAM gate is an ICGx4_ASAP7_75t_L, the
+       largest slew at a ``clk`` sink, the macro clock pins included, is
+       63.7 ps at SS, and the electrical checks pass. The clock report
+       gives the arrival of each macro clock pin, but not the CLK arrival
+       or GCLK slew of its gate.
+     - fixed, run 24
    * - R21
      - The bounds of the lead leave no window. A lead of at least 75 ps at
        FF is 150 ps or more at SS at an SS/FF delay ratio of about 2.0,
@@ -412,8 +419,14 @@ listed in the next table.
      - the 2.0 clock report of ``make r20-own-checks`` (lead at FF against
        the earliest driver, at SS against the latest driver and capture),
        ``make r20-paths``, the sign-off slack and electrical checks of
-       ``signoff/adwa_srch_2_0.toml`` (hold at SS and FF)
-     - open, measured in the 2.0 layout run
+       ``signoff/adwa_srch_2_0.toml`` (hold at SS and FF). In run 24 the
+       macro clock pins lead the register mean by 51.4 to 81.2 ps at SS,
+       sign-off hold slack is +36.3 ps at SS and +14.4 ps at FF, and the
+       SRAM inputs keep +44.8 ps of hold at FF. The lead alone does not
+       give the inputs their hold, however. 401 hold buffers remain on the
+       inputs of the four front macros, and none on the profile macros.
+       The clock report gives no lead against each input's own registers.
+     - hold met in run 24, 401 buffers left on the SRAM inputs
    * - R22
      - The plan puts the enable setup slack at about 100 ps at SS, which is
        too optimistic. The ENA setup at SS is 55.6 to 66.3 ps for an ICGx1
@@ -430,8 +443,10 @@ listed in the next table.
        shallow, and every path to a ``u_clock_gate/u_icg/ENA`` pin is timed
        as a class of its own in the worst-path tables.
      - ``make r20-paths`` (the SRAM-gate enable class at SS), the sign-off
-       slack and electrical checks of ``signoff/adwa_srch_2_0.toml``
-     - open, measured in the 2.0 layout run
+       slack and electrical checks of ``signoff/adwa_srch_2_0.toml``. In
+       run 24 the eight gate enables keep +300.7 ps of setup slack at SS
+       and +128.4 ps of hold slack at FF.
+     - fixed, run 24
    * - R23
      - An executed REF_WRITE clocks REF for one cycle in STREAM, TAIL and
        ARMED as well as in IDLE, because ``ref_wr_en`` asks only that no
@@ -487,16 +502,19 @@ listed in the next table.
        2.0 power run will show each macro's clock activity against its
        counted share (REF 5.30 % over the workload).
      - ``scripts/hold_classes.py``, the sign-off power of
-       ``signoff/adwa_srch_2_0_workload.toml``
-     - open, measured in the 2.0 layout run
+       ``signoff/adwa_srch_2_0_workload.toml``. In run 24 the power check
+       annotates 100 % of 161,913 pins, clock pins included, and the
+       table holds the final 2.0 counts beside those of 1.2, 1,039
+       against 5,480.
+     - fixed, run 24
 
-R20 to R22 rest on Liberty figures and on the placement estimates of the
-tree stage of run 22, and none of them has been measured on the final 2.0
-layout. The REF cycles of a REF_WRITE executed in ARMED, TAIL or STREAM
-(R23) have been counted by no recorded run. R24 is arithmetic on the
-formulas of the plan, and the workload power run covers W = 16 alone. The
-hold table of R26 is filled, while the gates' power and the macros' clock
-activity wait for the 2.0 power run.
+R20 to R22 and R26 were measured on the final 2.0 layout in run 24, which
+ended SIGNOFF PASS with 29 checks passed, and ``make own-checks-r20``
+passed on the same build. R21 is met for hold, but not in the way the plan
+intended, because 401 hold buffers remain on the SRAM inputs where the plan
+expected none. The REF cycles of a REF_WRITE executed in ARMED, TAIL or
+STREAM (R23) have been counted by no recorded run. R24 is arithmetic on the
+formulas of the plan, and the workload power run covers W = 16 alone.
 
 The other cases of the plan held. The first access after a long gated
 stretch is an ordinary edge, because the gate's latch is refreshed in every

@@ -12,8 +12,9 @@ Adwa-SRCH is delivered as one flat hard block, ``adwa_srch``, in ASAP7, with
 eight SRAM macros inside it. The ports and registers are specified in the
 Adwa-SRCH interface, and the function, floorplan and budgets in the
 Adwa-SRCH specification. These notes give what the parent level needs from
-release 1.2. Every figure names the run that measured it, and the runs are
-listed in the project's run table.
+release 1.2, and section 12 what changes with release 2.0. Sections 1 to 11
+are of release 1.2 unless they name another release. Every figure names the
+run that measured it, and the runs are listed in the project's run table.
 
 Release 1.1 is an ECO on the layout of release 1.0. It adds STATUS bit 15,
 SATURATED, with five registers and a few gates, and 384 spare cells, and
@@ -58,7 +59,9 @@ South  M5     21      ``clk`` at x = 116.65 um (0.120 um wide, 0.48 um deep), ``
 ====== ====== ======= ======================================================================
 
 The supply pins are the vertical M9 straps of the power mesh, 1.6 um wide,
-with VDD and VSS alternating every 2.7 um.
+with VDD and VSS alternating every 2.7 um. The pin places of this section
+are those of releases 1.0 to 1.2. Section 12.1 gives where the first layout
+of 2.0 differs.
 
 2 Clocks
 ========
@@ -80,7 +83,7 @@ that balance. The next table gives the insertion delay of release 1.2 at SS
 (0.63 V, 100 C, run 17), from the extracted layout with derates. Both ECOs
 hang their registers on existing leaves of the trees, so the figures equal
 those of 1.0 (run 09) to 0.1 ps. The SRAM clock pins lie within 11.1 ps of
-the register mean.
+the register mean. Section 12.2 gives the figures of release 2.0.
 
 ============ ====== ========= ========= ========= =========
 Clock        Sinks  Mean (ps) Late (ps) Skew (ps) Limit
@@ -416,7 +419,8 @@ spare_c08 flop_0, inv_0, nor2_0, mux_0                         shadow bit of ENE
 ========= ==================================================== =====================================
 
 The next table gives the centre of each cluster in die coordinates, as
-placed in run 16, with the unit that has most cells near it.
+placed in run 16, with the unit that has most cells near it. Release 2.0
+places its spares afresh (section 12.5).
 
 ========= ====== ====== ===== ======================= =============
 Cluster   X (um) Y (um) Cells Unit served             Centre from
@@ -476,3 +480,330 @@ The following items stay open at release 1.2:
   IR drop) are estimates.
 * Review finding R6 holds with a bound of two BUSY answers per word in a
   back-to-back reference load, as the Adwa-SRCH interface, section 6, states.
+
+12 Release 2.0 for a parent
+===========================
+
+Release 2.0 is a new layout of the 1.2 function in the outline of 1.2, and
+a parent drops it in where 1.2 sits. The function, the register map, the
+ports, the stream timing and the ID (0xAD5A0002) are those of 1.2, and
+ENERGY_SATURATED is built from the RTL instead of from spare cells. Each
+SRAM macro is clocked through its own clock gate, only in the cycles in
+which it is read or written, and most of the hold buffers of 1.2 give way to
+a clock lead at the macros, scan chains ordered after the clock tree and
+delay cells, as the Adwa-SRCH release 2.0 plan, sections 1 to 4, describes.
+
+The figures of this section are of run 24, the sign-off of the final 2.0
+layout, unless a row names another run. Run 24 ended SIGNOFF PASS with 29
+checks passed, and ``make own-checks-r20`` passed on the same build. The
+figures are read from the report of run 24, from the views that ``make
+r20-views`` writes into ``build/r20/views/``, and from the clock, hold,
+worst-path and spare-cell reports of that build. The section was first
+written from the layout of run 23, whose pins were not yet those of 1.2,
+and section 12.8 lists the statements that changed since.
+
+12.1 Outline, pins and layers
+-----------------------------
+
+The die of run 24 is 233.28 x 116.64 um and its core 224.64 x 112.32 um,
+as in 1.2. The abstract of run 24 is identical to that of 1.2, so it has
+the same SIZE, the same supply pins and the 221 signal pins of 1.2 with the
+same names, places, edges, layers and sizes. Signals are routed on M1 to M7 and the power mesh lies on M8 and M9,
+so the abstract still blocks every routing layer. The floorplan check
+(``scripts/check_floorplan.py`` on the final DEF of run 24) passes its
+outline, die, pin-side, chain and layer checks.
+
+The frozen check of run 24 holds ports, pins, pin order and outline to the
+1.2 database, and it found no change in any of the four. The floorplan
+places every signal pin from a table written from the 1.2 final DEF
+(run 22, attempt 6). A parent built for 1.2 can therefore take 2.0 with new
+views only.
+
+12.2 Clock insertion delay
+--------------------------
+
+The parent's front end and L1 controller balance their ``clk`` trees to the
+mean clock arrival at the block's registers, and the port budgets of
+section 4 count from it. The Adwa-SRCH specification, section 7.2, keeps
+the mean of 2.0 within 20 ps of the 217.4 ps of 1.2. The next table gives
+the clock report of run 24 at SS (0.63 V, 100 C), from the extracted layout
+with derates, against that of 1.2.
+
+============ ================== ============ ============ =================
+Clock        Figure             1.2 (run 17) 2.0 (run 24) Limit
+============ ================== ============ ============ =================
+``clk``      Mean, registers    217.4 ps     224.1 ps     197.4 to 237.4 ps
+``clk``      Earliest, any sink 191.4 ps     132.5 ps
+``clk``      Latest, any sink   246.2 ps     262.0 ps     350 ps
+``clk``      Skew, all sinks    17.7 ps      96.5 ps
+``clk``      Slew               44.5 ps      63.7 ps
+``ring_clk`` Mean, registers    71.3 ps      74.5 ps
+``ring_clk`` Latest, any sink   80.8 ps      83.3 ps
+============ ================== ============ ============ =================
+
+The mean of 2.0 is 6.7 ps later than that of 1.2, within the 20 ps that
+the parent's balance allows, so a parent balanced to 1.2 keeps its trees.
+The earliest arrival and the skew are taken over every sink, the SRAM
+clock pins included, and these arrive ahead of the registers by design
+(section 12.3). The skew among the register clock pins alone, which the
+Adwa-SRCH release 2.0 plan, section 3.2, bounds to 40 ps, is therefore not
+read from the report. Run 24 gives a sign-off ``clk`` latency of
+222.5 ps, and its clocks check finds a skew among the port registers of at
+most 11.2 ps (at FF), within the limit of 50.85 ps.
+
+The Liberty models carry the tree as the clock-tree-path arcs of ``clk``.
+At a 40 ps clock transition at SS the latest rising path grows from
+214.5 ps to 232.2 ps, by 17.8 ps, and the earliest falls from 182.7 ps to
+124.3 ps. A parent that balances to the model's latest path instead of the
+mean of the clock report thus also stays within its 20 ps.
+
+12.3 SRAM clock gates
+---------------------
+
+Each of the eight SRAM macros is clocked through its own gate, the instance
+``u_clock_gate.u_icg`` of its wrapper, which the layout makes an LVT ICGx4
+(``ICGx4_ASAP7_75t_L``). A gate opens on its wrapper's ``ce``, which is 1 in
+a cycle with a read or a write. In shift every gate is held open while the
+macro's chip enable is held at 0, so no macro is written. The block holds
+eleven clock gates, the lane, snapshot and list gates of 1.2 and these
+eight. Each SRAM gate is hung on the register tree where its macro's clock
+pin arrives ahead of the register mean, and that lead is meant to give the
+macro inputs their hold without hold buffers. The next table gives the
+arrival of each macro clock pin at SS in run 24.
+
+======= =================================== ============ =============
+Macro   Instance                            Arrival      Lead on the
+                                                         register mean
+======= =================================== ============ =============
+DLY     ``u_front.u_delay_ram``             172.6 ps     51.4 ps
+WIN0    ``u_front.u_window_ram0``           171.3 ps     52.7 ps
+WIN1    ``u_front.u_window_ram1``           164.0 ps     60.1 ps
+REF     ``u_front.u_ref_ram``               169.1 ps     54.9 ps
+PRF0    ``u_back.u_profile.u_profile_ram0`` 142.8 ps     81.2 ps
+PRF1    ``u_back.u_profile.u_profile_ram1`` 145.8 ps     78.3 ps
+PRF2    ``u_back.u_profile.u_profile_ram2`` 155.4 ps     68.7 ps
+PRF3    ``u_back.u_profile.u_profile_ram3`` 159.3 ps     64.8 ps
+======= =================================== ============ =============
+
+The leads of 51.4 to 81.2 ps stay below the greatest lead of 150 ps at SS
+that the Adwa-SRCH specification, section 7.2, allows. The lead at each
+macro input, against its own driving and capturing registers, is not in
+the clock report. The worst-path tables of run 24 give the timing at the
+SRAM inputs and the gate enables, as the next table shows.
+
+=================== ========== ============== ============
+Endpoints           Count      Setup at SS    Hold at FF
+=================== ========== ============== ============
+SRAM inputs         784        +250.7 ps      +44.8 ps
+SRAM gate enables   8          +300.7 ps      +128.4 ps
+=================== ========== ============== ============
+
+The profile macros need no hold buffer. The four front macros, whose leads
+are the smallest, still carry 401 of the block's 1,039 hold cells on their
+inputs (DLY 123, REF 194, WIN0 50, WIN1 28, and 6 that reach several macros), so the lead
+alone does not give them their hold.
+
+The gates add no port. The macro current now starts and stops with each
+burst, which a parent's dynamic analysis of the supply must take into
+account, and no run of this project has analysed drop within a cycle. The
+macros are black boxes to scan, so faults on the gate enables are not
+covered by the patterns. A parent that writes its own shift constraints
+must leave the SE pins of all eleven gates free, as section 9 describes
+for the three of 1.2.
+
+12.4 Liberty arcs at the ports
+------------------------------
+
+``scripts/compare_liberty.py`` compares the Liberty views of 1.2 and of run
+24 pin by pin, at SS and at FF. Both views hold the same pins and the same
+arcs in both corners, 1,311 timing arcs in each, with none in one view only.
+The two views index their tables differently, so every table is read at
+the same point by interpolation in its own indices, at 40 ps of transition
+on the clock and data pins and at the 3 fF load that the budgets of
+section 4 assume. The comparison was run on the final views with this
+command::
+
+    python3 scripts/compare_liberty.py --labels 1.2 2.0 \
+      build/eco12/views/adwa_srch_SS.lib build/r20/views/adwa_srch_SS.lib \
+      build/eco12/views/adwa_srch_FF.lib build/r20/views/adwa_srch_FF.lib \
+      --out build/liberty_compare/r20_against_eco12.txt
+
+Each entry of the next tables is the largest change of its kind within the
+port group, as 2.0 less 1.2. A positive change of setup or clock-to-output
+delay takes time from the parent's budget, and a negative change of hold
+gives it margin. The next table gives the ports at SS.
+
+============================= ========= ========= ============= ============= ===========
+Port group                    Setup     Hold      Clock to      Clock to      Pin
+                                                  output, late  output, early capacitance
+============================= ========= ========= ============= ============= ===========
+``rx_*``, ``tmr_win_start``   +56.9 ps  -43.6 ps                              +0.83 fF
+``res_*``, ``done_irq``       +55.8 ps  -56.4 ps  -73.6 ps      -75.5 ps      +1.27 fF
+``ring_in_*``, ``ring_out_*`` +106.8 ps -33.5 ps  +34.0 ps      +34.6 ps      -0.66 fF
+``scan_*``                    +121.0 ps -110.1 ps +84.2 ps      +80.7 ps      +2.76 fF
+``rst_n``                     -51.8 ps                                        +0.79 fF
+``ring_rst_n``                +0.5 ps                                         +0.14 fF
+============================= ========= ========= ============= ============= ===========
+
+The next table gives the ports at FF.
+
+============================= ========= ========= ============= ============= ===========
+Port group                    Setup     Hold      Clock to      Clock to      Pin
+                                                  output, late  output, early capacitance
+============================= ========= ========= ============= ============= ===========
+``rx_*``, ``tmr_win_start``   +22.5 ps  -15.2 ps                              +0.79 fF
+``res_*``, ``done_irq``       +24.7 ps  -22.5 ps  -33.8 ps      -35.2 ps      +1.27 fF
+``ring_in_*``, ``ring_out_*`` +58.7 ps  -12.2 ps  +15.7 ps      +15.4 ps      -0.68 fF
+``scan_*``                    +34.1 ps  -26.6 ps  +33.4 ps      +32.8 ps      +2.76 fF
+``rst_n``                     -30.0 ps                                        +0.82 fF
+``ring_rst_n``                -1.1 ps                                         +0.14 fF
+============================= ========= ========= ============= ============= ===========
+
+The next table gives the clock pins at both corners.
+
+============ ====== ================ ================ ============== ===========
+Clock        Corner Latest tree path Earliest tree    Minimum period Pin
+                                     path                            capacitance
+============ ====== ================ ================ ============== ===========
+``clk``      SS     +17.8 ps         -59.9 ps         -4.5 ps        -1.95 fF
+``clk``      FF     -1.6 ps          -33.7 ps         -38.2 ps       -1.95 fF
+``ring_clk`` SS     -1.2 ps          +1.8 ps          +88.7 ps       +1.06 fF
+``ring_clk`` FF     -0.2 ps          +0.95 ps         +44.3 ps       +1.06 fF
+============ ====== ================ ================ ============== ===========
+
+The setup of ``rx_ant0_q[0]`` grows most among the functional inputs, with
+that of ``res_ready`` close behind, and that of ``ring_in_data[39]`` most
+among the ring inputs. The scan ports change most of all, at
+``scan_in[5]`` and ``scan_out[1]`` at SS, and the cause was not traced.
+Over the whole tables the changes reach further at the table edges, for
+example +121.9 ps on the setup of ``scan_in[5]`` and +86.9 ps on that of
+``res_ready`` at SS. At 3 fF the output transitions change by at most
+6.0 ps, but over the whole tables by up to 131.9 ps (``scan_out[7]``,
+faster in 2.0). The limits change by at most 3.0 ps of max_transition, and
+max_capacitance stays at 92.16 fF on every output. Whether 2.0 meets the
+port budgets of section 4 is decided by its sign-off timing, not by this
+comparison. The constraints of run 24 apply those budgets to every port,
+and its setup and hold checks pass at SS, TT and FF in both modes.
+
+12.5 Spare cells
+----------------
+
+Release 2.0 places 384 spare cells in 24 clusters, each with the cells and
+names of section 10, and all of them are free because ENERGY_SATURATED is
+built from the RTL. In the final netlist of run 24 every spare input lies
+on its cluster's tie nets and every spare output is open, and the
+floorplan check excepts the 48 spare flops from the chains and 288
+unused spare cells from its check of cells without loads. The fifteen grid
+clusters stand on the points of 1.1. The nine at the control logic are
+centred on the 2.0 placement of those units, so they lie up to 31.4 um
+from their 1.1 centres (``spare_c01``). The next table gives the centre of
+each cluster in run 24 in die coordinates, with the unit that has most
+cells near it and the distance of its farthest cell from the centre.
+
+========= ====== ====== ===== ======================= ============= ========
+Cluster   X (um) Y (um) Cells Unit served             Centre from   Farthest
+                                                                    (um)
+========= ====== ====== ===== ======================= ============= ========
+spare_c00 63.04  96.74  16    ``u_cmd_core``          control logic 1.26
+spare_c01 34.11  112.95 16    ``u_search_ctrl``       control logic 1.13
+spare_c02 63.32  85.50  16    ``u_reg_bank``          control logic 0.91
+spare_c03 70.79  99.55  16    ``u_reg_bank``          control logic 1.17
+spare_c04 63.85  108.32 16    ``u_reg_bank``          control logic 1.34
+spare_c05 75.50  107.51 16    ``u_reg_bank``          control logic 1.42
+spare_c06 77.58  98.11  16    ``u_reg_bank``          control logic 1.45
+spare_c07 85.31  98.19  16    ``u_search_ctrl``       control logic 1.14
+spare_c08 86.00  108.50 16    ``u_cmd_core``          control logic 1.27
+spare_c09 18.36  20.88  16    ``u_back.u_correlator`` grid          1.22
+spare_c10 74.52  20.88  16    ``u_back.u_correlator`` grid          1.13
+spare_c11 102.60 20.88  16    ``u_back.u_correlator`` grid          0.97
+spare_c12 158.76 20.88  16    ``u_back.u_energy``     grid          1.23
+spare_c13 46.44  58.32  16    ``u_back.u_correlator`` grid          0.95
+spare_c14 74.52  58.32  16    ``u_back.u_correlator`` grid          0.82
+spare_c15 102.60 58.32  16    ``u_back.u_correlator`` grid          1.01
+spare_c16 158.76 58.32  16    ``u_back.u_energy``     grid          1.49
+spare_c17 18.36  95.76  16    ``u_front.u_derotator`` grid          1.26
+spare_c18 74.52  95.76  16    ``u_reg_bank``          grid          0.86
+spare_c19 102.60 95.76  16    ``u_back.u_correlator`` grid          1.27
+spare_c20 130.68 95.76  16    ``u_back.u_correlator`` grid          1.13
+spare_c21 158.76 95.76  16    ``u_back.u_correlator`` grid          1.16
+spare_c22 186.84 95.76  16    ``u_back.u_cand_list``  grid          1.40
+spare_c23 214.92 95.76  16    ``u_back.u_cand_list``  grid          0.89
+========= ====== ====== ===== ======================= ============= ========
+
+12.6 Power
+----------
+
+The power by group at TT over the whole workload and over the search
+window is given in the next table for both releases. The 2.0 figures are
+those of run 24 and of its whole-workload configuration, run beside it.
+The 1.2 whole-workload figures come from the 1.2 configuration run over
+the whole workload beside run 24, and the 1.2 search-window figures from
+run 17. Leakage is counted within the other groups as well, so it is not
+added to the total.
+
+================ ============== ============== ============== ==============
+Group            1.2, whole     2.0, whole     1.2, search    2.0, search
+                 workload       workload       window         window
+                                (run 24)       (run 17)       (run 24)
+================ ============== ============== ============== ==============
+Total            66.20 mW       45.37 mW       79.54 mW       64.16 mW
+SRAM macros      62.19 mW       41.39 mW       62.24 mW       47.04 mW
+Clock            1.28 mW        1.26 mW        2.67 mW        2.65 mW
+Sequential       2.21 mW        2.21 mW        6.51 mW        6.55 mW
+Combinational    0.51 mW        0.51 mW        8.13 mW        7.91 mW
+Leakage          1.07 mW        1.08 mW        1.07 mW        1.07 mW
+================ ============== ============== ============== ==============
+
+Run 19's table gives 66.19 mW for the whole workload, which is the figure
+of 1.1 (run 12). The macro figures include the 5 mW per macro that the
+IR-drop limit assumes, so the Liberty power of the macros over the whole
+workload falls from 22.19 mW to 1.39 mW. The power check of run 24
+annotates 100 % of 161,913 pins, clock pins included, so each macro clock
+pin carries its own gated activity. Over the search window the static IR
+drop is 1.10 % (7.73 mV) on VDD and 1.53 % (10.7 mV) on VSS, both at
+``u_front.u_window_ram0``, against 1.32 % and 1.86 % for 1.2 (run 17).
+
+12.7 Open at run 24
+-------------------
+
+The following items stay open for 2.0 at run 24:
+
+* 401 hold cells remain on the inputs of the four front macros, where the
+  Adwa-SRCH release 2.0 plan expected none. Hold is met at every corner.
+* The clock report gives no skew among the register clock pins alone, no
+  lead at each macro input against its own registers, and neither the CLK
+  arrival nor the GCLK slew of each gate.
+* The cause of the large changes at the scan ports in the Liberty views
+  was not traced.
+* Mutant 21, the enable of the delay-line gate stuck at 1, is set aside by
+  rule in run 24, without a proof. The macro's chip enable does not depend
+  on the gate, so such a fault changes the power and not the function.
+* The sign-off comparison with the RTL rests 63 of its 22,387 compare
+  points on random cycles instead of a proof.
+
+12.8 Changes since run 23
+-------------------------
+
+The following statements of this section changed when it was refreshed
+from run 24:
+
+* The pins of 2.0 are now those of 1.2 and the frozen check passes. The
+  table of 192 moved pins and the warning that 2.0 was no drop-in
+  replacement are withdrawn.
+* The clock figures are those of the final layout. The mean fell from
+  228.5 ps to 224.1 ps, the latest arrival from 264.7 ps to 262.0 ps and
+  the ``ring_clk`` mean from 79.7 ps to 74.5 ps.
+* The latest clock-tree path of the SS model now grows by 17.8 ps, within
+  the 20 ps allowed, where it grew by 20.3 ps.
+* The leads of the macro clock pins are 51.4 to 81.2 ps, where they were
+  69.1 to 84.6 ps, and the SRAM inputs carry 401 hold cells.
+* The Liberty tables were drawn again from the final views. The largest
+  setup change at the scan ports fell from +145.4 ps to +121.0 ps at SS,
+  and the functional input whose setup grows most is now
+  ``rx_ant0_q[0]``. The 2.0 views no longer give ``scan_out[8]`` a
+  ``same_signal`` attribute.
+* The control-logic spare clusters moved with the new placement. They lie
+  up to 31.4 um from their 1.1 centres, against 22.4 um in run 23.
+* The power table is filled, and its 1.2 whole-workload column holds the
+  figures of 1.2 instead of those of 1.1.
+* The sign-off results of 2.0 were read for these notes.

@@ -30,7 +30,9 @@ and 128.9 uW of leakage, which comes to 2.64 mW of clock power and
 2.77 mW in all per macro at 983.04 MHz, or 22.19 mW for eight. The Liberty
 power is therefore almost all charged on clock edges, whether or not the
 macro is read or written, while the correlator array evaluates in only
-12.5 of the workload's 240.8 us (5.2 %, run 19).
+12.5 of the workload's 240.8 us (5.2 %, run 19). The 1.2 configuration,
+run over the whole workload beside run 24, gives the same 62.19 mW for the
+macros and 66.20 mW for the block.
 
 Run 09 counted 5,480 hold buffers among its 44,164 placed cells (12.4 %).
 The Adwa-SRCH specification, section 6.3, gives the main cause. Each of
@@ -180,23 +182,44 @@ PRF0..PRF3  768 each      0.32 %   240 each      5.9 %    0.14 mW each   0.28 mW
 All eight   31,978        1.69 %   9,211         28.1 %   1.39 mW        6.98 mW
 =========== ============= ======== ============= ======== ============== ==============
 
+Run 24 measured the Liberty power of each macro at TT, as the power
+check's instance table gives it. The next table sets it beside the
+estimate. Each macro's internal power divided by the 2.64 mW of a macro
+clocked in every cycle gives its clocked share over the workload, which
+matches the counted share to within 0.02 percentage points (REF 5.31 %).
+
+=========== ============== ============== ============== ==============
+Macro       Estimate,      Run 24,        Estimate,      Run 24,
+            workload       workload       search window  search window
+=========== ============== ============== ============== ==============
+DLY         0.16 mW        0.157 mW       0.16 mW        0.160 mW
+WIN0        0.21 mW        0.207 mW       1.46 mW        1.467 mW
+WIN1        0.21 mW        0.207 mW       1.46 mW        1.461 mW
+REF         0.27 mW        0.271 mW       2.77 mW        2.810 mW
+PRF0..PRF3  0.14 mW each   0.138 mW each  0.28 mW each   0.286 mW each
+All eight   1.39 mW        1.393 mW       6.98 mW        7.041 mW
+=========== ============== ============== ============== ==============
+
 In 1.2 every macro is clocked in all 236,793 cycles, for 22.2 mW. The
 release's goal of at most 44 mW for the macro group leaves 4 mW for the
 Liberty power. Leakage takes 1.03 mW of it whatever the gates do, so the
 clock power may use at most 14 % of 1.2's clocked cycles on average, not
 the 18 % that 4 mW of 22.2 mW would suggest. The estimate is 1.69 %, which
 puts the macro group near 41.4 mW and the whole block near 45.4 mW
-against the goals of 44 mW and 48 mW (section 6). The power of the eight
-gates themselves, which are clocked in every cycle, is not yet measured.
-It comes from the sign-off power run of 2.0.
+against the goals of 44 mW and 48 mW (section 6). Run 24 measured
+41.39 mW and 45.37 mW. The eight gates themselves, which are clocked in
+every cycle, draw 5.7 uW together over the workload and 35.0 uW over the
+search window in the instance tables of run 24.
 
 The sign-off power check simulates the workload on the final netlist and
 must find the activity of 95 % of the pins, clock pins included, so gated
 and stopped clocks count. That rule does not reach every pin, and a macro
 clock pin without activity could be given the full clock activity. The 2.0
-power run will therefore show the activity of each ``u_macro/clk``, which
+power run must therefore show the activity of each ``u_macro/clk``, which
 must agree with the shares of the table above (REF 5.30 % over the
-workload, for example).
+workload, for example). In run 24 the check annotated 100 % of 161,913
+pins, clock pins included, and the macro powers of the table above agree
+with the counted shares.
 
 3 Clock tree
 ============
@@ -219,7 +242,8 @@ and a slew of 357 to 399 ps at SS (Liberty estimates), over the macros'
 0.227 ns limit on transition, and no lead could then be reached. In the
 first 2.0 layout (run 22) the placement estimate of the slew at the macro
 clock pins is 62.0 to 63.4 ps at SS with the ICGx4, against about 287 ps
-with the ICGx1.
+with the ICGx1. In the clock report of run 24 the largest slew at any
+``clk`` sink, the macro clock pins included, is 63.7 ps at SS.
 
 The lead is budgeted for each macro input pin. Its lower bound is the hold
 of the input at FF, counted with derates from the macro clock pin to the
@@ -265,7 +289,9 @@ doubles from FF to SS. At the greatest lead of 150 ps a read keeps about
 21.5 ps of hold slack against its latest capture flop, 11.5 ps more than
 sign-off asks. The read paths also start up to 150 ps earlier and gain
 that much setup slack, which helps the worst setup path of 1.2, a DLY read
-to the CP autocorrelator's moving sum at +27.8 ps.
+to the CP autocorrelator's moving sum at +27.8 ps. In run 24 the worst
+setup path at SS is no longer a read but a correlator path, from a group's
+broadcast sign to a lane accumulator, at +27.7 ps.
 
 The enable of each gate loses the lead and the gate's own delay, and its
 ENA pin asks for a setup that differs from the macros' 50 ps. Compared
@@ -290,7 +316,10 @@ The enable of REF is the deepest. ``ref_wr_en`` runs from the command state
 of ``srch_cmd_core`` through ``in_burst`` of the search control and
 ``read_active`` of ``srch_window`` across the block, so the enables are
 kept shallow, and every path to a ``u_clock_gate/u_icg/ENA`` pin is timed
-as a class of its own in the worst-path tables (``make r20-paths``).
+as a class of its own in the worst-path tables (``make r20-paths``). In
+run 24 the eight enables keep +300.7 ps of setup slack at SS, against the
+estimate of about 64 ps, because the leads came out well below 150 ps.
+They keep +128.4 ps of hold slack at FF.
 
 ``flow_2_0/cts.tcl`` aims each macro at the mean register arrival at SS less
 ``SRAM_CLOCK_LEAD``, 100 ps by default. In run 22, after the tree and on
@@ -320,6 +349,29 @@ The lead must therefore be checked for every macro against its earliest
 driving register at FF and against its latest driving and capturing
 registers at SS, in the clock report and in sign-off hold at SS and FF.
 
+The clock report of run 24, on the final layout with extracted wires,
+gives the leads of the next table, again against the register mean at SS.
+
+======= ============== ============
+Macro   Arrival at SS  Lead at SS
+======= ============== ============
+PRF0    142.8 ps       81.2 ps
+PRF1    145.8 ps       78.3 ps
+PRF2    155.4 ps       68.7 ps
+PRF3    159.3 ps       64.8 ps
+DLY     172.6 ps       51.4 ps
+REF     169.1 ps       54.9 ps
+WIN0    171.3 ps       52.7 ps
+WIN1    164.0 ps       60.1 ps
+======= ============== ============
+
+The report does not give the lead against each input's own registers. In
+run 24 sign-off hold slack is +36.3 ps at SS and +14.4 ps at FF in both
+modes, and the worst-path tables give the 784 SRAM inputs +44.8 ps of
+hold at FF and +250.7 ps of setup at SS. The four front macros, which have
+the smallest leads, still carry 401 hold buffers on their inputs
+(section 4.1).
+
 3.2 Insertion delay and skew
 ----------------------------
 
@@ -328,17 +380,17 @@ skew bound. The limits of the next table apply at SS with derates, from
 the extracted layout. The mean, latest arrival and skew are taken over the
 register clock pins, and the macros are reported by their lead.
 
-================================== ===================== ======================
-Figure                             Release 1.2 (run 17)  Release 2.0 limit
-================================== ===================== ======================
-Mean ``clk`` insertion delay       217.4 ps              197.4 to 237.4 ps
-Latest arrival, macros included    246.2 ps              350 ps
-Skew among register clock pins     17.7 ps               40 ps
-Macro clock pins                   within 11.1 ps of     lead within the bounds
-                                   the mean              of section 3.1 at
+================================== ===================== ====================== =====================
+Figure                             Release 1.2 (run 17)  Release 2.0 limit      Release 2.0 (run 24)
+================================== ===================== ====================== =====================
+Mean ``clk`` insertion delay       217.4 ps              197.4 to 237.4 ps      224.1 ps
+Latest arrival, macros included    246.2 ps              350 ps                 262.0 ps
+Skew among register clock pins     17.7 ps               40 ps                  not reported
+Macro clock pins                   within 11.1 ps of     lead within the bounds lead of 51.4 to
+                                   the mean              of section 3.1 at      81.2 ps at SS
                                                          every input, 150 ps
                                                          at SS or less
-================================== ===================== ======================
+================================== ===================== ====================== =====================
 
 The mean stays within 20 ps of 1.2's, because the parent's front end and
 L1 controller balance their trees to it and the port budgets count from it
@@ -348,7 +400,12 @@ delays the registers on that branch by a little. The clock report
 (``scripts/clock_report.tcl``) must give the lead of each macro, at FF
 against its earliest driving register and at SS against its latest
 driving and capturing registers, its gate's CLK arrival, the GCLK slew,
-the macro clock pin arrival and the register figures above.
+the macro clock pin arrival and the register figures above. The report of
+run 24 gives the macro clock pin arrivals, their distance from the mean,
+the mean and the latest arrival. It gives neither the lead at each input,
+nor the gate's CLK arrival and GCLK slew, nor the skew among the register
+clock pins alone. Its skew over every sink, the macros included, is
+96.5 ps, and the sign-off command's clock skew figure is 28.7 ps.
 
 4 Hold
 ======
@@ -411,11 +468,49 @@ Mixed                           37
 Total                           514
 =============================== ========================= ========================================
 
+The final layout of run 24 holds 1,039 hold cells (67.0 um2), against
+5,480 (448.9 um2) in 1.2. The next table gives them by class
+(``scripts/hold_classes.py`` on the final DEF). Most are HB1xp67 delay
+cells, with a few BUFx2.
+
+=============================== ============ ============ ========================================
+Class                           Release 1.2  Release 2.0  Cells in 2.0
+                                             (run 24)
+=============================== ============ ============ ========================================
+SRAM inputs                     217          401          HB1xp67 256, HB2xp67 78, HB3xp67 24,
+                                                          HB4xp67 43
+Scan hops                       3,269        210          mostly HB1xp67
+Correlator                      1,302        195          HB1xp67 and one BUFx2
+Sample input                    217          149          HB1xp67 to HB3xp67, strings of up to 4
+Ring node                       30           24           HB1xp67 to HB3xp67
+Other units                     14           22           register bank 8, energy 6, result port
+                                                          4, search control 2, profile 1, command
+                                                          channel synchronizer 1
+Clock-gate enables, outputs     0            0
+Mixed                           431          38
+Total                           5,480        1,039
+=============================== ============ ============ ========================================
+
+Every hold cell on an SRAM input lies on a front macro, as the next table
+shows. The profile macros, which lead by 64.8 to 81.2 ps, need none.
+
+==================== ======= ========== ============= ============ =====
+Macro                Address Write data Write enable  Chip enable  Total
+==================== ======= ========== ============= ============ =====
+DLY                  14      107        1             1            123
+REF                  10      183        1             0            194
+WIN0                 8       41         0             1            50
+WIN1                 4       24         0             0            28
+Several macros       0       6          0             0            6
+PRF0..PRF3           0       0          0             0            0
+==================== ======= ========== ============= ============ =====
+
 4.2 Fixes
 ---------
 
 The SRAM inputs get their hold from the clock lead of section 3.1, so no
-buffer should remain on them.
+buffer should remain on them. In run 24 this holds for the profile
+macros only, and 401 hold cells remain on the inputs of the front macros.
 
 Scan hops are ordered and stitched after the tree is built, not after the
 first global placement as in releases 1.0 to 1.2. Within each chain the flops are ordered
@@ -435,8 +530,9 @@ The hold requirement is unchanged. Sign-off hold slack is at least
 +10 ps at SS and FF in both modes on top of the 10 ps uncertainty, and the
 flow repairs to 15 ps after the tree and at global route and to 12 ps
 after routing. The target is at most 2,740 hold buffers and delay cells
-together, half of run 09's count. The per-class targets are set once the
-counts of section 4.1 are in.
+together, half of run 09's count. Run 24 has 1,039, with hold slack of
++36.3 ps at SS and +14.4 ps at FF in both modes. No per-class target was
+set.
 
 5 Scan shift and capture
 ========================
@@ -474,18 +570,18 @@ configuration holds ports, pins, pin order and outline to the 1.2 database
 
 The next table lists what changes in the views.
 
-=============================== ============================================ ===============================
-View                            Release 1.2                                  Release 2.0
-=============================== ============================================ ===============================
-Power at TT, whole workload     66.2 mW, macros 62.2 mW (run 12)             goals of at most 48 mW and
-                                                                             44 mW, estimate 45.4 mW and
-                                                                             41.4 mW (section 2.3)
-Power at TT, search window      79.5 mW, macros 62.2 mW (run 17)             macros about 47.0 mW (estimate)
-Port arcs of the Liberty views  from the mean clock arrival, 217.4 ps at SS  from a mean within 20 ps of it
-                                (run 17)
-Static IR drop                  1.32 % VDD, 1.86 % VSS (run 17)              set by the 5 mW assumed per
-                                                                             macro, expected close to 1.2
-=============================== ============================================ ===============================
+=============================== ============================================ ================================
+View                            Release 1.2                                  Release 2.0 (run 24)
+=============================== ============================================ ================================
+Power at TT, whole workload     66.20 mW, macros 62.19 mW (measured beside   45.37 mW, macros 41.39 mW,
+                                run 24, 66.19 mW for 1.1 in run 12)          against goals of at most 48 mW
+                                                                             and 44 mW
+Power at TT, search window      79.54 mW, macros 62.24 mW (run 17)           64.16 mW, macros 47.04 mW
+Port arcs of the Liberty views  from the mean clock arrival, 217.4 ps at SS  from the mean clock arrival,
+                                (run 17)                                     224.1 ps at SS
+Static IR drop                  1.32 % VDD, 1.86 % VSS (run 17)              1.10 % VDD, 1.53 % VSS, both
+                                                                             at WIN0
+=============================== ============================================ ================================
 
 The search-window share of 28 % leaves out the window fill, which clocks
 only DLY and the window banks, 5 macro cycles per sample, so a parent that
@@ -557,18 +653,24 @@ should happen in each.
        no hold buffer, no scan hop
        runs from an earlier to a later leaf without a delay cell, and the
        flow inserts at most 2,740 hold buffers and delay cells. Hold slack
-       is at least +10 ps at SS and FF in both modes.
+       is at least +10 ps at SS and FF in both modes. Run 24 meets the
+       count with 1,039 and the slack with +36.3 ps and +14.4 ps, but 401
+       hold cells remain on the SRAM inputs.
      - ``scripts/hold_classes.py``, sign-off slack
    * - Insertion delay budget
      - The mean register arrival at SS is 197.4 to 237.4 ps, the latest
        arrival at most 350 ps, register skew at most 40 ps, and each macro
        leads by at most 150 ps at SS. The SRAM inputs and the clock-gate
        enables keep positive setup slack at SS, and the macro clock pins
-       stay within their 0.227 ns transition limit.
+       stay within their 0.227 ns transition limit. Run 24 gives a mean of
+       224.1 ps, a latest arrival of 262.0 ps, leads of 51.4 to 81.2 ps,
+       +250.7 ps and +300.7 ps of setup at the SRAM inputs and enables,
+       and 63.7 ps of slew at most. The register skew alone is not
+       reported.
      - ``scripts/clock_report.tcl``, ``make r20-paths``, sign-off slack,
        clocks and electrical checks
    * - Power goals
      - Over the whole workload the block draws at most 48 mW and the
        macro group at most 44 mW at TT. The estimate is 45.4 mW and
-       41.4 mW.
+       41.4 mW, and run 24 measured 45.37 mW and 41.39 mW.
      - ``signoff/adwa_srch_2_0_workload.toml``

@@ -704,7 +704,9 @@ and write-back logic of its pair, and the candidate list and the result port
 lie in the strip above the profile memories. Each SRAM input needs about
 50 ps of hold at every corner, and the channels leave room for the hold
 buffers of releases 1.0 to 1.2. Release 2.0 gives that hold by the clock
-lead of section 7.2 instead.
+lead of section 7.2 instead. That is enough for the profile memories, but
+the final 2.0 layout (run 24) still holds 401 hold cells on the inputs of
+the delay line, the reference memory and the window banks.
 
 Rows are cut 1.62 um beside and 1.08 um above and below every macro, so an
 18 um channel keeps rows of 14.76 um. Tap cells stand every 20 um in a
@@ -839,19 +841,33 @@ the port budgets of section 7.3 count from it. The skew bound of 40 ps
 applies to the register clock pins, and the macro clock pins are held to
 their lead instead.
 
-The clock report of run 09 gives the figures of releases 1.0 to 1.2 below at
-SS, with derates, from the extracted layout.
+The clock reports of run 09 (releases 1.0 to 1.2) and run 24 (release 2.0)
+give the figures below at SS, with derates, from the extracted layout.
 
-============ ====== ========== ========= ========= ========= ========= =========
-Clock        Sinks  Early (ps) Late (ps) Mean (ps) Skew (ps) SRAM (ps) Slew (ps)
-============ ====== ========== ========= ========= ========= ========= =========
-``clk``      6,807  191.4      246.1     217.4     17.7      11.1      44.5
-``ring_clk`` 348    61.6       80.8      71.1      4.9                 35.8
-============ ====== ========== ========= ========= ========= ========= =========
+======= ============ ====== ========== ========= ========= ========= ========= =========
+Release Clock        Sinks  Early (ps) Late (ps) Mean (ps) Skew (ps) SRAM (ps) Slew (ps)
+======= ============ ====== ========== ========= ========= ========= ========= =========
+1.0-1.2 ``clk``      6,807  191.4      246.1     217.4     17.7      11.1      44.5
+1.0-1.2 ``ring_clk`` 348    61.6       80.8      71.1      4.9                 35.8
+2.0     ``clk``      6,813  132.5      262.0     224.1     96.5      81.2      63.7
+2.0     ``ring_clk`` 350    65.8       83.3      74.5      2.9                 36.4
+======= ============ ====== ========== ========= ========= ========= ========= =========
 
 Early and late are the first and last arrival at any sink. The SRAM column
 gives the largest distance of a macro clock pin from the mean arrival at the
-registers. It applies to releases 1.0 to 1.2 only.
+registers. In the report of run 24 the skew is the spread of the midpoints
+of early and late over every sink, the macro clock pins included, the slew
+is the largest at any sink, and the sinks column counts the registers, which
+``clk`` reaches besides the eight macros.
+
+In release 2.0 the macro clock pins lead the register mean by 51.4 to
+81.2 ps at SS, the profile memories by 64.8 to 81.2 ps and the four front
+macros by 51.4 to 60.1 ps. Because the skew column spans the macros, it
+shows their lead, and the report gives no skew among the register clock
+pins alone. The mean is 6.7 ps later than in 1.2 and within the 20 ps
+allowed, and the latest arrival is within 350 ps. In run 24 the SRAM
+inputs keep +250.7 ps and the gate enables +300.7 ps of setup slack at SS,
+and sign-off hold slack is +36.3 ps at SS and +14.4 ps at FF.
 
 7.3 Port budgets
 ----------------
@@ -937,7 +953,9 @@ The window banks reach the grid only through M5, so the M5 pitch is half
 that of M6. With M8 and M9 at a 10.8 um pitch and the 2:1 die, VSS dropped
 3.03 % at the window bank (run 08). M8 and M9 carry no signals, so their
 pitch was halved to 5.4 um, and the worst drop became 1.27 % on VDD and
-1.74 % on VSS (run 09).
+1.74 % on VSS (run 09). Over the search window the 2.0 layout drops
+1.10 % (7.73 mV) on VDD and 1.53 % (10.7 mV) on VSS, both at
+``u_front.u_window_ram0`` (run 24).
 
 8.3 SRAM clocks
 ---------------
@@ -1022,6 +1040,23 @@ macros clocked in 31,978 of 8 x 236,793 macro cycles, 1.69 % of those of
 release 1.2, and in 28.1 % over the search window (Adwa-SRCH release 2.0
 plan, section 2.3). It puts the Liberty power of the macros over the
 workload at about 1.4 mW (estimate), of which 1.03 mW is their leakage.
+
+The next table gives the power measured at TT in run 24 beside that of
+release 1.2. The macro figures include the 5 mW per macro of section 8.2.
+
+===================================== ============ ============ ============
+Figure                                Release 1.2  Release 2.0  Goal of 2.0
+===================================== ============ ============ ============
+Block, whole workload                 66.20 mW     45.37 mW     48 mW
+Macros, whole workload                62.19 mW     41.39 mW     44 mW
+Macros' Liberty power, whole workload 22.19 mW     1.39 mW
+Block, search window                  79.54 mW     64.16 mW
+Macros, search window                 62.24 mW     47.04 mW
+===================================== ============ ============ ============
+
+The goals are those of the Adwa-SRCH release 2.0 plan, section 6. The 1.2
+whole-workload figures come from the 1.2 configuration run beside run 24,
+and its search-window figures from run 17.
 
 9 Test
 ======

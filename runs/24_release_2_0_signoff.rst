@@ -94,9 +94,26 @@ Area                          448.9 um2   67.0 um2
 
 Most 2.0 hold cells are HB1xp67 delay cells. The SRAM inputs now carry
 more than in 1.2, 401 on the four front macros (194 on the reference RAM's
-write data from the command payload, 123 on the delay line), although the
-macro clock pins arrive 78 to 81 ps ahead of the register mean at SS. The
-profile RAMs need none. The worst paths of the new class of endpoints, the
+write data from the command payload, 123 on the delay line). Their clock
+pins arrive 51 to 60 ps ahead of the register mean at SS, against 65 to 81
+ps for the profile RAMs, which need none. The clock report gives the leads
+below.
+
+.. code-block:: text
+
+   clk    6813  8  132.5  262.0  224.1  96.5  81.2  63.7
+     u_back.u_profile.u_profile_ram0.u_macro/clk  142.8 ps,  -81.2 ps from the register mean
+     u_back.u_profile.u_profile_ram1.u_macro/clk  145.8 ps,  -78.3 ps from the register mean
+     u_back.u_profile.u_profile_ram2.u_macro/clk  155.4 ps,  -68.7 ps from the register mean
+     u_back.u_profile.u_profile_ram3.u_macro/clk  159.3 ps,  -64.8 ps from the register mean
+     u_front.u_delay_ram.u_macro/clk              172.6 ps,  -51.4 ps from the register mean
+     u_front.u_ref_ram.u_macro/clk                169.1 ps,  -54.9 ps from the register mean
+     u_front.u_window_ram0.u_macro/clk            171.3 ps,  -52.7 ps from the register mean
+     u_front.u_window_ram1.u_macro/clk            164.0 ps,  -60.1 ps from the register mean
+
+The layout script aims each macro 100 ps ahead at SS on placement
+estimates, but chooses among whole tree levels and adds the feed wire,
+so the front macros came out short of the aim. The worst paths of the new class of endpoints, the
 eight gate enables, have +300.7 ps of setup at SS and +128.4 ps of hold at
 FF.
 

@@ -79,7 +79,7 @@ otherwise.
 | Hold buffers | at most 2,740 | 1,039 (67.0 um2) | 5,480 (448.9 um2) | `scripts/hold_classes.py` |
 | Drop-in for 1.2: die, pins, pin order, outline | as in the 1.2 database | unchanged | | `signoff` frozen, `scripts/pin_table.py` |
 | Signal routing on M1 to M7, power on M8 and M9 | as stated | as stated | | `scripts/check_floorplan.py`, `signoff` routing |
-| Core clock insertion delay at SS | mean within 20 ps of 1.2's 217.4 ps, at most 350 ps | 224.1 ps mean, 262.0 ps latest; SRAM clock pins 78 to 81 ps ahead of the mean | 217.4 ps mean, 246.2 ps latest | `scripts/clock_report.tcl` |
+| Core clock insertion delay at SS | mean within 20 ps of 1.2's 217.4 ps, at most 350 ps | 224.1 ps mean, 262.0 ps latest; SRAM clock pins 51 to 81 ps ahead of the mean | 217.4 ps mean, 246.2 ps latest | `scripts/clock_report.tcl` |
 | Input delay on samples and strobe, output delay on results and interrupt, ring ports | 460 ps, 510 ps, 4 ns | met, from the mean clock arrival | | `signoff` sdc, slack, clocks |
 | Throughput: cycles between offset results in a burst | at most 256 | 256 | | `signoff` goals (bench workload) |
 | Candidate-list loop (compare, merge, shift) in one cycle | slack >= 0 at SS and FF | +157.2 ps setup and +105.2 ps hold at SS, +523.1 ps and +42.3 ps at FF | +149.7 ps setup at SS | `make loop-path` |
@@ -143,8 +143,11 @@ Open or limited, each written down where it belongs:
 - The sign-off command still counts mutants 12 and 27 as survivors and
   sets aside mutant 21, the delay-line gate's enable stuck at 1, by rule
   and without proof. No own proof covers mutant 21.
-- The 2.0 SRAM inputs carry 401 hold buffers, more than 1.2's 217,
-  although the macro clock pins lead the registers. They were not traced.
+- The 2.0 SRAM inputs carry 401 hold buffers, more than 1.2's 217, all on
+  the four front macros, whose clock pins lead the register mean by only
+  51 to 60 ps at SS against 65 to 81 ps for the profile macros, which need
+  none. The lead is chosen among whole tree levels, and the front macros'
+  feed wires were not shortened further.
 - The SRAM timing views are typical only, so the SRAM paths, power and IR
   drop are estimates; the SRAM power is in part the 5 mW per macro that
   the IR-drop limit assumes. The GDS holds the SRAMs as placeholder cells
