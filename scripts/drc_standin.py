@@ -22,9 +22,33 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import drc_windows  # noqa: E402
 
 
+# Rules that look further than any margin, with their reach in um and the
+# layers that the deck's rule reads (nwell, gate, active, nselect,
+# pselect). Their markers in a window are judged again in a clip grown by
+# the reach, which holds those layers alone so that the deck runs fast.
+LONG_REACH = {"ACTIVE.LUP.1": (30.0, [(1, 0), (7, 0), (11, 0), (12, 0), (13, 0)])}
+
+
 def fail(message):
     print(f"drc_standin: FAIL, {message}", flush=True)
     sys.exit(1)
+
+
+def count_in_window(report, names, top_name, window, wanted):
+    cell = report.cell_by_qname(top_name)
+    top_ids = {cell.rdb_id()} if cell else set()
+    count = 0
+    for item in report.each_item():
+        name, description = names[item.category_id()]
+        if rule_label(name, description) != wanted or item.cell_id() not in top_ids:
+            continue
+        box = marker_box(item)
+        if box.empty():
+            continue
+        centre = box.center()
+        if window.left <= centre.x < window.right and window.bottom <= centre.y < window.top:
+            count += 1
+    return count
 
 
 def rule_label(name, description):
@@ -257,6 +281,7 @@ def main():
     shutil.rmtree(os.path.join(args.out, "windows"), ignore_errors=True)
     os.makedirs(os.path.join(args.out, "windows"))
 
+    planted = None
     if args.plant:
         column, row = args.plant
         if (column, row) not in unread:
@@ -301,8 +326,8 @@ def main():
     # A marker counts in the window that holds its centre. Markers in the
     # margin are dropped, because the clip edges make false ones there and
     # the real ones belong to a neighbouring window. The latch-up rule
-    # (ACTIVE.LUP.1, 30 um) reaches past any margin, so a clip can show false
-    # markers of it, and these fail the run rather than pass it.
+    # (ACTIVE.LUP.1, 30 um) reaches past the margin, so a clip can show false
+    # markers of it, which the long-reach pass below judges again.
     problems = []
     judged = collections.Counter()
     margin = collections.Counter()
@@ -353,6 +378,65 @@ def main():
         judged.update(markers)
         for name in markers:
             rule_windows[name].add((job["column"], job["row"]))
+
+    # Long-reach rules
+    # A rule that no draw reported and that looks past the margin is run
+    # again on each window where it showed, in a clip grown by its reach
+    # that holds only the layers the rule reads, and the window takes the
+    # count of that run.
+    reach_layout = layout
+    reach_runs = []
+    for name in sorted(judged):
+        label = labels[name]
+        if name in stock or label not in LONG_REACH:
+            continue
+        reach, layers = LONG_REACH[label]
+        for column, row in sorted(rule_windows[name]):
+            window = kdb.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+            base = os.path.join(os.path.abspath(args.out), "windows", f"c{column:02d}_r{row:02d}_reach")
+            clip_index = reach_layout.clip(top.cell_index(), window.enlarged(reach + args.margin, reach + args.margin))
+            clip = kdb.Layout()
+            clip.dbu = reach_layout.dbu
+            clip_top = clip.create_cell(top.name)
+            clip_top.copy_tree(reach_layout.cell(clip_index))
+            clip_top.flatten(True)
+            for layer_index in list(clip.layer_indexes()):
+                info = clip.get_info(layer_index)
+                if (info.layer, info.datatype) not in layers:
+                    clip.clear_layer(layer_index)
+            clip.write(base + ".gds")
+            reach_layout.prune_cell(clip_index, -1)
+            reach_runs.append({"name": name, "label": label, "column": column, "row": row,
+                               "window": window, "base": base, "reach": reach})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        futures = {pool.submit(run_deck, klayout, deck, run["base"] + ".gds", run["base"] + ".lyrdb",
+                               run["base"] + ".log", args.timeout): run for run in reach_runs}
+        for future in concurrent.futures.as_completed(futures):
+            run = futures[future]
+            code, seconds = future.result()
+            log_text = open(run["base"] + ".log", errors="replace").read()
+            if code != 0 or "Total elapsed:" not in log_text:
+                problems.append(f"window {run['column']},{run['row']} {run['label']} run with a {run['reach']:.0f} um "
+                                f"reach did not finish (see {run['base']}.log)")
+                continue
+            try:
+                report, names = load_report(run["base"] + ".lyrdb")
+            except drc_windows.WindowError as error:
+                problems.append(str(error))
+                continue
+            count = count_in_window(report, names, top.name, run["window"], run["label"])
+            print(f"drc_standin: window {run['column']},{run['row']} {run['label']} with a {run['reach']:.0f} um "
+                  f"reach: {count} markers (against {next(job['markers'][run['name']] for job in jobs if (job['column'], job['row']) == (run['column'], run['row']))} "
+                  f"with the margin), {seconds:.1f} s", flush=True)
+            for job in jobs:
+                if (job["column"], job["row"]) == (run["column"], run["row"]):
+                    judged[run["name"]] += count - job["markers"][run["name"]]
+                    job["markers"][run["name"]] = count
+                    if count == 0:
+                        del job["markers"][run["name"]]
+                        rule_windows[run["name"]].discard((run["column"], run["row"]))
+    for name in [name for name, count in judged.items() if count == 0]:
+        del judged[name]
 
     # Window table
     print()
