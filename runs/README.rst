@@ -293,3 +293,25 @@ that decided something.
      - 40,229
      - 6,102
      - `24 Sign-off of 2.0 <24_release_2_0_signoff.rst>`_
+   * - 25
+     - 5353a3f
+     - DRC of the 2.0 GDS: six sign-off draws and the own stand-in on the 129 windows they left
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (draws)
+     - 40,229
+     - 6,102
+     - `25 DRC of the whole 2.0 die <25_drc_whole_die_2_0.rst>`_
+   * - 26
+     - a12beb5
+     - release 2.0: clean checkout, 1.0, 1.1 and 1.2 rebuilt to their checksums, 2.0 to GDS, sign-off with the release bars, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 40,229
+     - 6,102
+     - `26 Release 2.0 <26_release_2_0.rst>`_

@@ -36,7 +36,7 @@ commit.
 
 | Release | Commit | Content | Release run |
 |---|---|---|---|
-| 2.0 | named after its release run | the 1.2 function laid out anew in the 1.2 die and pins: SRAM clocks gated while idle, hold buffers cut from 5,480 to 1,039, power over the whole workload from 66.2 to 45.4 mW | not yet run |
+| 2.0 | a12beb5 | the 1.2 function laid out anew in the 1.2 die and pins: SRAM clocks gated while idle, hold buffers cut from 5,480 to 1,039, power over the whole workload from 66.2 to 45.4 mW | run 26 |
 | 1.2 | 04a2fd1 | STATUS bit 7, ENERGY_SATURATED, and ID 0xAD5A0002 as a metal-only ECO on the 1.1 layout (20 spare cells taken); hand-off SPEF equal to sign-off's extraction; IR drop judged while searching | run 21 |
 | 1.1 | 2d4de12 | STATUS bit 15, SATURATED, as an ECO on the 1.0 layout; 384 spare cells; a shift SDC view under which OpenSTA clocks every register | run 16 |
 | 1.0 | b9f9b9a | first release | run 11 |
@@ -64,7 +64,10 @@ Every figure below is of release 2.0 and comes from run 24, the sign-off
 of the 2.0 layout in the work tree at commit 5353a3f (`signoff run
 signoff/adwa_srch_2_0.toml --record -j 6`, SIGNOFF PASS), or from the own
 checks and the whole-workload configuration run on the same build
-(`runs/24_release_2_0_signoff.rst`). Release 1.2's figure stands beside
+(`runs/24_release_2_0_signoff.rst`). Run 26, the release run on a fresh
+clone of commit a12beb5 (`make signoff THREADS=4 SIGNOFF_FLAGS="--release
+-j 6"`), rebuilt the same final DEF and ended SIGNOFF PASS with the same
+figures (`runs/26_release_2_0.rst`). Release 1.2's figure stands beside
 each that 2.0 moves. Slack is in the func mode unless the row says
 otherwise.
 
@@ -97,11 +100,13 @@ otherwise.
 
 RTL freeze was declared at commit cf782a1, with the core outline frozen at
 224.64 x 112.32 um. Releases 1.0 (runs 09 and 11), 1.1 (runs 12 and 16)
-and 1.2 (runs 17 and 21) are signed off. Release 2.0 is signed off in the
-work tree (run 24); its release run from a fresh clone is still to come.
+and 1.2 (runs 17 and 21) are signed off, and release 2.0 (runs 24 and 26)
+is released as commit a12beb5. CI on a fresh clone of that commit with an
+empty HOME ended "13 passed, 0 failed" in 10 min 23 s.
 
 Closed:
-- every check of the sign-off command on release 2.0 (run 24),
+- every check of the sign-off command on release 2.0 (runs 24 and 26, the
+  latter with the release bars),
   including the frozen check of pins, pin order, ports and outline against
   the rebuilt 1.2 database, equivalence and the rtl check of the final
   netlist, coverage and mutants of the 2.0 RTL under the locked bench,
