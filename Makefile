@@ -440,13 +440,16 @@ drc-windows: $(ECO12_PNR_DIR)/6_final.def
 # same GDS read, grown by a 1 um margin. It fails on any rule with markers
 # there that no draw reported. DRC_STANDIN_GDS and DRC_RUNS name the GDS
 # and the drc folders of its draws, the 1.2 GDS and its draws by default.
-DRC_STANDIN_GDS ?= $(ECO12_VIEW_DIR)/$(TOP).gds
-DRC_STANDIN_DIR ?= $(BUILD)/drc_standin
-DRC_PLANT       ?= 7 0
+DRC_STANDIN_GDS     ?= $(ECO12_VIEW_DIR)/$(TOP).gds
+DRC_STANDIN_DIR     ?= $(BUILD)/drc_standin
+DRC_STANDIN_THREADS ?= 4
+DRC_STANDIN_TIMEOUT ?= 3600
+DRC_PLANT           ?= 7 0
+DRC_STANDIN_ARGS     = --margin 1.0 --threads $(DRC_STANDIN_THREADS) --timeout $(DRC_STANDIN_TIMEOUT)
 .PHONY: drc-standin drc-standin-case
 drc-standin: $(DRC_STANDIN_GDS)
 	mkdir -p $(DRC_STANDIN_DIR)
-	$(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR) --margin 1.0 --threads 4 \
+	$(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR) $(DRC_STANDIN_ARGS) \
 	  > $(DRC_STANDIN_DIR)/standin.log || { tail -n 5 $(DRC_STANDIN_DIR)/standin.log; exit 1; }
 	@tail -n 1 $(DRC_STANDIN_DIR)/standin.log
 
@@ -454,7 +457,7 @@ drc-standin: $(DRC_STANDIN_GDS)
 # in the unread window DRC_PLANT (column and row) must fail on M3.S.1.
 drc-standin-case: $(DRC_STANDIN_GDS)
 	mkdir -p $(DRC_STANDIN_DIR)_case
-	! $(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR)_case --margin 1.0 --threads 4 \
+	! $(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR)_case $(DRC_STANDIN_ARGS) \
 	  --plant $(DRC_PLANT) > $(DRC_STANDIN_DIR)_case/standin.log \
 	  && grep -q '^drc_standin: FAIL, M3.S.1 has 1 markers (windows $(subst $(space),$(comma),$(DRC_PLANT)))' $(DRC_STANDIN_DIR)_case/standin.log
 	@grep '^drc_standin: FAIL' $(DRC_STANDIN_DIR)_case/standin.log
