@@ -72,11 +72,19 @@ The time-out is now 3,600 s (``DRC_STANDIN_TIMEOUT``), and the stand-in ran
 again with eight CPUs, as ``make drc-standin DRC_STANDIN_THREADS=8`` runs
 it, into ``build/drc_standin20b``.
 
-The second run had not ended when this record was written. Its window
-runs took about 10 minutes, and 9 of the 10 long-reach runs had
-ended with no latch-up marker, in 173 to 2,961 s. The run of window 9,5
-was still going after 54 minutes, so the stand-in has no verdict on the
-2.0 GDS yet, and the whole-die DRC of 2.0 stays open.
+The second run ended FAIL after 70 minutes. Its window runs took about 10
+minutes, and 9 of the 10 long-reach runs ended with no latch-up marker, in
+173 to 2,961 s. The run of window 9,5 hit the 3,600 s time-out, so the
+stand-in has no verdict on the latch-up rule there, and the whole-die DRC
+of 2.0 stays open. The closing lines follow.
+
+.. code-block:: text
+
+   drc_standin: 129 windows in 4225 s (4069 s of deck runs), 91116 markers in 16 rules,
+      108482 markers in the margins not judged (64871 of them in rules no draw reported)
+   drc_standin: FAIL, window 9,5 ACTIVE.LUP.1 run with a 30 um reach did not finish (...)
+   drc_standin: FAIL, ACTIVE.LUP.1 has 2 markers (windows 9,5) and no sign-off draw of
+      this GDS reported it
 
 The markers of the windows by rule, from the first run after its
 long-reach pass, are given in the next table beside the draws' counts of

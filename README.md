@@ -90,7 +90,7 @@ otherwise.
 | Die area, the block's outline for the parent | at most 27,210 um2, 2:1 | 27,209.8 um2, 233.28 x 116.64 um | | `signoff` goals, `scripts/check_floorplan.py` |
 | Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.10 % on VDD, 1.53 % (10.7 mV) on VSS | 1.32, 1.86 % | `signoff` ir |
 | Cell count | at most 85,000 synthesized | 37,641 synthesized, 40,229 placed (384 of them spares, all free) | 37,577, 44,569 | `signoff` size, placement |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations on each of the six window sets drawn (159 of 288 windows); the own stand-in on the other 129 had no verdict when this was written (run 25); LVS pass | | `signoff` drc, lvs; `make drc-standin` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations on each of the six window sets drawn (159 of 288 windows); the own stand-in on the other 129 found only the draws' rules but for the latch-up rule in window 9,5, whose long-reach run timed out (run 25); LVS pass | | `signoff` drc, lvs; `make drc-standin` |
 | Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, eight of 851 or 852 flops and one of 344, 7,153 flops, flushed | | `make scan-shift`, `scripts/check_floorplan.py` |
 | No unknown control output after reset | none | none, synthesized and final netlists | | `make reset-x-synth reset-x-final` |
 | Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; Liberty arcs at the ports compared with 1.2's in the integration notes | | `make views-read`, `scripts/compare_liberty.py` |
@@ -143,8 +143,9 @@ Open or limited, each written down where it belongs:
   four CPUs, and fails on a copy of the 2.0 GDS with one M3 spacing error
   drawn in an unread window. On the 2.0 GDS, with six draws that read 159
   of the 288 windows, its first run ended FAIL with three long-reach runs
-  of the latch-up rule timed out, and its second run had no verdict yet
-  (run 25).
+  of the latch-up rule timed out, and its second run, with an hour a
+  deck run, cleared 9 of the 10 windows and timed out on window 9,5
+  (run 25), so it ended FAIL there and the item stays open.
   It accepts any number of markers in the stock rules that the draws
   report, as sign-off does.
 - The sign-off command still counts mutants 12 and 27 as survivors and
