@@ -7,6 +7,9 @@
 lassign $argv out_dir threads sdc_file
 set rtl_files [lrange $argv 3 end]
 
+# SYNTH_TOP names a derivative's top module
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "adwa_srch"}]
+
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -47,7 +50,7 @@ set_design_rules -same_polarity
 # across the units. The netlist is written flat.
 set_keep_hierarchy -all -across
 
-read_rtl -top adwa_srch $rtl_files
+read_rtl -top $top $rtl_files
 link_design
 
 # The SDC names registers as the flat netlist does (u_unit.u_block.q), so
@@ -56,10 +59,10 @@ set sdc_in [open $sdc_file]
 set sdc_text [read $sdc_in]
 close $sdc_in
 regsub -all {\m(u_[A-Za-z0-9_]+)\.} $sdc_text {\1/} sdc_text
-set sdc_out [open $out_dir/adwa_srch.sdc w]
+set sdc_out [open $out_dir/$top.sdc w]
 puts -nonewline $sdc_out $sdc_text
 close $sdc_out
-read_sdc -read_dir /opt/signoff $out_dir/adwa_srch.sdc
+read_sdc -read_dir /opt/signoff $out_dir/$top.sdc
 
 # Clock gates with a constant enable would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical *u_icg]
@@ -73,7 +76,7 @@ set_dont_touch [get_cells -hierarchical g_group*bcast_*]
 
 synthesize -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/adwa_srch.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # ----------------------------------------------------------------------
 # Reports
