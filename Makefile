@@ -67,11 +67,26 @@ R20_RTL_FILES   := $(call R20_DESIGN_KEY," ".join(d["files"]))
 R20_BENCH_FILES := $(call R20_DESIGN_KEY," ".join(d["bench"]["files"]))
 R20_SIGNOFF     := signoff/adwa_srch_2_0.toml
 
+# The derivative at 40 hypotheses, adwa_srch_h40, is a level of its own,
+# built from a copy of the 2.0 sources with its own patches under
+# build/h40.
+H40_DIR     := $(BUILD)/h40
+H40_SRC     := $(H40_DIR)/src
+H40_TOP     := adwa_srch_h40
+H40_PATCHES := $(sort $(wildcard h40/*.patch))
+H40_DESIGN  := $(wildcard h40/design.json)
+H40_DESIGN_KEY = $(if $(H40_DESIGN),$(shell python3 -c 'import json; d = json.load(open("h40/design.json")); print($(1))'))
+
+H40_RTL_FILES   := $(call H40_DESIGN_KEY," ".join(d["files"]))
+H40_BENCH_FILES := $(call H40_DESIGN_KEY," ".join(d["bench"]["files"]))
+H40_SIGNOFF     := signoff/adwa_srch_h40.toml
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/eco12.mk
 include tools/r20.mk
+include tools/h40.mk
 include tools/mutants.mk
 
 # ----------------------------------------------------------------------
@@ -684,6 +699,109 @@ mutant-proofs-r20:
 
 mutant-proof-cases-r20:
 	$(MAKE) mutant-proof-cases MUTANT_RTL=r20
+
+# ----------------------------------------------------------------------
+# Derivative at 40 hypotheses
+# ----------------------------------------------------------------------
+
+.PHONY: h40-src h40-synth h40-bench h40-floorplan h40-place h40-cts h40-route h40-eco h40-final h40-views
+
+# The copy of the sources: those of 2.0 and then the derivative's own
+# patches. Its top file replaces adwa_srch.sv, so patch removes files that
+# a patch empties.
+$(eval $(call content_stamp,h40_src,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(ECO12_PATCHES) $(R20_PATCHES) $(H40_PATCHES)))
+$(H40_SRC)/.patched: $(STAMPS)/h40_src.sha
+	rm -rf $(H40_SRC)
+	mkdir -p $(H40_SRC)
+	cp -r rtl tb $(H40_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO12_PATCHES) $(R20_PATCHES); do patch -p1 -s -d $(H40_SRC) < $$patch_file || exit 1; done
+	for patch_file in $(H40_PATCHES); do patch -p1 -s -E -d $(H40_SRC) < $$patch_file || exit 1; done
+	touch $@
+
+$(H40_RTL_FILES) $(H40_BENCH_FILES): $(H40_SRC)/.patched
+
+h40-src: $(H40_SRC)/.patched
+
+h40-synth: $(H40_SYNTH_DIR)/$(H40_TOP).v
+
+h40-floorplan: $(H40_PNR_DIR)/2_2_pdn.def
+
+h40-place: $(H40_PNR_DIR)/3_place.def
+
+h40-cts: $(H40_PNR_DIR)/4_cts.def
+
+h40-route: $(H40_PNR_DIR)/5_3_fill.def
+
+h40-eco: $(H40_PNR_DIR)/6_1_eco.def
+
+h40-final: $(H40_PNR_DIR)/6_final.def
+
+H40_VIEW_FILES = $(addprefix $(H40_VIEW_DIR)/$(H40_TOP),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+h40-views: $(H40_VIEW_FILES)
+
+# Every run of the derivative's bench
+h40-bench: $(H40_BENCH_DIR)/V$(BENCH_TOP)
+	@python3 -c 'import json; [print(run) for run in json.load(open("h40/design.json"))["bench"]["plusargs"]]' \
+	  > $(H40_BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  log=$(H40_BENCH_DIR)/run_$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 120 $(H40_BENCH_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$plusargs"; \
+	  else \
+	    echo "FAIL $$plusargs (see $$log)"; failed=1; \
+	  fi; \
+	done < $(H40_BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
+# Derivative checks and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: own-checks-h40 hold-classes-h40 picture-h40 signoff-h40 h40-ci-flow h40-eq-place h40-early h40-floorplan-check
+
+H40_CHECKS_DIR := $(H40_DIR)/checks
+H40_REPORT_DIR := $(H40_DIR)/reports
+H40_REPORTS    := REPORT_VIEWS=h40-views REPORT_VIEW_DIR=$(H40_VIEW_DIR) REPORT_DIR=$(H40_REPORT_DIR)
+
+H40_FLOORPLAN_ARGS := --netlist $(H40_SYNTH_DIR)/$(H40_TOP).v --setup $(H40_FLOW)/setup.tcl --pdn $(H40_FLOW)/pdn.tcl
+
+hold-classes-h40: $(H40_PNR_DIR)/6_final.def scripts/hold_classes.py
+	@mkdir -p $(H40_REPORT_DIR)
+	python3 scripts/hold_classes.py $< $(HOLD_LEFS) --csv $(H40_REPORT_DIR)/hold_classes.csv \
+	  > $(H40_REPORT_DIR)/hold_classes.txt || { tail -n 1 $(H40_REPORT_DIR)/hold_classes.txt; exit 1; }
+	@tail -n 1 $(H40_REPORT_DIR)/hold_classes.txt
+
+# The own checks of the derivative at its first pass: the final netlist
+# equal to the RTL, the SLVT share, the floorplan and chain checks, the
+# hold classes and the clock report.
+own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pass
+	python3 scripts/vt_share.py --limit 25 $(H40_PNR_DIR)/6_final.def
+	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
+	$(MAKE) hold-classes-h40
+
+picture-h40: $(H40_PNR_DIR)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout_h40.png --width 1000 \
+	  --highlight '*.u_clock_gate.u_icg,*_u_macro_clkbuf:#ff0000:SRAM clock gates' \
+	  --highlight 'spare_c*:#ff00ff:spare cells'
+
+# The first full pass of the derivative, however dirty: sign-off in both
+# modes with every miss listed in signoff/pending
+signoff-h40: own-checks-h40
+	signoff run $(H40_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# Synthesis through placement, with the netlist that the equivalence
+# proof reads
+h40-ci-flow: $(H40_PNR_DIR)/3_place.v
+
+h40-eq-place: $(BUILD)/h40_eq_place.pass
+
+h40-early: $(H40_PNR_DIR)/3_place.def
+	signoff run $(H40_SIGNOFF) --early $< --out $(BUILD)/signoff/h40_early
+
+h40-floorplan-check: $(H40_PNR_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $< $(H40_FLOORPLAN_ARGS)
 
 # ----------------------------------------------------------------------
 # Check

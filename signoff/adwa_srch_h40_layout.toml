@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------
+# adwa_srch_h40_layout.toml
+# Derivative design, layout and checks
+# ----------------------------------------------------------------------
+
+design = "h40/design.json"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/adwa_srch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/adwa_srch_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# In shift every port gets 4 ns against its 100 MHz clock
+[[timing.port]]
+name      = ["rx_*", "tmr_*", "res_*", "done_irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In func the chain ends take the budgets of their neighbours: chain 8 those of the ring
+[[timing.port]]
+name      = ["scan_in[8]", "scan_out[8]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# and chains 0 to 7 those of the samples and results
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.460]
+output_ns = [0.0, 0.510]
+
+# Outside driver and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The kit's fakeram models OR a write into the stored word, so the project's own models stand in.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/h40/synth/adwa_srch_h40.v"
+def   = "build/h40/pnr/6_final.def"
+gds   = "build/h40/views/adwa_srch_h40.gds"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the nine chains are stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "outside pins, asserted asynchronously and released through a two-flop reset synchronizer in each domain they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_ring.req$*"]
+reason = "four-phase request level from the ring, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_core.ack$*"]
+reason = "four-phase acknowledge level from the core, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_ring.req_code*", "u_reg_bank.cmd_payload*"]
+reason = "command code and payload, held from before the request rises until the acknowledge falls and sampled behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_core.status_held*"]
+reason = "status word, loaded before the acknowledge rises and held until the next request, taken into the shadow behind the acknowledge synchronizer"
