@@ -84,10 +84,11 @@ $(addprefix $(ECO12_VIEW_DIR)/$(TOP),_SS.spef _FF.spef): $(ECO12_DIR)/spef.done
 $(ECO12_VIEW_DIR)/$(TOP)_%.sdc: $(ECO12_PNR_DIR)/6_final.def flow/mode_sdc.tcl $(ECO12_SDC_DIR)/$(TOP)_%.sdc
 	$(call ECO12_RUN,6_sdc_$*,flow/mode_sdc.tcl,,SDC_MODE=$*)
 
-$(ECO12_VIEW_DIR)/$(TOP)_SS.lib: $(ECO12_PNR_DIR)/6_final.def flow/timing_view.tcl $(ECO12_SDC_DIR)/$(TOP)_func.sdc
+# The timing views read the hand-off SPEF, so they wait for its extraction.
+$(ECO12_VIEW_DIR)/$(TOP)_SS.lib: $(ECO12_PNR_DIR)/6_final.def flow/timing_view.tcl $(ECO12_SDC_DIR)/$(TOP)_func.sdc $(ECO12_DIR)/spef.done
 	$(call ECO12_RUN,6_view_ss,flow/timing_view.tcl,LPN-0006,VIEW_CORNER=slow)
 
-$(ECO12_VIEW_DIR)/$(TOP)_FF.lib: $(ECO12_PNR_DIR)/6_final.def flow/timing_view.tcl $(ECO12_SDC_DIR)/$(TOP)_func.sdc
+$(ECO12_VIEW_DIR)/$(TOP)_FF.lib: $(ECO12_PNR_DIR)/6_final.def flow/timing_view.tcl $(ECO12_SDC_DIR)/$(TOP)_func.sdc $(ECO12_DIR)/spef.done
 	$(call ECO12_RUN,6_view_ff,flow/timing_view.tcl,LPN-0006,VIEW_CORNER=fast)
 
 $(ECO12_VIEW_DIR)/$(TOP).gds: $(ECO12_PNR_DIR)/6_final.def flow/stream_gds.py

@@ -118,7 +118,7 @@ $(H40_VIEW_DIR)/$(H40_TOP).gds: $(H40_PNR_DIR)/6_final.def $(H40_FLOW)/stream_gd
 
 $(H40_DIR)/reports/clock_report.txt: $(H40_PNR_DIR)/6_final.def scripts/clock_report.tcl
 	@mkdir -p $(@D)
-	$(call H40_RUN,6_clock_report,scripts/clock_report.tcl,$(PNR_LATE_ALLOW),CLOCK_REPORT=$(abspath $@))
+	$(call H40_RUN,6_clock_report,scripts/clock_report.tcl,$(PNR_LATE_ALLOW),CLOCK_REPORT=$(abspath $@) CLOCK_FLOW_DIR=$(H40_FLOW) CLOCK_MACROS=10)
 	@cat $@
 
 # ----------------------------------------------------------------------

@@ -118,7 +118,7 @@ $(R20_VIEW_DIR)/$(TOP).gds: $(R20_PNR_DIR)/6_final.def $(R20_FLOW)/stream_gds.py
 
 $(R20_DIR)/reports/clock_report.txt: $(R20_PNR_DIR)/6_final.def scripts/clock_report.tcl
 	@mkdir -p $(@D)
-	$(call R20_RUN,6_clock_report,scripts/clock_report.tcl,$(PNR_LATE_ALLOW),CLOCK_REPORT=$(abspath $@) CLOCK_MEAN_PS=217.4)
+	$(call R20_RUN,6_clock_report,scripts/clock_report.tcl,$(PNR_LATE_ALLOW),CLOCK_REPORT=$(abspath $@) CLOCK_MEAN_PS=217.4 CLOCK_FLOW_DIR=$(R20_FLOW) CLOCK_MACROS=8)
 	@cat $@
 
 # ----------------------------------------------------------------------
