@@ -46,7 +46,10 @@ generates its cases into ``tests/cases_h40``, the layout scripts stand in
 ``signoff/adwa_srch_h40*.toml``. The specification's limits for the
 derivative allow at most 100,000 cells, hold static IR drop within 3 % on
 each rail and the offset gap of the bench workload within 256 cycles, and
-keep the clock and port budgets of 2.0.
+keep the port budgets of 2.0. The clock limit is the specification's
+latest arrival of 350 ps at SS. No window is held on the mean insertion
+delay, because the derivative is not a drop-in, and the port budgets count
+from its own mean (section 6.2).
 
 No part of the derivative has been synthesized, laid out or simulated
 yet. Every figure of ``adwa_srch_h40`` in this plan is an estimate and
@@ -379,23 +382,31 @@ list gates.
 
 A reference word is staged in REF_DATA_LO, REF_DATA_HI and REF_DATA_EXT
 and written by a REF_WRITE command at the address in REF_ADDR. Firmware
-may write the three data registers in any order, and may leave one
-unwritten when it already holds the wanted value. A COMMAND write that is
+writes all three data registers for every word, in the order REF_DATA_LO,
+REF_DATA_HI, REF_DATA_EXT, and then COMMAND. A COMMAND write that is
 answered OK copies the code, CFG_NCO, CFG_SEARCH, REF_ADDR and all 80 bits
 of REF_DATA into the command register, and the core writes that copy.
 A data write after the acceptance changes only later commands. REF_ADDR
 steps by 1 on every REF_WRITE answered OK, as in 2.0.
 
-A word thus takes four frames (the three data registers and COMMAND)
-instead of three, and a load of 256 words takes at least 1,024 frames and
-one write of REF_ADDR. A COMMAND answered BUSY copies nothing, and
-firmware sends the COMMAND frame again while the staging registers still
-hold the word. The causes of BUSY are those of the Adwa-SRCH
-specification, section 2.4, so the bound stays at two BUSY answers per
-word, or at most 512 in a 256-word load. 2.0's bench load of 256 words
-received 382. The fourth frame changes the spacing of the COMMAND frames,
-so the derivative's count is not predicted here, and the bench run of the
-load measures it against the bound.
+A word thus takes four frames instead of three, and a load of 256 words
+takes at least 1,024 frames and one write of REF_ADDR. A COMMAND answered
+BUSY copies nothing and leaves REF_ADDR where it was. Frames may follow
+every ``ring_clk`` cycle, so a driver that streams the load learns of the
+BUSY only after it has sent data frames of the next word, and the staging
+registers then hold parts of that word. Firmware therefore resends a
+refused word from its first data frame, all three data registers and then
+COMMAND, as the Adwa-SRCH interface, section 6, requires of 2.0. Sending
+COMMAND alone again would write bits of two words at one address. Skipping
+a data register that seems to hold the wanted value is not allowed for the
+same reason.
+
+The causes of BUSY are those of the Adwa-SRCH specification, section 2.4,
+so the bound stays at two BUSY answers per word, or at most 512 in a
+256-word load. 2.0's bench load of 256 words received 382. The fourth
+frame changes the spacing of the COMMAND frames, so the derivative's count
+is not predicted here, and the bench run of the load measures it against
+the bound.
 
 A driver written for 32 hypotheses that never writes REF_DATA_EXT loads
 its reset value or the last value written into bits 79:64 of every word.
@@ -590,8 +601,10 @@ The next table sets the derivative's estimate beside run 24.
 ==================================== ============= ================================ ==========================
 Figure at SS                         2.0 (run 24)  ``adwa_srch_h40`` (estimate)     Basis
 ==================================== ============= ================================ ==========================
-Register clock pins                  6,813         about 8,130                      2.0 and the registers of
-                                                                                    section 7.1
+Register clock pins of ``clk``       6,813         8,098                            section 7.1, 8,480 less
+                                                                                    382 on ``ring_clk``
+Register clock pins of ``ring_clk``  350           382                              32 added (REF_DATA_EXT
+                                                                                    and payload)
 SRAM clock pins                      8             10                               section 3.1
 Sinks behind the lane gate           2,500         3,125                            80 x 36 + 5 x 49
 Sinks behind the snapshot gate       2,304         2,880                            40 x 72
@@ -600,8 +613,19 @@ Mean register arrival                224.1 ps      about 235 to 245 ps          
 Latest arrival                       262.0 ps      about 280 ps, 330 ps if the      one BUFx16f level is
                                                    gated branches need one more     35 to 50 ps in run 24
                                                    level
-Limit on the latest arrival          350 ps        350 ps                           specification, section 7.2
+Skew among register clock pins       not reported  reported                         clock report
 ==================================== ============= ================================ ==========================
+
+The next table gives the derivative's clock limits beside those of 2.0.
+
+============================ ================================ ================================
+Limit at SS                  2.0                              ``adwa_srch_h40``
+============================ ================================ ================================
+Latest arrival               at most 350 ps                   at most 350 ps
+Mean register arrival        within 20 ps of 1.2's 217.4 ps   none, reported for the parent
+Skew among register pins     40 ps bound of the tree builder  as 2.0, reported by the clock
+                                                              report
+============================ ================================ ================================
 
 The mean is not held to 1.2's 217.4 ps, because the derivative is not a
 drop-in and its parent balances to its own views. The port budgets count
@@ -612,71 +636,178 @@ covers the tree.
 6.3 SRAM clock lead
 -------------------
 
-In 2.0 every macro was aimed at the register mean less 100 ps, and the
-four front macros came out 51.4 to 60.1 ps ahead of the mean and carry
-401 hold cells (the Adwa-SRCH release 2.0 plan, section 4.1), 183 of them
-on the write data of REF, which comes straight from the payload
-registers of ``srch_cmd_core``. That aim took the mean of all registers,
-not the arrival of each macro's own drivers. In the derivative each macro
-is aimed at the registers that drive its inputs, found from the fan-in of
-its input pins, and checked against the registers that capture its
-reads. The bounds are those of the 2.0 plan,
-section 3.1. At FF the lead, the driving register's minimum clock to
-output (about 40 ps) and the path must cover 75 ps, which a register wired
-straight to an input meets with about 35 ps of lead at FF, or about 70 ps
-at SS. At SS the lead must stay within 150 ps of the latest register that
-captures a read. The next table gives the plan for each macro.
+In 2.0 every SRAM gate was aimed at the mean arrival of all registers less
+100 ps. The flow chose, among the buffers of the finished tree below the
+root, the one whose arrival plus an offset for the feed came nearest the
+aim, so the lead could move only in whole tree levels of 35 to 50 ps. Each
+gate was then hung through a BUFx6f placed beside that tree buffer and
+fed from the same net, so the wire from there to the gate at the macro is
+the BUFx6f's own. In the clock-tree log of the build that run 24 signed
+off, all eight gates hang on copies of the same first-level buffer
+(``clkbuf_1_0__f_clk``), the earliest level on offer. The BUFx6f outputs
+arrived at 98.4 to 109.2 ps, and the feed wire and the ICGx4 brought the
+macro pins to 158.6 to 203.1 ps on placement estimates, against an aim of
+141.1 ps. On the routed layout they arrived at 142.8 to 172.6 ps at SS
+(run 24), 19 to 49 ps later than 100 ps ahead of the register mean, and
+the front macros latest. The shortfall therefore lies in the feed wire and
+gate, about 50 to 90 ps behind the BUFx6f, which the first pass's offset
+of 40 ps understated, and no earlier level was available to make it up.
+The split between wire and gate on the routed layout was not reported, and
+no separate early branch from the root was tried. The four front macros
+led the mean by only 51.4 to 60.1 ps and carry 401 hold cells (the
+Adwa-SRCH release 2.0 plan, section 4.1), 183 of them on the write data of
+REF, which comes straight from the payload registers of ``srch_cmd_core``.
+
+In the derivative the gates are hung in the same way, and the macros lie
+farther from the root at x = 129.6 um: REFX at 217.2 um, PRF4 at 194.3 um,
+DLY at 194.0 um and REF at 192.3 um of Manhattan wire, against 175 to
+181 um for the farthest macros of 2.0. After the tree the flow finds the
+registers that drive each macro's inputs from the fan-in of its input
+pins, and the registers that capture its reads from the fan-out of its
+outputs, and measures their arrivals. Each macro is aimed 100 ps ahead of
+the mean arrival of its own driving registers, and its gate hangs on the
+tree level that gives the largest lead not above that aim. Where even the
+earliest level arrives after the aim, as it did for every macro of 2.0,
+the gate hangs there and the lead is what that level gives. REF and REFX
+share their drivers, so one aim serves both gates.
+
+The bounds are those of the 2.0 plan, section 3.1. At FF the lead, the
+driving register's minimum clock to output (about 40 ps) and the path
+must cover 75 ps, which a register wired straight to an input meets with
+about 35 ps of lead at FF, or about 70 ps at SS. At SS the lead must stay
+within 150 ps of the latest register that captures a read, so where the
+aim would put that register more than 150 ps behind the macro, the aim
+moves later to 150 ps ahead of it. The next table gives the plan for each
+macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 18 16 20
+   :widths: 10 26 12 14 14 12 12
 
    * - Macro
      - Registers driving the inputs
      - Registers capturing reads
-     - 2.0, lead at SS and hold cells (run 24)
-     - Planned lead at SS
+     - 2.0, lead on the mean at SS and hold cells (run 24)
+     - Wire from the root
+     - Lead on the earliest driver at SS (estimate)
+     - Hold cells budgeted
    * - DLY
      - ``srch_input`` (``sample_accepted``), ``srch_cp_autocorr``
        (address, write data, read and write strobes)
      - ``old_sample``, ``sum_i``, ``sum_q``
      - 51.4 ps, 123
-     - 100 ps ahead of the earliest driver
+     - 194.0 um (175 um in 2.0)
+     - about 40 to 60 ps
+     - 125
    * - WIN0, WIN1
      - ``srch_window`` (read address and index, write strobes),
        ``srch_derotator`` (``rot_sample``)
      - ``feed_sample``
      - 52.7 and 60.1 ps, 50 and 28
-     - 100 ps ahead of the earliest driver
+     - WIN0 133.9 um (121 um in 2.0)
+     - about 45 to 60 ps
+     - 80
    * - REF, REFX
      - ``srch_window`` (``read_index``, ``read_active``),
        ``srch_cmd_core`` payload (address, 80 data bits),
        ``srch_search_ctrl`` (``ref_wr_en``)
      - ``feed_ref``
      - REF 54.9 ps, 194
-     - 100 ps ahead of the earliest driver, the payload registers
-       included
+     - REF 192.3 um (175 um in 2.0), REFX 217.2 um
+     - about 40 to 60 ps
+     - REF 195, REFX 60
    * - PRF0..PRF4
      - ``srch_energy`` (``ahead_valid``, ``ahead_ram``, ``ahead_row``),
        ``srch_profile`` (``sum_valid``, ``sum_ram``, ``sum_row``,
        ``sum``, ``held_word``), ``srch_correlator`` (``period_offset``)
      - ``read_word``
      - 64.8 to 81.2 ps, 0
-     - 100 ps ahead of the earliest driver
+     - PRF3 176.3 um, PRF4 194.3 um
+     - about 50 to 80 ps, PRF4 about 40 to 60 ps
+     - 40 in all
 
-Where 100 ps ahead of the earliest driver would put the latest capturing
-register more than 150 ps behind the macro, the lead is cut to 150 ps
-against that register. A lead then stays at least 70 ps ahead of every
-driver as long as the drivers and capture registers of one macro spread
-by no more than 80 ps, and the clock report must give that spread for
-every macro. A wider spread is met by hold cells on the early drivers'
-paths, which are counted. REF and REFX share their drivers, so one aim
-serves both gates. The aim is no hold cell on an SRAM input, and the total
-of hold cells stays within 2,740, the target of 2.0. Run 24's 1,039
-scaled by the register count gives about 1,250 (estimate).
+The expected leads follow from 2.0's arrivals of 160 to 173 ps for macros
+175 to 181 um from the root, with the earliest driver up to about 20 ps
+ahead of the mean. They fall below the 70 ps at SS that a register wired
+straight to an input needs, so the front macros are again expected to
+need hold cells. REFX's 60 is its 16 write
+data bits at REF's rate of 183 cells for 64 bits, with its address and
+strobes. The profile macros needed none in 2.0, and the 40 are kept for
+PRF4, the farthest of them. The SRAM inputs are thus budgeted at about 500 hold cells
+against 2.0's 401, and all classes together at about 1,300, run 24's 1,039
+scaled by the register count (1,230) with REFX's share added, within the
+2,740 of 2.0. ``scripts/hold_classes.py`` counts them per class and per
+macro and pin kind.
+
+The clock report gives, for every macro, its clock pin arrival, the mean
+and earliest arrival of its driving registers, its lead on both, the
+latest arrival of its capturing registers and the spread of drivers and
+captures, and the skew among the register clock pins alone. Even at the
+full aim the lead on the earliest driver reaches 70 ps only while that
+driver is within 30 ps of the drivers' mean, so the spread shows where
+hold cells will fall.
+
 The deepest enable is still REF's ``ref_wr_en``, now with one more gate
 load, and every path to a ``u_clock_gate/u_icg/ENA`` pin keeps its own
 class in the worst-path tables.
+
+6.4 Candidate-list loop and profile path
+----------------------------------------
+
+The candidate list must take a new sum every cycle, and the profile must
+read, add and write back within its four cycles, both under the cap of
+25 % SLVT cells. The list's repeat compare widens from 5 to 6 bits in all
+eight entries inside the one-cycle loop. The profile read select widens
+from 4:1 to 5:1, and the read and write buses span about 103 um from the
+pins of PRF0 to those of PRF4, against 69 um in 2.0. The next table gives
+2.0's slack of each path and the derivative's estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - Path
+     - 2.0 (run 24)
+     - ``adwa_srch_h40`` (estimate)
+     - Basis
+   * - Candidate-list loop (compare, merge, shift), setup at SS and FF
+     - +157.2 ps, +523.1 ps
+     - about +130 ps, +510 ps
+     - the 6-bit match is at most one gate level deeper, 20 to 25 ps at SS
+   * - Candidate-list loop, hold at SS and FF
+     - +105.2 ps, +42.3 ps
+     - as 2.0
+     - the change lengthens paths only
+   * - Profile sum to the list (insertion), setup at SS
+     - +135.8 ps, the worst path of the list's class
+     - about +110 ps
+     - the same compare
+   * - Profile read (macro output, 5:1 select, ``read_word``) and add,
+       setup at SS
+     - +142.4 ps, the worst path of the profile class (``period_offset``
+       to ``sum_saturated``)
+     - about +100 ps
+     - 34 um more wire and one more select level, about 40 ps
+   * - Profile, hold at FF
+     - +22.9 ps (``read_word`` to ``held_word``)
+     - as 2.0
+     - local paths unchanged
+   * - Profile write-back into the macros, setup at SS
+     - +250.7 ps, the worst path of the SRAM input class (a window bank)
+     - about +85 ps at the greatest lead
+     - 281.9 ps without lead (run 09), less up to 180 ps of lead against a
+       late driver and about 15 ps for the longer bus
+   * - SLVT share of the cells
+     - 10.23 %
+     - about 10 to 11 %
+     - the correlator grows with the same mix, cap 25 %
+
+No RTL change is planned for either path. The first full pass measures
+them: the list loop at SS and FF with the loop-path report on the
+derivative's views, giving the slack and the Vt of every cell on the worst
+path, the profile read and write-back in the worst paths by class, and
+the SLVT share of the placed design against 25 %. A path found long at
+placement is fixed in the RTL.
 
 7 Size and floorplan
 ====================
@@ -951,8 +1082,12 @@ none has been run yet.
    * - Ring reset after REF_DATA_LO and REF_DATA_HI of word 17, then
        REF_DATA_EXT and COMMAND without a new REF_ADDR
      - The word written is REF_DATA_EXT in bits 79:64 and 0 below, at
-       address 0, so word 0 is overwritten. Words 1 to 16 keep their
-       contents.
+       address 0, so word 0 is overwritten. Words 1 to 15 keep their
+       contents. In a load back to back the COMMAND of word 16 may still
+       wait at the reset and is then lost without a flag, so word 16
+       holds its loaded or its old value, and that order is free. Where
+       the bench checks the reference memory it waits for CMD_PENDING = 0
+       before the reset, and word 16 then holds its loaded value.
      - resets, ring_regs
    * - Core reset during the handshake of a REF_WRITE
      - The word is in both macros or in neither. DISCARD may be set, and
@@ -964,15 +1099,43 @@ none has been run yet.
        reads 0xAD5A2803.
      - ring_regs
    * - Load of 256 words back to back
-     - At most two BUSY answers per word, at least 1,024 frames.
-     - r6_refload
+     - Every word is sent as REF_DATA_LO, REF_DATA_HI, REF_DATA_EXT and
+       COMMAND, at least 1,024 frames and one REF_ADDR write. At most two
+       BUSY answers per word. A word answered BUSY after data frames of
+       the next word were sent is resent from REF_DATA_LO and written
+       whole at its own address.
+     - r6_refload, with at least one such retry
+   * - Load of the whole 80-bit reference while a search runs
+     - Words refused in a burst leave REF and REFX unchanged, and a load
+       between bursts writes bits 79:64 with the rest of each word, so the
+       next burst's list follows the new reference.
+     - r6_refload (load while a search runs)
    * - Clock lead of each of the ten macros
-     - Each macro leads its earliest driving register by 70 to 100 ps at
-       SS and leads its latest capturing register by at most 150 ps. No
-       hold cell on an SRAM input is planned, hold cells stay within
-       2,740 and the latest arrival within 350 ps.
+     - Each macro's lead is measured against its own driving registers
+       and is at most 100 ps on their mean, and the macro leads its latest
+       capturing register by at most 150 ps. The clock report gives per
+       macro the arrival, the drivers' mean and earliest arrival and the
+       lead, and the skew among the register clock pins. The front macros
+       are expected to carry hold cells, counted per macro, about 500 on
+       the SRAM inputs (estimate), and all hold cells stay within 2,740.
      - ``scripts/clock_report.tcl``, ``scripts/hold_classes.py``, sign-off
        slack and clocks
+   * - Clock insertion delay
+     - Latest arrival within 350 ps at SS. The mean register arrival is
+       reported, about 235 to 245 ps (estimate), and held to no window.
+     - ``scripts/clock_report.tcl``
+   * - Candidate-list loop at SS and FF
+     - Setup and hold slack of at least 0 at both corners, about +130 ps
+       setup at SS (estimate), with the slack and Vt of every cell on the
+       worst path reported.
+     - ``make loop-path`` on the derivative's views
+   * - Profile read, add and write-back
+     - Positive setup slack at SS and hold slack at FF on the read through
+       the 5:1 select and on the write-back over the 103 um bus.
+     - worst paths by class
+   * - SLVT share of the placed design
+     - At most 25 % of the cells, about 10 to 11 % (estimate).
+     - ``scripts/vt_share.py``
    * - Static IR drop over the search window
      - Within 3 % on each rail, about 1.9 % or less on VSS, with 208 VDD
        and 150 VSS feed points.

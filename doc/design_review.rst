@@ -536,3 +536,160 @@ from its formulas, and its power arithmetic from the kit's Liberty
 figures. The register tree keeps the root, buffers and skew bound of 1.2,
 so its insertion delay and skew budgets stand. The ID stays 0xAD5A0002, because
 the register map is that of 1.2.
+
+6 Derivative plan review
+========================
+
+The Adwa-SRCH 40-hypothesis derivative plan was reviewed against the
+requirements before the derivative's RTL and layout were started, by
+working concrete cases through it with the figures of release 2.0 and the
+kit's LEF views. Each finding is shown with its failing case and led to a
+fix in the plan. The covering checks are the derivative's planned bench
+runs and the reports of its first full layout pass. The bench runs are the
+twelve runs of 2.0 at 40 hypotheses, with a hypothesis above 31 that wins
+and merges on a repeat, the full 80-bit reference load including a load
+while a search runs, and the ID and hypothesis count. None of them has run
+yet, so every finding is open. The findings are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R27
+     - The plan aimed each macro 100 ps ahead of its earliest driving
+       register and planned no hold cell on an SRAM input. Release 2.0
+       hung its gates the same way, aimed 100 ps ahead of the register
+       mean, and its macros arrived at 142.8 to 172.6 ps, 19 to 49 ps later
+       than aimed (run 24). REF, REFX, DLY and PRF4 lie 192 to 217 um from
+       the derivative's root, against 175 to 181 um for 2.0's farthest, so
+       they would lead their earliest drivers by only about 40 to 60 ps,
+       below the 70 ps at SS that a register wired straight to an input
+       needs.
+     - medium
+     - After the tree the flow measures each macro's own driving
+       registers and hangs its gate on the tree level that gives the
+       largest lead not above its aim, 100 ps ahead of those registers'
+       mean. The clock report gives per macro its arrival, its drivers'
+       mean and earliest arrival and its lead, and the skew among the
+       register clock pins. Hold cells on the front macros' inputs are
+       budgeted at about 500 (2.0's 401 and REFX's share) and counted per
+       class, and the plan's case no longer promises none.
+     - the first full pass's clock report with per-macro leads,
+       ``scripts/hold_classes.py`` (hold classes)
+     - open
+   * - R28
+     - Section 1 of the plan kept 2.0's clock budgets, which hold the mean
+       register arrival within 20 ps of 1.2's 217.4 ps, while section 6.2
+       estimated the mean at about 235 to 245 ps. A limit copied from 2.0
+       fails by 2.6 ps at 240 ps and by 7.6 ps at 245 ps, so the sign-off
+       target was undefined.
+     - medium
+     - The derivative is not a drop-in. Its clock limit is the latest
+       arrival of at most 350 ps at SS, the skew among the register clock
+       pins is reported, and no window is held on the mean, which the
+       integration notes give the parent. Section 1 no longer claims 2.0's
+       clock budgets.
+     - the first full pass's clock report (mean, latest arrival, register
+       skew)
+     - open
+   * - R29
+     - After a BUSY answer the plan had firmware send COMMAND again. A
+       driver that sends a frame every ``ring_clk`` cycle learns of the
+       BUSY of word 17 only after REF_DATA_LO of word 18 is out, so the
+       resent COMMAND writes bits 31:0 of word 18 and bits 79:32 of word 17
+       at address 17. The plan also let firmware skip a data register that
+       seemed to hold its value, so 1,024 frames for 256 words was no
+       lower bound.
+     - medium
+     - A word answered BUSY is resent from its first data frame
+       (REF_DATA_LO, REF_DATA_HI, REF_DATA_EXT, then COMMAND), as the
+       interface requires of 2.0. Firmware writes all three data registers
+       for every word, so a load of 256 words takes at least 1,024 frames.
+       The register bank is 2.0's with a third data register, and the RTL
+       does not change.
+     - r6_refload (the full 80-bit load with a retry after the next
+       word's data frames, and a load while a search runs)
+     - open
+   * - R30
+     - The list's repeat compare grows from 5 to 6 bits inside the
+       one-cycle loop, and the profile read select from 4:1 to 5:1 over
+       buses of about 103 um instead of 69 um. The plan gave neither path
+       a timing row and did not address the 25 % SLVT cap, although the
+       loop's worst path at SS and FF must be reported. 2.0's loop has
+       +157.2 ps of setup at SS (run 24), and the cost of the change went
+       unplanned.
+     - medium
+     - The plan gives 2.0's slack and the derivative's estimate for the
+       loop, the insertion from the profile, the profile read and
+       write-back and the SLVT share, and its cases list them. No RTL
+       change is planned, and a path found long at placement is fixed in
+       the RTL.
+     - the loop-path report of the first full pass at SS and FF, the
+       worst paths by class, the SLVT share (``scripts/vt_share.py``),
+       list_sat (a hypothesis above 31 winning and merging on a repeat)
+     - open
+   * - R31
+     - In the ring-reset case of the plan, a reset after REF_DATA_LO and
+       REF_DATA_HI of word 17 left words 1 to 16 with their loaded values.
+       In a load back to back the COMMAND of word 16 can still wait three
+       ring cycles after its acceptance, behind a handshake of about five
+       ``ring_clk`` cycles, and the reset then loses it without a flag. A
+       bench that expects word 16's loaded value fails on a legal outcome.
+     - low
+     - The case states that word 16 holds its loaded or its old value and
+       that the order is free. Where the bench checks the reference memory
+       it waits for CMD_PENDING = 0 before the reset.
+     - resets, ring_regs
+     - open
+   * - R32
+     - The plan gave about 8,130 register clock pins on ``clk``, 2.0's
+       6,813 with every added register. 32 of the added registers are on
+       ``ring_clk``, 16 for REF_DATA_EXT and 16 for the ring side's
+       payload, so the 8,480 registers give 8,098 on ``clk`` and 382 on
+       ``ring_clk``.
+     - low
+     - The plan gives 8,098 and 382. The tree estimate does not change.
+     - the first full pass's clock report (sink counts)
+     - open
+
+The other cases worked through the plan held. The feed registers reach
+the farthest of the five group copies over about 114 um (``feed_sample``,
+fan-out 5) and 91 um (``feed_ref``), within the plan's 150 and 130 um and
+with more than 580 ps of the 832 ps left. The lane results need no bus,
+since they shift along a chain of 40 x 72 bits, and ``load_snapshot``
+reaches its 2,880 selects in about five buffer levels. A lane group grows
+to about 15.9 x 125 um, a reach of 71 um against 65 um, so 2.0's worst
+setup slack of +27.7 ps shrinks, but no failure can be shown.
+
+In the profile schedule, hypothesis h is read in cycle 265 + h and written
+in 268 + h in macro h mod 5. Worked for h = 0, 4, 5, 31, 32, 35 and 39, no
+macro is read and written in one cycle, and the layouts that the plan
+rejects fail as it states. The clamp of hypothesis 39 falls in cycle 306,
+its carry and the last insertion in 307, ``list_final`` in 308 and
+``res_valid`` in 309, so L = 308, the back end takes 49 cycles and the
+offset gap stays at 256 cycles. Sum (37, 100) lies in PRF2 at address 236,
+slot 4. The 6-bit compare keeps hypothesis 32 apart from 0, and on a tie
+31 stays ahead of 32. An ABORT in cycle 303 of the final offset still
+writes hypothesis 35 back to PRF0 and drops 36 to 39.
+
+The reference word splits into REF_DATA_LO, REF_DATA_HI and bits 15:0 of
+REF_DATA_EXT, the payload is 128 bits, and REF and REFX share address,
+enables and gate, so a core reset leaves a word written whole or not at
+all. The outline rule gives 29 steps, a core of 250.56 x 125.28 um at
+52.1 % and a die of 259.20 x 129.60 um, and with 4 % less cell area the
+28-step floorplan still fits. The macro gaps, the 48 nm grid of the macro
+origins, the pin orientations and the pin ranges on each edge hold. The
+grid has 208 VDD and 150 VSS feed points, and the drop scaled by block
+power is at most 1.38 % on VDD and 1.91 % on VSS. The counts hold: 13 free
+SE pins, about 47,645 placed cells against 100,000, chains of 1,011 or
+1,012 flops and about 1,230 hold cells. Addresses 0x0A and 0x0B were
+unused in 2.0, and ID bits 15:8 read 0x28. Every gate enable comes from
+registers, the farthest (about 134 um to the PRF4 gate) has about 554 ps
+of budget for a path of about 260 ps, and the profile read keeps about
+692 ps of budget for its 103 um and 5:1 select.

@@ -189,18 +189,20 @@ command is answered OK, whether or not the core later executes it, and wraps
 from 255 to 0. TIMING and TIMING_MAG hold the symbol-timing estimate of the
 Adwa-SRCH specification, section 3.9.
 
-The low byte of ID names the revision of the register map, and bits 31:8
-read 0xAD5A00 in every release. The value of each release is given in the
-next table, where 1.1 reads the same revision as 1.0.
+The low byte of ID names the revision of the register map, bits 31:16
+read 0xAD5A, and bits 15:8 read 0x00 in every 32-hypothesis release. The
+value of each release and of the planned 40-hypothesis derivative is given
+in the next table, where 1.1 reads the same revision as 1.0.
 
-======= ===========
-Release ID
-======= ===========
-1.0     0xAD5A0001
-1.1     0xAD5A0001
-1.2     0xAD5A0002
-2.0     0xAD5A0002
-======= ===========
+================= ===========
+Release           ID
+================= ===========
+1.0               0xAD5A0001
+1.1               0xAD5A0001
+1.2               0xAD5A0002
+2.0               0xAD5A0002
+``adwa_srch_h40`` 0xAD5A2803
+================= ===========
 
 Release 2.0 keeps 0xAD5A0002 because its register map is that of 1.2. It
 changes only how the block is clocked and laid out, and its ports, frames,
@@ -498,3 +500,57 @@ input rises. The outcomes of a reset of one domain alone are listed below.
        ``ring_clk`` cycles after it rises, are lost with ``ring_out_valid``
        at 0. A frame in the next cycle is answered from the reset values, and
        STATUS shows the core state after the first refresh.
+
+9 Derivative adwa_srch_h40
+==========================
+
+The 40-hypothesis derivative, ``adwa_srch_h40``, is planned with the
+ports, frames, commands, flags and stream rules of release 2.0. Its
+differences, given in this section, are two added registers, the ID, the
+range of ``res_hyp``, a fourth frame per reference word and a latency L
+of 308 cycles. The first ``res_valid`` of a search therefore rises on the
+308th ``clk`` edge after the edge that samples the ``rx_valid`` of the
+sample that starts offset W - 1 of the last burst. The derivative is not a
+drop-in for 2.0, and its die and pin places are its own.
+
+9.1 Register map
+----------------
+
+The registers of section 5.1 are kept, with the changes of the next table.
+
+============ ============= ====== ============ ================================================
+REG          Name          Access Reset        Fields
+============ ============= ====== ============ ================================================
+0x00         ID            R      0xAD5A2803   [31:16] 0xAD5A, [15:8] hypotheses per pass,
+                                               [7:0] revision
+0x0A         REF_DATA_EXT  RW     0            [15:0] reference word bits 79:64
+0x0B         HYPOTHESES    R      0x00000028   [7:0] hypotheses per pass, 40
+0x0C to 0x3F                                   unknown registers
+============ ============= ====== ============ ================================================
+
+REF_DATA_EXT is a staging register like REF_DATA_LO and REF_DATA_HI, and
+the payload copied when a command is accepted holds all 80 bits of
+REF_DATA. Bits 31:16 of REF_DATA_EXT read 0 and ignore writes. A write to
+HYPOTHESES is a write to a read-only register and is answered ERROR.
+
+Firmware tells the derivative from a 32-hypothesis release by ID bits
+15:8, which give its hypotheses per pass (0x28) and read 0x00 in every
+32-hypothesis release, or by reading HYPOTHESES. The low byte reads the
+register-map revision 0x03, which is 2.0's 0x02 with REF_DATA_EXT and
+HYPOTHESES added. Firmware must check one of them before it loads a
+reference, because a driver that never writes REF_DATA_EXT loads the same
+bits 79:64 into every word. ``res_hyp`` carries 0 to 39 on its six bits,
+and hypothesis h stands for a shift of h - 20 subcarriers instead of
+h - 16.
+
+9.2 Reference load
+------------------
+
+A word is sent in four frames, REF_DATA_LO, REF_DATA_HI, REF_DATA_EXT and
+COMMAND, and firmware writes all three data registers for every word. A
+load of 256 words thus takes at least 1,024 frames and one write of
+REF_ADDR. A word can still be answered BUSY up to two times. A word
+answered BUSY is sent again from its REF_DATA_LO frame, with all three
+data registers and then COMMAND, because by the time the answer is seen
+the staging registers may already hold frames of the next word. REF_ADDR
+steps only on an answer OK, so the resent word lands at its own address.

@@ -1174,3 +1174,113 @@ targets: utilization, macro positions, orientations and gaps, pin sides,
 routing layers and the nine chains. The early sign-off run checks the
 constraints and the tap rule on the placed design, and the power and IR checks
 run on the routed design with the feed of section 8.2.
+
+11 Derivative adwa_srch_h40
+===========================
+
+``adwa_srch_h40`` is release 2.0 built with ``HYPOTHESES`` = 40, with the
+wider memories that section 1.2 asks for beyond 32 and two added
+registers (Adwa-SRCH interface, section 9). It is a new block with its own
+die and pin places, not a drop-in for 2.0. This section gives only what
+differs from the 32-hypothesis design. The memories and the schedule are
+derived in the Adwa-SRCH 40-hypothesis derivative plan, section 3, the
+timing in section 6, and the outline, floorplan and power grid in
+sections 7 and 8. No part of the derivative has been built, so its
+figures are planned.
+
+11.1 Hypotheses and lanes
+-------------------------
+
+Hypothesis h = 0 to 39 stands for a shift of the reference by h - 20
+subcarriers, -300 kHz to +285 kHz. The correlator holds 80 lanes in five
+groups of eight hypotheses, each group with its own copy of the broadcast
+registers, and the snapshot chain holds 40 x 72 bits. Hypotheses leave
+the chain one per cycle, h = 0 to 39. The candidate list matches a repeat
+on all six bits of the hypothesis, so hypothesis 32 never merges with 0,
+and ``res_hyp`` carries 0 to 39.
+
+11.2 Memories
+-------------
+
+The derivative holds ten SRAM macros, each behind its own clock gate as in
+release 2.0: the delay line and the two window banks of section 5,
+unchanged, two reference macros and five profile macros. The next table
+lists the seven whose content differs from section 5.
+
+===================== =================== =========== ================================ ==================================
+Instance              Macro               Size (um)   Content                          Accesses per sample period
+===================== =================== =========== ================================ ==================================
+``u_ref_ram``         ``fakeram_256x64``  16.72 x 42  reference word k, bits 63:0      256 reads during a burst, ring
+                                                      (hypotheses 0 to 31)             writes outside bursts
+``u_ref_ext_ram``     ``fakeram7_256x32`` 8.36 x 42   reference word k, bits 79:64 in  as ``u_ref_ram``, in the same
+                                                      bits 15:0 (hypotheses 32 to      cycles
+                                                      39), bits 31:16 written 0
+``u_profile_ram0`` to ``fakeram_256x128`` 16.72 x 84  profile, hypotheses h mod 5 = 0  8 reads, 8 writes each
+``u_profile_ram4``                                    to 4
+===================== =================== =========== ================================ ==================================
+
+The reference word has 80 bits, sI of hypothesis h in bit 2h and sQ in
+bit 2h + 1, and lane group g takes bits 16g + 15 to 16g. REF_DATA_LO and
+REF_DATA_HI load bits 63:0 and REF_DATA_EXT bits 79:64 (Adwa-SRCH
+interface, section 9). The two
+reference macros share address, enables and clock gate, so a REF_WRITE
+writes both in one cycle and a word is never half written. Sum (h, j)
+lies in profile macro h mod 5, at address (h div 5) * 32 + (j div 8), in
+slot j mod 8. Each macro thus holds eight hypotheses in eight rows of 32
+words, and the five macros are filled exactly.
+
+11.3 Profile schedule
+---------------------
+
+Hypothesis h of an offset is read, added and written back in the cycles of
+the next table, counted as in section 4.3, with r = h mod 5.
+
+=========== ==================================================================
+Cycle       Step
+=========== ==================================================================
+265 + h     profile word of hypothesis h read from macro r
+266 + h     read word at the macro output
+267 + h     energy of hypothesis h, saturating profile sum
+268 + h     word written back to macro r, sum inserted into the candidate list
+270 + h     macro r read for hypothesis h + 5
+=========== ==================================================================
+
+Each macro sees one hypothesis every five cycles, so the write-back in
+cycle 268 + h always meets the read of hypothesis h + 3 in another macro,
+and read, sum and write-back take four of the five cycles allowed. The
+update of an offset ends in cycle 307, and the next offset's first read
+comes in cycle 521.
+
+11.4 Latency and flags
+----------------------
+
+The front end keeps its cycles, and the steps of the next table change.
+
+=========================================== ================ =================
+Step                                        32 hypotheses    ``adwa_srch_h40``
+=========================================== ================ =================
+Last hypothesis at the head of the chain    294              302
+Last energy and clamp event (267 + h)       298              306
+Last write-back, insertion, carry (268 + h) 299              307
+``res_valid`` is 1 after the final offset   301              309
+Latency L                                   300              308
+Back end, last feed cycle to ``res_valid``  41 cycles        49 cycles
+=========================================== ================ =================
+
+SATURATED and ENERGY_SATURATED take their events at the points of section
+4.4 for h = 0 to 39, so an energy clamp can fall in cycles 267 to 306 and a
+carry in cycles 268 to 307. The snapshot gate is open in cycles 262 to 302,
+for the load and 40 shifts. The offset gap stays at 256 cycles.
+
+11.5 Clock limits
+-----------------
+
+The latest ``clk`` arrival is at most 350 ps at SS, and the skew among
+the register clock pins is reported. The mean insertion delay is not held
+to release 1.2's 217.4 ps, because the derivative is not a drop-in, and
+the integration notes give the parent the derivative's own mean, from
+which the port budgets of section 7.3 count. Each SRAM gate is aimed
+100 ps ahead of the mean arrival of the registers that drive its macro's
+inputs and hung no earlier than that aim, with the bounds of section 7.2.
+The Adwa-SRCH 40-hypothesis derivative plan, section 6, gives the
+estimates.
