@@ -92,6 +92,10 @@ Clock        Sinks  Mean (ps) Late (ps) Skew (ps) Limit
 ``ring_clk`` 350    71.3      80.8      4.8
 ============ ====== ========= ========= ========= =========
 
+The skew column is taken over every sink, the SRAM clock pins included.
+Among the register clock pins of ``clk`` alone, 1.0 to 1.2 spread by
+14.1 ps (run 28).
+
 Both clocks must run while their reset is asserted, because the logic behind
 each reset synchronizer resets synchronously.
 
@@ -536,6 +540,7 @@ Clock        Figure             1.2 (run 17) 2.0 (run 24) Limit
 ``clk``      Earliest, any sink 191.4 ps     132.5 ps
 ``clk``      Latest, any sink   246.2 ps     262.0 ps     350 ps
 ``clk``      Skew, all sinks    17.7 ps      96.5 ps
+``clk``      Skew, registers    14.1 ps      29.0 ps      40 ps
 ``clk``      Slew               44.5 ps      63.7 ps
 ``ring_clk`` Mean, registers    71.3 ps      74.5 ps
 ``ring_clk`` Latest, any sink   80.8 ps      83.3 ps
@@ -546,8 +551,9 @@ the parent's balance allows, so a parent balanced to 1.2 keeps its trees.
 The earliest arrival and the skew are taken over every sink, the SRAM
 clock pins included, and these arrive ahead of the registers by design
 (section 12.3). The skew among the register clock pins alone, which the
-Adwa-SRCH release 2.0 plan, section 3.2, bounds to 40 ps, is therefore not
-read from the report. Run 24 gives a sign-off ``clk`` latency of
+Adwa-SRCH release 2.0 plan, section 3.2, bounds to 40 ps, is 29.0 ps
+(210.4 to 239.4 ps). It comes from the clock report of run 28, which
+added that figure and reads the same database as run 24. Run 24 gives a sign-off ``clk`` latency of
 222.5 ps, and its clocks check finds a skew among the port registers of at
 most 11.2 ps (at FF), within the limit of 50.85 ps.
 
@@ -569,26 +575,32 @@ eleven clock gates, the lane, snapshot and list gates of 1.2 and these
 eight. Each SRAM gate is hung on the register tree where its macro's clock
 pin arrives ahead of the register mean, and that lead is meant to give the
 macro inputs their hold without hold buffers. The next table gives the
-arrival of each macro clock pin at SS in run 24.
+arrival of each macro clock pin at SS in run 24, its lead on the register
+mean, and its lead on the registers that drive its inputs, their mean and
+their earliest (run 28, on the same database).
 
-======= =================================== ============ =============
-Macro   Instance                            Arrival      Lead on the
-                                                         register mean
-======= =================================== ============ =============
-DLY     ``u_front.u_delay_ram``             172.6 ps     51.4 ps
-WIN0    ``u_front.u_window_ram0``           171.3 ps     52.7 ps
-WIN1    ``u_front.u_window_ram1``           164.0 ps     60.1 ps
-REF     ``u_front.u_ref_ram``               169.1 ps     54.9 ps
-PRF0    ``u_back.u_profile.u_profile_ram0`` 142.8 ps     81.2 ps
-PRF1    ``u_back.u_profile.u_profile_ram1`` 145.8 ps     78.3 ps
-PRF2    ``u_back.u_profile.u_profile_ram2`` 155.4 ps     68.7 ps
-PRF3    ``u_back.u_profile.u_profile_ram3`` 159.3 ps     64.8 ps
-======= =================================== ============ =============
+======= =================================== ========= ========= ========= =========
+Macro   Instance                            Arrival   Lead on   Lead on   Lead on
+                                                      the mean  drivers'  earliest
+                                                                mean      driver
+======= =================================== ========= ========= ========= =========
+DLY     ``u_front.u_delay_ram``             172.6 ps  51.4 ps   45.8 ps   42.0 ps
+WIN0    ``u_front.u_window_ram0``           171.3 ps  52.7 ps   46.0 ps   43.3 ps
+WIN1    ``u_front.u_window_ram1``           164.0 ps  60.1 ps   53.4 ps   50.7 ps
+REF     ``u_front.u_ref_ram``               169.1 ps  54.9 ps   47.9 ps   46.6 ps
+PRF0    ``u_back.u_profile.u_profile_ram0`` 142.8 ps  81.2 ps   76.9 ps   73.3 ps
+PRF1    ``u_back.u_profile.u_profile_ram1`` 145.8 ps  78.3 ps   73.9 ps   70.3 ps
+PRF2    ``u_back.u_profile.u_profile_ram2`` 155.4 ps  68.7 ps   64.3 ps   60.8 ps
+PRF3    ``u_back.u_profile.u_profile_ram3`` 159.3 ps  64.8 ps   60.4 ps   56.8 ps
+======= =================================== ========= ========= ========= =========
 
-The leads of 51.4 to 81.2 ps stay below the greatest lead of 150 ps at SS
-that the Adwa-SRCH specification, section 7.2, allows. The lead at each
-macro input, against its own driving and capturing registers, is not in
-the clock report. The worst-path tables of run 24 give the timing at the
+The leads stay below the greatest lead of 150 ps at SS that the Adwa-SRCH
+specification, section 7.2, allows. Every macro input is driven by
+rising-edge ``clk`` registers only, and their arrivals lie 4.3 to 7.0 ps
+earlier than the register mean, so the lead on the own drivers is that
+much smaller. The four front macros lead their earliest drivers by only
+42.0 to 50.7 ps, below the 70 ps at SS that a flop wired straight to an
+input needs, which is why they carry hold cells. The worst-path tables of run 24 give the timing at the
 SRAM inputs and the gate enables, as the next table shows.
 
 =================== ========== ============== ============
@@ -620,7 +632,11 @@ arcs in both corners, 1,311 timing arcs in each, with none in one view only.
 The two views index their tables differently, so every table is read at
 the same point by interpolation in its own indices, at 40 ps of transition
 on the clock and data pins and at the 3 fF load that the budgets of
-section 4 assume. The comparison was run on the final views with this
+section 4 assume. The 1.2 views are those written from 1.2's hand-off
+SPEF, which the 1.2 view rules now wait for (run 28). The tables below
+were drawn again from them, and an earlier draw against 1.2 views written
+from the router's own SPEF gave +121.0 ps at the scan ports where these
+give +124.4 ps. The comparison is run on the final views with this
 command::
 
     python3 scripts/compare_liberty.py --labels 1.2 2.0 \
@@ -637,12 +653,12 @@ gives it margin. The next table gives the ports at SS.
 Port group                    Setup     Hold      Clock to      Clock to      Pin
                                                   output, late  output, early capacitance
 ============================= ========= ========= ============= ============= ===========
-``rx_*``, ``tmr_win_start``   +56.9 ps  -43.6 ps                              +0.83 fF
-``res_*``, ``done_irq``       +55.8 ps  -56.4 ps  -73.6 ps      -75.5 ps      +1.27 fF
-``ring_in_*``, ``ring_out_*`` +106.8 ps -33.5 ps  +34.0 ps      +34.6 ps      -0.66 fF
-``scan_*``                    +121.0 ps -110.1 ps +84.2 ps      +80.7 ps      +2.76 fF
-``rst_n``                     -51.8 ps                                        +0.79 fF
-``ring_rst_n``                +0.5 ps                                         +0.14 fF
+``rx_*``, ``tmr_win_start``   +55.8 ps  -42.7 ps                              +0.90 fF
+``res_*``, ``done_irq``       +57.9 ps  -56.7 ps  +73.0 ps      +75.3 ps      +1.27 fF
+``ring_in_*``, ``ring_out_*`` +120.6 ps -34.2 ps  +35.8 ps      +36.4 ps      -0.64 fF
+``scan_*``                    +124.4 ps -113.1 ps +88.5 ps      +85.0 ps      +2.91 fF
+``rst_n``                     -48.2 ps                                        +0.91 fF
+``ring_rst_n``                +0.2 ps                                         +0.14 fF
 ============================= ========= ========= ============= ============= ===========
 
 The next table gives the ports at FF.
@@ -651,12 +667,12 @@ The next table gives the ports at FF.
 Port group                    Setup     Hold      Clock to      Clock to      Pin
                                                   output, late  output, early capacitance
 ============================= ========= ========= ============= ============= ===========
-``rx_*``, ``tmr_win_start``   +22.5 ps  -15.2 ps                              +0.79 fF
-``res_*``, ``done_irq``       +24.7 ps  -22.5 ps  -33.8 ps      -35.2 ps      +1.27 fF
-``ring_in_*``, ``ring_out_*`` +58.7 ps  -12.2 ps  +15.7 ps      +15.4 ps      -0.68 fF
-``scan_*``                    +34.1 ps  -26.6 ps  +33.4 ps      +32.8 ps      +2.76 fF
-``rst_n``                     -30.0 ps                                        +0.82 fF
-``ring_rst_n``                -1.1 ps                                         +0.14 fF
+``rx_*``, ``tmr_win_start``   +22.3 ps  -15.2 ps                              +0.86 fF
+``res_*``, ``done_irq``       +26.1 ps  -23.0 ps  -30.5 ps      -31.7 ps      +1.27 fF
+``ring_in_*``, ``ring_out_*`` +64.2 ps  -11.9 ps  +16.3 ps      +16.1 ps      -0.64 fF
+``scan_*``                    +35.5 ps  -27.9 ps  +35.4 ps      +34.7 ps      +2.91 fF
+``rst_n``                     -28.5 ps                                        +0.94 fF
+``ring_rst_n``                -1.2 ps                                         +0.14 fF
 ============================= ========= ========= ============= ============= ===========
 
 The next table gives the clock pins at both corners.
@@ -674,12 +690,29 @@ Clock        Corner Latest tree path Earliest tree    Minimum period Pin
 The setup of ``rx_ant0_q[0]`` grows most among the functional inputs, with
 that of ``res_ready`` close behind, and that of ``ring_in_data[39]`` most
 among the ring inputs. The scan ports change most of all, at
-``scan_in[5]`` and ``scan_out[1]`` at SS, and the cause was not traced.
-Over the whole tables the changes reach further at the table edges, for
-example +121.9 ps on the setup of ``scan_in[5]`` and +86.9 ps on that of
-``res_ready`` at SS. At 3 fF the output transitions change by at most
-6.0 ps, but over the whole tables by up to 131.9 ps (``scan_out[7]``,
-faster in 2.0). The limits change by at most 3.0 ps of max_transition, and
+``scan_in[5]`` and ``scan_out[1]`` at SS. Over the whole tables the changes
+reach further at the table edges, for example +125.3 ps on the setup of
+``scan_in[5]`` and +88.9 ps on that of ``res_ready`` at SS. At 3 fF the
+output transitions change by at most 6.0 ps, but over the whole tables by
+up to 132.0 ps (``scan_out[7]``, faster in 2.0).
+
+The scan-port change comes from the chains reordered by clock leaf in 2.0.
+The reorder keeps each chain's head net and scan-out driver but puts the
+flops of the chain's latest-clocked leaf group first, wherever its port
+lies. Chain 5 now starts at ``u_back.u_energy.low_square[2][8]``, 128 um
+from ``scan_in[5]``, where the chain of 1.2 started at a lane accumulator
+63 um away. The tree stage drove the longer head net through two INVx1,
+and the post-route hold repair, the only step that may use the kit's
+delay cells, made the port buffer an HB1xp67. The path from the port to
+the first scan input grew from 136.2 to 256.0 ps, and with the slower
+edge at the flop (97 against 11 ps) the setup arc grew by 124.3 ps in
+OpenSTA on the hand-off views, against 124.4 ps in the Liberty tables
+(run 28). The last flop of chain 1 moved from 62 to 131 um from
+``scan_out[1]``, which adds 88.5 ps to its clock-to-output arc. The setup
+of ``res_ready`` grew by 57.9 ps through two HB1xp67 delay cells that the
+hold repair put at the port, where 1.2 had one BUFx2. In the final 2.0
+netlist 60 of the 111 input-port buffers are delay cells, against none in
+1.2. The limits change by at most 3.0 ps of max_transition, and
 max_capacitance stays at 92.16 fF on every output. Whether 2.0 meets the
 port budgets of section 4 is decided by its sign-off timing, not by this
 comparison. The constraints of run 24 apply those budgets to every port,
@@ -770,11 +803,9 @@ The following items stay open for 2.0 at run 24:
 
 * 401 hold cells remain on the inputs of the four front macros, where the
   Adwa-SRCH release 2.0 plan expected none. Hold is met at every corner.
-* The clock report gives no skew among the register clock pins alone, no
-  lead at each macro input against its own registers, and neither the CLK
-  arrival nor the GCLK slew of each gate.
-* The cause of the large changes at the scan ports in the Liberty views
-  was not traced.
+* The clock report gives neither the CLK arrival nor the GCLK slew of each
+  gate. Its register-only skew and each macro's lead on its own drivers
+  were added in run 28 and are given in sections 12.2 and 12.3.
 * Mutant 21, the enable of the delay-line gate stuck at 1, is set aside by
   rule in run 24, without a proof. The macro's chip enable does not depend
   on the gate, so such a fault changes the power and not the function.

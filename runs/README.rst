@@ -315,3 +315,14 @@ that decided something.
      - 40,229
      - 6,102
      - `26 Release 2.0 <26_release_2_0.rst>`_
+   * - 28
+     - 4ddf431
+     - clock report of 2.0 with register-only skew and each macro's lead on its drivers; the Liberty arcs of the scan ports traced to the chain order
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 40,229
+     - 6,102
+     - `28 Clock report and Liberty arcs of 2.0 <28_clock_and_liberty_2_0.rst>`_
