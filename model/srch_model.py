@@ -20,7 +20,8 @@ CORDIC_ANGLES = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0
 Entry = namedtuple("Entry", "energy hyp offset angle")
 Timing = namedtuple("Timing", "offset angle magnitude")
 SearchResult = namedtuple("SearchResult",
-                          "entries timing burst_timing offset_angles offset_magnitudes events saturation")
+                          "entries timing burst_timing offset_angles offset_magnitudes events saturation "
+                          "insertions")
 
 
 class ModelRangeError(Exception):
@@ -158,11 +159,26 @@ def cordic(sum_i, sum_q):
 # Correlator and energy
 # ----------------------------------------------------------------------
 
-def reference_signs(ref_words):
+def check_hypotheses(hypotheses):
+    # Groups of eight, and hypothesis numbers that fit the six bits of res_hyp
+    if hypotheses % 8 or not 8 <= hypotheses <= 64:
+        raise ValueError("%d hypotheses is not a multiple of 8 from 8 to 64" % hypotheses)
+    return hypotheses
+
+
+def hypothesis_shift(hyp, hypotheses=HYPOTHESES):
+    # Subcarriers of 15 kHz by which hypothesis hyp turns the reference
+    return hyp - hypotheses // 2
+
+
+def reference_signs(ref_words, hypotheses=HYPOTHESES):
+    check_hypotheses(hypotheses)
     if len(ref_words) != PERIOD:
         raise ValueError("reference needs %d words" % PERIOD)
+    if any(not 0 <= word < 1 << (2 * hypotheses) for word in ref_words):
+        raise ValueError("reference word wider than %d bits" % (2 * hypotheses))
     signs = []
-    for hyp in range(HYPOTHESES):
+    for hyp in range(hypotheses):
         sign_i = [-1 if (word >> (2 * hyp)) & 1 else 1 for word in ref_words]
         sign_q = [-1 if (word >> (2 * hyp + 1)) & 1 else 1 for word in ref_words]
         signs.append((sign_i, sign_q))
@@ -325,11 +341,17 @@ def check_config(increment, window, bursts, shift, samples, t0_list):
         raise ValueError("samples end before the last offset")
 
 
-def run_search(increment, window, bursts, shift, ref_words, samples, t0_list, flags=None):
-    # A CoreFlags given as flags is clocked once per hypothesis, in the order the energy unit delivers them
+def run_search(increment, window, bursts, shift, ref_words, samples, t0_list, flags=None,
+               hypotheses=HYPOTHESES, reloads=None):
+    # A CoreFlags given as flags is clocked once per hypothesis, in the order the energy unit delivers them.
+    # reloads maps a burst to the reference words loaded before it, which hold from that burst on.
     check_config(increment, window, bursts, shift, samples, t0_list)
+    reloads = reloads or {}
+    for burst in reloads:
+        if not 1 <= burst < bursts:
+            raise ValueError("reload before burst %d, which is not a later burst" % burst)
     events = Counter()
-    signs = reference_signs(ref_words)
+    signs = reference_signs(ref_words, hypotheses)
 
     derotated = [derotate_sample(sample, nco_phase(index, increment), events) for index, sample in enumerate(samples)]
     sums = moving_sums(derotated)
@@ -340,8 +362,11 @@ def run_search(increment, window, bursts, shift, ref_words, samples, t0_list, fl
     offset_angles = []
     offset_magnitudes = []
     saturation = []
+    insertions = []
 
     for burst, t0 in enumerate(t0_list):
+        if burst in reloads:
+            signs = reference_signs(reloads[burst], hypotheses)
         first = burst == 0
         last = burst == bursts - 1
         best = Timing(0, 0, 0)
@@ -382,7 +407,9 @@ def run_search(increment, window, bursts, shift, ref_words, samples, t0_list, fl
                 if last:
                     if offset == 0 and hyp == 0:
                         candidates.clear()
-                    events[candidates.insert(total, hyp, offset, angle)] += 1
+                    outcome = candidates.insert(total, hyp, offset, angle)
+                    events[outcome] += 1
+                    insertions.append((hyp, offset, outcome))
             burst_saturation.append((energy_mask, profile_mask))
 
         burst_timing.append(best)
@@ -394,9 +421,9 @@ def run_search(increment, window, bursts, shift, ref_words, samples, t0_list, fl
     if len(entries) != LIST_LENGTH:
         raise ModelRangeError("list holds %d entries at the end" % len(entries))
     return SearchResult(entries, burst_timing[-1], burst_timing, offset_angles, offset_magnitudes, events,
-                        saturation)
+                        saturation, insertions)
 
 
-def search(increment, window, bursts, shift, ref_words, samples, t0_list):
-    result = run_search(increment, window, bursts, shift, ref_words, samples, t0_list)
+def search(increment, window, bursts, shift, ref_words, samples, t0_list, hypotheses=HYPOTHESES):
+    result = run_search(increment, window, bursts, shift, ref_words, samples, t0_list, hypotheses=hypotheses)
     return result.entries, result.timing

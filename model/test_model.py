@@ -3,6 +3,7 @@
 # Self-checks of the searcher reference model
 # ----------------------------------------------------------------------
 
+import cmath
 import math
 import os
 import random
@@ -182,12 +183,13 @@ def test_flag_names():
     raise AssertionError("unknown flag accepted")
 
 
-def tone_search(shift, bursts, flags=None):
+def tone_search(shift, bursts, flags=None, hypotheses=model.HYPOTHESES, reloads=None):
     # Derotated (70, 0) and (0, 70) against an all-zero reference: every energy is 19600 << (16 - shift)
     window = 2
     t0_list = [5 + burst * (window + model.PERIOD - 1) for burst in range(bursts)]
     samples = [(1120, 0, 0, 1120)] * (t0_list[-1] + window + model.PERIOD - 1)
-    return model.run_search(0, window, bursts, shift, [0] * model.PERIOD, samples, t0_list, flags)
+    return model.run_search(0, window, bursts, shift, [0] * model.PERIOD, samples, t0_list, flags,
+                            hypotheses=hypotheses, reloads=reloads)
 
 
 def test_energy_saturation_sets_flag():
@@ -327,6 +329,121 @@ def test_config_checks():
         except ValueError:
             continue
         raise AssertionError("configuration W=%d t0=%s accepted" % (window, t0_list))
+
+
+# ----------------------------------------------------------------------
+# Forty hypotheses
+# ----------------------------------------------------------------------
+
+def test_hypothesis_counts():
+    assert model.check_hypotheses(40) == 40
+    for count in (36, 0, 72):
+        try:
+            model.check_hypotheses(count)
+        except ValueError:
+            continue
+        raise AssertionError("%d hypotheses accepted" % count)
+    assert model.hypothesis_shift(0) == -16
+    assert model.hypothesis_shift(31) == 15
+    assert model.hypothesis_shift(0, 40) == -20
+    assert model.hypothesis_shift(39, 40) == 19
+
+
+def test_reference_width_follows_hypotheses():
+    assert len(model.reference_signs([1 << 79] * model.PERIOD, 40)) == 40
+    for hypotheses, word in ((40, 1 << 80), (32, 1 << 64)):
+        try:
+            model.reference_signs([word] * model.PERIOD, hypotheses)
+        except ValueError:
+            continue
+        raise AssertionError("word 0x%x accepted at %d hypotheses" % (word, hypotheses))
+
+
+def tone_reference(hypotheses):
+    # Every chip at 45 degrees, so hypothesis h is a bare turn of h - H/2 subcarriers
+    words = []
+    for k in range(model.PERIOD):
+        word = 0
+        for hyp in range(hypotheses):
+            phase = (32 + model.hypothesis_shift(hyp, hypotheses) * k) % 256
+            if 64 < phase < 192:
+                word |= 1 << (2 * hyp)
+            if phase > 128:
+                word |= 1 << (2 * hyp + 1)
+        words.append(word)
+    return words
+
+
+def tone_entries(subcarriers, hypotheses):
+    samples = []
+    for n in range(5 + model.PERIOD):
+        value = 1000 * cmath.exp(2j * math.pi * (32 + subcarriers * n) / 256)
+        sample_i = int(round(value.real))
+        sample_q = int(round(value.imag))
+        samples.append((sample_i, sample_q, sample_i, sample_q))
+    entries, _ = model.search(0, 1, 1, 16, tone_reference(hypotheses), samples, [5], hypotheses)
+    return entries
+
+
+def test_tone_wins_at_its_hypothesis():
+    for subcarriers, hypotheses, winner in ((19, 40, 39), (-20, 40, 0), (0, 40, 20), (15, 32, 31), (-16, 32, 0)):
+        entries = tone_entries(subcarriers, hypotheses)
+        assert entries[0].hyp == winner, (subcarriers, hypotheses, entries[0])
+        assert entries[0].energy > 5 * entries[1].energy, (subcarriers, hypotheses, entries[:2])
+
+
+def test_correlator_at_40():
+    generator = random.Random(13)
+    window = random_derotated(generator, model.PERIOD)
+    ref_words = [generator.getrandbits(80) for _ in range(model.PERIOD)]
+    lanes = model.correlate(window, model.reference_signs(ref_words, 40))
+    assert len(lanes) == 40
+    for hyp in (0, 31, 32, 39):
+        for antenna in (0, 1):
+            total = 0
+            for k in range(model.PERIOD):
+                sample = complex(window[k][2 * antenna], window[k][2 * antenna + 1])
+                sign_i = -1 if (ref_words[k] >> (2 * hyp)) & 1 else 1
+                sign_q = -1 if (ref_words[k] >> (2 * hyp + 1)) & 1 else 1
+                total += sample * complex(sign_i, -sign_q)
+            assert lanes[hyp][2 * antenna] == int(total.real)
+            assert lanes[hyp][2 * antenna + 1] == int(total.imag)
+
+
+def test_saturation_masks_at_40():
+    flags = model.CoreFlags()
+    result = tone_search(14, 1, flags, hypotheses=40)
+    assert result.saturation == [[((1 << 40) - 1, 0)] * 2]
+    assert flags.status() == SATURATED | ENERGY_SATURATED
+    result = tone_search(15, 2, hypotheses=40)
+    assert result.saturation[1] == [(0, (1 << 40) - 1)] * 2
+
+
+def test_reload_between_bursts():
+    # From word 128 on the reload turns every hypothesis but 39, whose burst-1 sums then cancel
+    turned = ((1 << 80) - 1) ^ (3 << 78)
+    reload = [0] * 128 + [turned] * 128
+    plain = tone_search(16, 2, hypotheses=40)
+    assert [(entry.energy, entry.hyp) for entry in plain.entries] == [(39200, hyp) for hyp in range(8)]
+    result = tone_search(16, 2, hypotheses=40, reloads={1: reload})
+    assert (result.entries[0].energy, result.entries[0].hyp) == (39200, 39)
+    assert [entry.energy for entry in result.entries[1:]] == [19600] * 7
+    try:
+        tone_search(16, 2, hypotheses=40, reloads={0: reload})
+    except ValueError:
+        return
+    raise AssertionError("reload before burst 0 accepted")
+
+
+def test_list_merges_hypothesis_39():
+    candidates = model.CandidateList()
+    for hyp in range(8):
+        candidates.insert(100 - hyp, hyp, 0, 0)
+    assert candidates.insert(150, 39, 1, 0) == "inserted_evict"
+    assert candidates.insert(120, 39, 2, 0) == "repeat_dropped"
+    assert candidates.insert(180, 39, 3, 0) == "repeat_replaced"
+    assert [(entry.hyp, entry.offset) for entry in candidates.entries[:2]] == [(39, 3), (0, 0)]
+    assert [entry.hyp for entry in candidates.entries].count(39) == 1
 
 
 def main():
