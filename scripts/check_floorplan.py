@@ -21,10 +21,6 @@ UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 MIN_GAP = 18.0
 
-# Core outline frozen at RTL freeze, and the die around it that the
-# parent reserves, both 2:1, in um
-FROZEN_CORE = (224.64, 112.32)
-DIE = (233.28, 116.64)
 ASPECT_TOLERANCE = 0.001
 HALO_X = 1.62
 HALO_Y = 1.08
@@ -37,16 +33,44 @@ PIN_SIDES = [
     (["clk", "rst_n", "scan_*"], "south"),
 ]
 
-ORIENTATIONS = {
-    "*u_delay_ram*": "FN",
-    "*u_window_ram0*": "N",
-    "*u_window_ram1*": "FN",
-    "*u_ref_ram*": "FN",
-    "*u_profile_ram0*": "FN",
-    "*u_profile_ram1*": "N",
-    "*u_profile_ram2*": "FN",
-    "*u_profile_ram3*": "N",
+# Targets of each level, chosen by the DEF's design name. The core
+# outline is frozen from a first synthesis at 53 %, and the die around it
+# is what the parent reserves, both 2:1, in um. The 2.0 outline dates
+# from the RTL freeze of 1.0, the derivative's from its own first
+# synthesis.
+TARGETS = {
+    "adwa_srch": {
+        "core": (224.64, 112.32),
+        "die": (233.28, 116.64),
+        "orientations": {
+            "*u_delay_ram*": "FN",
+            "*u_window_ram0*": "N",
+            "*u_window_ram1*": "FN",
+            "*u_ref_ram*": "FN",
+            "*u_profile_ram0*": "FN",
+            "*u_profile_ram1*": "N",
+            "*u_profile_ram2*": "FN",
+            "*u_profile_ram3*": "N",
+        },
+    },
+    "adwa_srch_h40": {
+        "core": (250.56, 125.28),
+        "die": (259.20, 129.60),
+        "orientations": {
+            "*u_delay_ram*": "FN",
+            "*u_window_ram0*": "N",
+            "*u_window_ram1*": "FN",
+            "*u_ref_ext_ram*": "N",
+            "*u_ref_ram*": "FN",
+            "*u_profile_ram0*": "N",
+            "*u_profile_ram1*": "FN",
+            "*u_profile_ram2*": "N",
+            "*u_profile_ram3*": "FN",
+            "*u_profile_ram4*": "N",
+        },
+    },
 }
+COUNT_WORDS = {8: "eight", 10: "ten"}
 
 
 # ----------------------------------------------------------------------
@@ -95,11 +119,14 @@ class Layout:
             lines = handle.readlines()
 
         self.units = 1000.0
+        self.design = None
         self.die = None
         self.rows = []
         for line in lines:
             words = line.split()
-            if words[:2] == ["UNITS", "DISTANCE"]:
+            if words[:1] == ["DESIGN"] and len(words) >= 2:
+                self.design = words[1]
+            elif words[:2] == ["UNITS", "DISTANCE"]:
                 self.units = float(words[3])
             elif words[:1] == ["DIEAREA"]:
                 numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
@@ -199,7 +226,7 @@ def macro_boxes(layout, sizes):
     return boxes
 
 
-def check_utilization(report, layout, core, netlist, sizes):
+def check_utilization(report, layout, core, netlist, sizes, target):
     if not netlist or not os.path.exists(netlist):
         report.result("utilization", False, f"netlist {netlist} not found, so the check cannot run")
         return
@@ -209,8 +236,9 @@ def check_utilization(report, layout, core, netlist, sizes):
     report.result("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"{start:.1f} % of a {width:.2f} x {height:.2f} um core from the netlist "
                   f"({cells:.0f} um2 cells with scan flops, {macros:.0f} um2 macros)")
-    report.result("outline", abs(width - FROZEN_CORE[0]) < 0.001 and abs(height - FROZEN_CORE[1]) < 0.001,
-                  f"core {width:.2f} x {height:.2f} um, frozen at {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
+    frozen = target["core"]
+    report.result("outline", abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
+                  f"core {width:.2f} x {height:.2f} um, frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
 
     placed = 0.0
     for master, position in layout.components.values():
@@ -220,25 +248,28 @@ def check_utilization(report, layout, core, netlist, sizes):
           f"(cells and taps {placed:.0f} um2)")
 
 
-def check_die(report, layout, core):
+def check_die(report, layout, core, target):
     """The die and the core are both 2:1, and the die has the reserved size."""
+    reserved = target["die"]
     die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     report.result("aspect", abs(core_width / core_height - 2.0) <= ASPECT_TOLERANCE
                   and abs(die_width / die_height - 2.0) <= ASPECT_TOLERANCE,
                   f"core {core_width / core_height:.4f}:1, die {die_width / die_height:.4f}:1, both must be 2:1")
-    report.result("die", abs(die_width - DIE[0]) < 0.001 and abs(die_height - DIE[1]) < 0.001,
+    report.result("die", abs(die_width - reserved[0]) < 0.001 and abs(die_height - reserved[1]) < 0.001,
                   f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.1f} um2), "
-                  f"reserved {DIE[0]:.2f} x {DIE[1]:.2f} um")
+                  f"reserved {reserved[0]:.2f} x {reserved[1]:.2f} um")
 
 
 def gap_ok(gap):
     return abs(gap) < 0.001 or gap >= MIN_GAP - 0.001
 
 
-def check_macros(report, layout, core, boxes, sizes):
-    if len(boxes) != 8:
-        report.result("macros", False, f"{len(boxes)} macros placed, expected 8")
+def check_macros(report, layout, core, boxes, sizes, target):
+    orientations = target["orientations"]
+    expected = len(orientations)
+    if len(boxes) != expected:
+        report.result("macros", False, f"{len(boxes)} macros placed, expected {expected}")
         return
 
     problems = []
@@ -275,35 +306,62 @@ def check_macros(report, layout, core, boxes, sizes):
     report.result("keep_out", intruders == 0, f"{intruders} cells inside the macro keep-outs")
 
     wrong = []
-    for pattern, orient in ORIENTATIONS.items():
+    for pattern, orient in orientations.items():
         matched = [name for name in boxes if fnmatch.fnmatch(name, pattern)]
         if len(matched) != 1 or boxes[matched[0]][4] != orient:
             found = boxes[matched[0]][4] if len(matched) == 1 else f"{len(matched)} matches"
             wrong.append(f"{pattern} {found}, expected {orient}")
-    report.result("orientation", not wrong, "; ".join(wrong) or "all eight as planned")
+    report.result("orientation", not wrong,
+                  "; ".join(wrong) or f"all {COUNT_WORDS.get(expected, expected)} as planned")
 
     def box(pattern):
         return next(boxes[name] for name in boxes if fnmatch.fnmatch(name, pattern))
+
+    def back_to_back(west, east):
+        return abs(east[0] - west[2]) < 0.001
+
+    def across_channel(west, east):
+        return abs(east[0] - west[2] - MIN_GAP) < 0.01
 
     if wrong:
         return
     delay, window0, window1, reference = (box(p) for p in ("*u_delay_ram*", "*u_window_ram0*",
                                                            "*u_window_ram1*", "*u_ref_ram*"))
-    profile = [box(f"*u_profile_ram{index}*") for index in range(4)]
+    profile_count = sum(1 for pattern in orientations if pattern.startswith("*u_profile_ram"))
+    profile = [box(f"*u_profile_ram{index}*") for index in range(profile_count)]
     centre = (core[1] + core[3]) / 2.0
     rules = [
         ("delay line flush west", abs(delay[0] - core[0]) < 0.001),
         ("delay line at mid-height", abs((delay[1] + delay[3]) / 2.0 - centre) < 0.5),
         ("window banks back to back on the south edge",
-         abs(window0[1] - core[1]) < 0.001 and abs(window1[0] - window0[2]) < 0.001),
-        ("reference RAM flush north above the window banks",
-         abs(reference[3] - core[3]) < 0.05 and abs(reference[0] - window0[0]) < 0.001
-         and reference[1] - window0[3] >= MIN_GAP),
+         abs(window0[1] - core[1]) < 0.001 and back_to_back(window0, window1)),
+    ]
+    if profile_count == 4:
+        rules += [
+            ("reference RAM flush north above the window banks",
+             abs(reference[3] - core[3]) < 0.05 and abs(reference[0] - window0[0]) < 0.001
+             and reference[1] - window0[3] >= MIN_GAP),
+            ("profile pairs across 18 um channels",
+             across_channel(profile[0], profile[1]) and back_to_back(profile[1], profile[2])
+             and across_channel(profile[2], profile[3])),
+        ]
+    else:
+        # The derivative's second reference RAM stands west of the first,
+        # back to back with it like the window banks. PRF0 faces the
+        # energy unit, and the pairs after it face across a channel.
+        extension = box("*u_ref_ext_ram*")
+        rules += [
+            ("reference RAMs back to back, flush north above the window banks",
+             all(abs(ram[3] - core[3]) < 0.05 for ram in (extension, reference))
+             and abs(extension[0] - window0[0]) < 0.001 and back_to_back(extension, reference)
+             and extension[1] - window0[3] >= MIN_GAP),
+            ("profile pairs across 18 um channels",
+             back_to_back(profile[0], profile[1]) and across_channel(profile[1], profile[2])
+             and back_to_back(profile[2], profile[3]) and across_channel(profile[3], profile[4])),
+        ]
+    rules += [
         ("profile RAMs flush south", all(abs(ram[1] - core[1]) < 0.001 for ram in profile)),
-        ("profile pairs across 18 um channels",
-         abs(profile[1][0] - profile[0][2] - MIN_GAP) < 0.01 and abs(profile[2][0] - profile[1][2]) < 0.001
-         and abs(profile[3][0] - profile[2][2] - MIN_GAP) < 0.01),
-        ("profile RAMs flush east", abs(profile[3][2] - core[2]) < 0.001),
+        ("profile RAMs flush east", abs(profile[-1][2] - core[2]) < 0.001),
         ("data flow west to east", delay[2] < window0[0] and reference[2] < profile[0][0]),
     ]
     failed = [text for text, passed in rules if not passed]
@@ -477,12 +535,15 @@ def main():
     report = Report()
     if layout.die is None or not layout.rows:
         report.result("layout", False, "no die area or rows in the DEF")
+    elif layout.design not in TARGETS:
+        report.result("layout", False, f"no floorplan targets for design {layout.design}")
     else:
+        target = TARGETS[layout.design]
         core = layout.core(0.27)
         boxes = macro_boxes(layout, sizes)
-        check_die(report, layout, core)
-        check_utilization(report, layout, core, arguments.netlist, sizes)
-        check_macros(report, layout, core, boxes, sizes)
+        check_die(report, layout, core, target)
+        check_utilization(report, layout, core, arguments.netlist, sizes, target)
+        check_macros(report, layout, core, boxes, sizes, target)
         check_pins(report, layout)
         driving = driving_cells(layout)
         unused_spares = unused_spare_cells(layout, driving)

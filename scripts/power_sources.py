@@ -16,6 +16,7 @@ that runs under it, at five points spread over the pad's length.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -88,10 +89,10 @@ def feed_points(die, straps):
     return points
 
 
-def render(def_path, points):
+def render(def_path, points, output):
     lines = [
         "# ----------------------------------------------------------------------",
-        "# adwa_srch_power.toml",
+        f"# {os.path.basename(output)}",
         "# Supply feed points under the bump pads",
         "# ----------------------------------------------------------------------",
         "",
@@ -115,7 +116,7 @@ def main():
     args = parser.parse_args()
 
     die, straps = read_straps(args.def_file)
-    text = render(args.def_file, feed_points(die, straps))
+    text = render(args.def_file, feed_points(die, straps), args.output)
     if args.check:
         try:
             with open(args.output) as handle:
