@@ -671,6 +671,18 @@ earliest level arrives after the aim, as it did for every macro of 2.0,
 the gate hangs there and the lead is what that level gives. REF and REFX
 share their drivers, so one aim serves both gates.
 
+The first tree of the derivative showed that the tree's own levels again
+come too late for the far macros, and that the rule above left PRF0 only
+36 ps ahead of its drivers where the next level passed its aim by 3 ps.
+The gates are therefore given a clock root of their own, a BUFx16f
+(``sram_clock_root``) beside the tree's root buffer on the net of the clock
+port, which offers every gate one more, early tap. Each macro tries the
+three taps predicted best for it and takes the one nearest its aim, where
+a picosecond of lead beyond the aim counts twice a picosecond short of it,
+and the 150 ps bound stays a hard limit. The extra load on the port's net
+delays every register by about 7 ps. The leads in the next table were
+estimated before this change, for the tree's own levels.
+
 The bounds are those of the 2.0 plan, section 3.1. At FF the lead, the
 driving register's minimum clock to output (about 40 ps) and the path
 must cover 75 ps, which a register wired straight to an input meets with

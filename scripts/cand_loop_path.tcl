@@ -47,15 +47,16 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 # LOOP_NETLIST and LOOP_SPEF point the script at another netlist and
 # extraction of the same layout, such as the sign-off command's own.
-set netlist [expr {[info exists ::env(LOOP_NETLIST)] ? $::env(LOOP_NETLIST) : "$views/adwa_srch.v"}]
-set spef    [expr {[info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : "$views/adwa_srch_${corner}.spef"}]
+set top     [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "adwa_srch"}]
+set netlist [expr {[info exists ::env(LOOP_NETLIST)] ? $::env(LOOP_NETLIST) : "$views/$top.v"}]
+set spef    [expr {[info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : "$views/${top}_${corner}.spef"}]
 foreach file [list $netlist $spef] {
     if {![file readable $file]} {
         fail "cannot read $file"
     }
 }
 read_verilog $netlist
-link_design adwa_srch
+link_design $top
 read_spef $spef
 
 # ----------------------------------------------------------------------

@@ -12,8 +12,8 @@ import sys
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 VIEW_DIR = os.environ.get("VIEW_DIR") or os.path.join(PROJECT_DIR, "build", "views")
-TOP = "adwa_srch"
-DIE = (233.28, 116.64)
+TOP = os.environ.get("DESIGN_NAME", "adwa_srch")
+DIE = tuple(float(value) for value in os.environ.get("DIE_UM", "233.28 116.64").split())
 OUTLINE_LAYER = (235, 0)
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2

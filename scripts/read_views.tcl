@@ -41,7 +41,7 @@ if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} {
     set views [file normalize $::env(VIEW_DIR)]
 }
 set reports [file dirname $views]/reports
-set top adwa_srch
+set top [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "adwa_srch"}]
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 
 # Runs a read command and fails on an error or a warning in its output.

@@ -98,8 +98,10 @@ foreach vt {RVT LVT SLVT} {
 # The macros have a typical view only, used at both corners.
 lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x128.lib
 
-set netlist $views/adwa_srch.v
-set spef    $views/adwa_srch_${corner}.spef
+# DESIGN_NAME names a derivative's top; the constraints are shared
+set top [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "adwa_srch"}]
+set netlist $views/$top.v
+set spef    $views/${top}_${corner}.spef
 set sdc     $root/constraints/adwa_srch_${mode}.sdc
 if {$mode eq "func" && [info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
     set sdc [file normalize $::env(SDC_FILE)]
@@ -108,7 +110,7 @@ if {$mode eq "func" && [info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} 
 # The shift constraints hold scan_en at the port, which leaves the registers behind the clock gates
 # unclocked in OpenSTA. Shift is read from its view, which holds scan_en on the loads instead.
 if {$mode eq "shift"} {
-    set sdc $views/adwa_srch_shift.sdc
+    set sdc $views/${top}_shift.sdc
 }
 
 foreach file [concat $libraries [list $netlist $spef $sdc]] {
@@ -136,7 +138,7 @@ foreach library $libraries {
     read_step "read_liberty [file tail $library]" [list read_liberty $library]
 }
 read_step "read_verilog $netlist" [list read_verilog $netlist]
-read_step "link_design adwa_srch" [list link_design adwa_srch]
+read_step "link_design $top" [list link_design $top]
 if {![llength [get_cells -quiet *]]} {
     fail "the netlist $netlist links to no instance"
 }

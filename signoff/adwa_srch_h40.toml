@@ -15,3 +15,13 @@ patience = 2
 [power]
 from_ns = "search_from_ns"
 to_ns   = "search_to_ns"
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Die of 259.20 x 129.60 um, 2:1, around the core that 53 % starting
+# utilization gave at the first synthesis, frozen at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 33593
