@@ -10,9 +10,13 @@ MUTANT_PROOFS := 11 27
 
 # The proofs run on the RTL of one release: the frozen 1.0 sources by
 # default, with MUTANT_RTL=eco12 the patched copy of release 1.2, which
-# eco12-src makes from the 1.1 and 1.2 patches, or with MUTANT_RTL=r20 that
-# of release 2.0, which r20-src makes. Each release has a folder of its own.
+# eco12-src makes from the 1.1 and 1.2 patches, with MUTANT_RTL=r20 that
+# of release 2.0, which r20-src makes, or with MUTANT_RTL=h40 that of the
+# 40-hypothesis derivative, which h40-src makes. Each has a folder of its
+# own.
 MUTANT_RTL ?= frozen
+MUTANT_TOP   := $(TOP)
+MUTANT_FILES := $(RTL_FILES)
 
 ifeq ($(MUTANT_RTL),frozen)
 MUTANT_DIR     = $(realpath $(BUILD))/mutants
@@ -35,8 +39,18 @@ MUTANT_INPUTS := $(R20_SRC)/.patched
 ifeq ($(and $(R20_SRC),$(R20_RTL_FILES)),)
 $(error MUTANT_RTL=r20 needs R20_SRC and R20_RTL_FILES from the Makefile)
 endif
+else ifeq ($(MUTANT_RTL),h40)
+MUTANT_DIR     = $(realpath $(BUILD))/mutants_h40
+MUTANT_SRC    := $(H40_SRC)/rtl
+MUTANT_GOLDEN := $(H40_RTL_FILES)
+MUTANT_INPUTS := $(H40_SRC)/.patched
+MUTANT_TOP    := $(H40_TOP)
+MUTANT_FILES  := $(patsubst $(H40_SRC)/%,%,$(H40_RTL_FILES))
+ifeq ($(and $(H40_SRC),$(H40_RTL_FILES),$(H40_TOP)),)
+$(error MUTANT_RTL=h40 needs H40_SRC, H40_RTL_FILES and H40_TOP from the Makefile)
+endif
 else
-$(error MUTANT_RTL is frozen, eco12 or r20, not $(MUTANT_RTL))
+$(error MUTANT_RTL is frozen, eco12, r20 or h40, not $(MUTANT_RTL))
 endif
 
 # Units that neither mutant reaches are black boxes on both sides. The
@@ -67,7 +81,7 @@ MUTANT_DONT_USE   := '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFFHQx4*' 'DFFL
 # checker's exit code in eq.rc. The reference is the RTL as written by the
 # synthesis tool, and the mutant is synthesized, which its own self-check
 # ties to the patched RTL. The copy keeps the names of rtl/, so the
-# mutant is synthesized from RTL_FILES inside its folder.
+# mutant is synthesized from MUTANT_FILES inside its folder.
 #
 # The hints name the registers that the mutant changes. Every other
 # register of the netlist is mapped to the RTL register of its name, as
@@ -78,16 +92,16 @@ rm -rf $(MUTANT_DIR)/$(1)
 mkdir -p $(MUTANT_DIR)/$(1)/in
 cp -r $(MUTANT_SRC) $(MUTANT_DIR)/$(1)/rtl
 patch -p1 -s -d $(MUTANT_DIR)/$(1) < $(2)
-$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) $(addprefix --lib ,$(EQ_LIBS)) \
+$(SYNTH_TOOL) ref --top $(MUTANT_TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) $(addprefix --lib ,$(EQ_LIBS)) \
   -o $(MUTANT_DIR)/$(1)/in/golden.v $(MUTANT_GOLDEN) > $(MUTANT_DIR)/$(1)/ref.log 2>&1 \
   || { tail -n 20 $(MUTANT_DIR)/$(1)/ref.log; exit 1; }
-cd $(MUTANT_DIR)/$(1) && $(SYNTH_TOOL) --top $(TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) \
+cd $(MUTANT_DIR)/$(1) && $(SYNTH_TOOL) --top $(MUTANT_TOP) $(addprefix --blackbox ,$(MUTANT_BOXES)) \
   $(addprefix --lib ,$(MUTANT_SYNTH_LIBS)) $(addprefix --dont-use ,$(MUTANT_DONT_USE)) \
-  --registers keep --same-polarity --threads $(THREADS) --stages in/stages -o in/mutant.v $(RTL_FILES) \
+  --registers keep --same-polarity --threads $(THREADS) --stages in/stages -o in/mutant.v $(MUTANT_FILES) \
   > synth.log 2>&1 || { tail -n 20 synth.log; exit 1; }
 grep -h 'PROOF-001.*proved' $(MUTANT_DIR)/$(1)/synth.log \
   || { echo "mutant $(1): the synthesis did not prove its netlist"; exit 1; }
-cp tools/mutants.yaml $(MUTANT_DIR)/$(1)/job.yaml
+sed "s/_top: 'adwa_srch'$$/_top: '$(MUTANT_TOP)'/" tools/mutants.yaml > $(MUTANT_DIR)/$(1)/job.yaml
 cd $(MUTANT_DIR)/$(1) && $(EQ_TOOL) resets --config job.yaml --design 2 > resets.txt 2>&1 \
   || { tail -n 20 resets.txt; exit 1; }
 awk 'FNR == NR { print; \
