@@ -93,7 +93,7 @@ include tools/mutants.mk
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: worst-paths picture views-read loop-path own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff
+.PHONY: worst-paths picture views-read loop-path own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff signoff-2.0
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -154,6 +154,7 @@ power-sources-check: $(PNR_DIR)/2_2_pdn.def
 model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --hypotheses 40 --check
 
 # Each of the project's own checks rejects its bad input (the DRC window
 # count a folder that holds no window of a sign-off run, or a window
@@ -194,6 +195,10 @@ script-cases:
 	python3 scripts/pin_table.py tests/checks/pins_1_2.def flow_2_0/pins.tcl --check
 	! python3 scripts/pin_table.py tests/checks/pins_moved.def flow_2_0/pins.tcl --check > $(BUILD)/pins_moved.out \
 	  && grep -q '^pin_table: FAIL, .* 1 pins changed, first res_valid$$' $(BUILD)/pins_moved.out
+	! python3 scripts/pin_table.py tests/checks/pins_1_2.def $(BUILD)/pins_small.tcl --die 200 129.60 > $(BUILD)/pins_small.out \
+	  && grep -q '^pin_table: FAIL, the die of 200.000 x 129.600 um is smaller' $(BUILD)/pins_small.out
+	! python3 scripts/pin_table.py tests/checks/pins_1_2.def $(BUILD)/pins_tracks.tcl --die 259.20 129.60 > $(BUILD)/pins_tracks.out \
+	  && grep -q '^pin_table: FAIL, .* has no X tracks on M5 for pin clk$$' $(BUILD)/pins_tracks.out
 	@echo "script cases: every bad input rejected"
 
 # ----------------------------------------------------------------------
@@ -271,7 +276,13 @@ loop-path: $(REPORT_VIEWS)
 # rebuild of release 1.2 that its frozen check starts from, then the
 # sign-off command on 2.0 and its power over the whole workload
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
-signoff: own-checks-r20
+signoff: signoff-2.0
+	$(MAKE) signoff-h40
+
+# Release 2.0 as it was signed off, with its final DEF held to its
+# checksum
+signoff-2.0: own-checks-r20
+	python3 scripts/def_checksum.py $(R20_PNR_DIR)/6_final.def --expect eco/release_2_0.sha256
 	signoff run $(R20_SIGNOFF) $(SIGNOFF_FLAGS)
 	signoff run $(R20_WORKLOAD) --only bench,power,placement,goals --out $(BUILD)/signoff/adwa_srch-2.0-workload
 
@@ -453,15 +464,20 @@ drc-windows: $(ECO12_PNR_DIR)/6_final.def
 # The own stand-in for a DRC of the whole die: the flow's deck, which
 # sign-off's drc runs too, over every window that no sign-off draw of the
 # same GDS read, grown by a 1 um margin. It fails on any rule with markers
-# there that no draw reported. DRC_STANDIN_GDS and DRC_RUNS name the GDS
-# and the drc folders of its draws, the 1.2 GDS and its draws by default.
+# there that no draw reported. The deck's rules that reach past the margin
+# run once over the whole die instead. DRC_STANDIN_GDS and DRC_RUNS name the
+# GDS and the drc folders of its draws, the 1.2 GDS and its draws by
+# default. The run takes DRC_STANDIN_THREADS free CPUs, or exactly the CPUs
+# of DRC_STANDIN_CPUS (such as 0-5) where that is set.
 DRC_STANDIN_GDS     ?= $(ECO12_VIEW_DIR)/$(TOP).gds
 DRC_STANDIN_DIR     ?= $(BUILD)/drc_standin
 DRC_STANDIN_THREADS ?= 4
 DRC_STANDIN_TIMEOUT ?= 3600
+DRC_STANDIN_CPUS    ?=
 DRC_PLANT           ?= 7 0
-DRC_STANDIN_ARGS     = --margin 1.0 --threads $(DRC_STANDIN_THREADS) --timeout $(DRC_STANDIN_TIMEOUT)
-.PHONY: drc-standin drc-standin-case
+DRC_STANDIN_ARGS     = --margin 1.0 --threads $(DRC_STANDIN_THREADS) --timeout $(DRC_STANDIN_TIMEOUT) \
+                       $(if $(DRC_STANDIN_CPUS),--cpus $(DRC_STANDIN_CPUS))
+.PHONY: drc-standin drc-standin-case drc-standin-latchup-case
 drc-standin: $(DRC_STANDIN_GDS)
 	mkdir -p $(DRC_STANDIN_DIR)
 	$(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR) $(DRC_STANDIN_ARGS) \
@@ -476,6 +492,18 @@ drc-standin-case: $(DRC_STANDIN_GDS)
 	  --plant $(DRC_PLANT) > $(DRC_STANDIN_DIR)_case/standin.log \
 	  && grep -q '^drc_standin: FAIL, M3.S.1 has 1 markers (windows $(subst $(space),$(comma),$(DRC_PLANT)))' $(DRC_STANDIN_DIR)_case/standin.log
 	@grep '^drc_standin: FAIL' $(DRC_STANDIN_DIR)_case/standin.log
+
+# The whole-die run alone on a copy of the same GDS with every tap cell
+# removed must fail on the latch-up rule over unread windows. The deck's
+# rule asks for one contact in each merged group of devices, and the die's
+# logic is one group, so removing the taps of one region would not break it.
+drc-standin-latchup-case: $(DRC_STANDIN_GDS)
+	mkdir -p $(DRC_STANDIN_DIR)_latchup
+	! $(PYTHON_EXE) scripts/drc_standin.py $(DRC_STANDIN_GDS) $(DRC_RUNS) --out $(DRC_STANDIN_DIR)_latchup $(DRC_STANDIN_ARGS) \
+	  --plant-latchup --long-reach-only > $(DRC_STANDIN_DIR)_latchup/standin.log \
+	  && grep -q '^drc_standin: FAIL, ACTIVE.LUP.1 has [1-9][0-9]* markers over the whole die (.*), covering [1-9][0-9]* of the unread' \
+	  $(DRC_STANDIN_DIR)_latchup/standin.log
+	@grep '^drc_standin: FAIL' $(DRC_STANDIN_DIR)_latchup/standin.log
 
 # Release 1.0 as it was signed off, from its frozen sources
 signoff-1.0: own-checks
@@ -759,13 +787,24 @@ h40-bench: $(H40_BENCH_DIR)/V$(BENCH_TOP)
 # Derivative checks and sign-off
 # ----------------------------------------------------------------------
 
-.PHONY: own-checks-h40 hold-classes-h40 picture-h40 signoff-h40 h40-ci-flow h40-eq-place h40-early h40-floorplan-check
+.PHONY: own-checks-h40 hold-classes-h40 picture-h40 signoff-h40 h40-ci-flow h40-eq-place h40-early h40-floorplan-check \
+        h40-pin-table h40-power-sources-check
 
 H40_CHECKS_DIR := $(H40_DIR)/checks
 H40_REPORT_DIR := $(H40_DIR)/reports
-H40_REPORTS    := REPORT_VIEWS=h40-views REPORT_VIEW_DIR=$(H40_VIEW_DIR) REPORT_DIR=$(H40_REPORT_DIR)
+H40_REPORTS    := REPORT_VIEWS=h40-views REPORT_VIEW_DIR=$(H40_VIEW_DIR) REPORT_DIR=$(H40_REPORT_DIR) \
+                  DESIGN_NAME=$(H40_TOP) DIE_UM="259.20 129.60"
+H40_WORKLOAD   := signoff/adwa_srch_h40_workload.toml
 
 H40_FLOORPLAN_ARGS := --netlist $(H40_SYNTH_DIR)/$(H40_TOP).v --setup $(H40_FLOW)/setup.tcl --pdn $(H40_FLOW)/pdn.tcl
+
+# The derivative's pins are 2.0's, in 2.0's order on each edge, mapped
+# onto its die.
+H40_PIN_ARGS := --die 259.20 129.60 --source "the final DEF of release 2.0" \
+                --description "Signal pins of the derivative, mapped from release 2.0"
+
+h40-pin-table: $(R20_PNR_DIR)/6_final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS)
 
 hold-classes-h40: $(H40_PNR_DIR)/6_final.def scripts/hold_classes.py
 	@mkdir -p $(H40_REPORT_DIR)
@@ -775,11 +814,14 @@ hold-classes-h40: $(H40_PNR_DIR)/6_final.def scripts/hold_classes.py
 
 # The own checks of the derivative at its first pass: the final netlist
 # equal to the RTL, the SLVT share, the floorplan and chain checks, the
-# hold classes and the clock report.
+# pins against 2.0's, the hold classes, the clock report, and the
+# loop-path, view read-back and worst-path tables of its views.
 own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pass
 	python3 scripts/vt_share.py --limit 25 $(H40_PNR_DIR)/6_final.def
 	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
+	python3 scripts/pin_table.py $(H40_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS) --check
 	$(MAKE) hold-classes-h40
+	$(MAKE) loop-path views-read worst-paths $(H40_REPORTS)
 
 picture-h40: $(H40_PNR_DIR)/6_final.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< --out doc/images/layout_h40.png --width 1000 \
@@ -789,7 +831,8 @@ picture-h40: $(H40_PNR_DIR)/6_final.def scripts/layout_picture.py
 # The first full pass of the derivative, however dirty: sign-off in both
 # modes with every miss listed in signoff/pending
 signoff-h40: own-checks-h40
-	signoff run $(H40_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run $(H40_SIGNOFF) $(H40_SIGNOFF_FLAGS)
+	signoff run $(H40_WORKLOAD) --only bench,power,placement,goals --out $(BUILD)/signoff/adwa_srch_h40-workload
 
 # Synthesis through placement, with the netlist that the equivalence
 # proof reads
@@ -803,6 +846,18 @@ h40-early: $(H40_PNR_DIR)/3_place.def
 h40-floorplan-check: $(H40_PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $< $(H40_FLOORPLAN_ARGS)
 
+h40-power-sources-check: $(H40_PNR_DIR)/2_2_pdn.def
+	python3 scripts/power_sources.py $< signoff/adwa_srch_h40_power.toml --check
+
+# Mutants 11 and 27 and the bad mutant on the derivative's RTL, where
+# sign-off numbers the survivors 13 and 27
+.PHONY: mutant-proofs-h40 mutant-proof-cases-h40
+mutant-proofs-h40:
+	$(MAKE) mutant-proofs MUTANT_RTL=h40
+
+mutant-proof-cases-h40:
+	$(MAKE) mutant-proof-cases MUTANT_RTL=h40
+
 # ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
@@ -812,8 +867,12 @@ h40-floorplan-check: $(H40_PNR_DIR)/3_place.def
 # patched 1.1 and 1.2 copies, the 2.0 flow through placement, the
 # equivalence proof of its placed netlist, the proofs of the two
 # surviving mutants on the 2.0 RTL and their bad case, the early sign-off,
-# the floorplan check and the feed points of the 2.0 placement.
-# Make stops at the first failure.
+# the floorplan check and the feed points of the 2.0 placement; then the
+# derivative's bench, coverage and mutants under sign-off, its flow
+# through placement, the equivalence proof of its placed netlist, its
+# early sign-off, its floorplan check and feed points, and the proofs of
+# its two surviving mutants with their bad case. Make stops at the first
+# failure.
 check: tools-present
 	$(MAKE) model-check
 	$(MAKE) script-cases
@@ -831,7 +890,16 @@ check: tools-present
 	$(MAKE) r20-early
 	$(MAKE) r20-floorplan-check
 	$(MAKE) r20-power-sources-check
-	@echo "13 passed, 0 failed"
+	$(MAKE) h40-src
+	signoff run $(H40_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_h40
+	$(MAKE) h40-ci-flow
+	$(MAKE) h40-eq-place
+	$(MAKE) h40-early
+	$(MAKE) h40-floorplan-check
+	$(MAKE) h40-power-sources-check
+	$(MAKE) mutant-proof-cases-h40
+	$(MAKE) mutant-proofs-h40
+	@echo "21 passed, 0 failed"
 
 .PHONY: r20-ci-flow r20-eq-place r20-early r20-floorplan-check r20-power-sources-check
 
