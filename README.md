@@ -90,7 +90,7 @@ otherwise.
 | Die area, the block's outline for the parent | at most 27,210 um2, 2:1 | 27,209.8 um2, 233.28 x 116.64 um | | `signoff` goals, `scripts/check_floorplan.py` |
 | Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.10 % on VDD, 1.53 % (10.7 mV) on VSS | 1.32, 1.86 % | `signoff` ir |
 | Cell count | at most 85,000 synthesized | 37,641 synthesized, 40,229 placed (384 of them spares, all free) | 37,577, 44,569 | `signoff` size, placement |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations on each of the six window sets drawn (159 of 288 windows); the own stand-in on the other 129 found only the draws' rules but for the latch-up rule in window 9,5, whose long-reach run timed out (run 25); LVS pass | | `signoff` drc, lvs; `make drc-standin` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations on each of the seven window sets drawn (167 of 288 windows); the own stand-in found only the draws' stock rules on the other 121, and no marker over the whole die of the five rules that reach past its window margin, the latch-up rule among them (run 27); LVS pass | | `signoff` drc, lvs; `make drc-standin` |
 | Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, eight of 851 or 852 flops and one of 344, 7,153 flops, flushed | | `make scan-shift`, `scripts/check_floorplan.py` |
 | No unknown control output after reset | none | none, synthesized and final netlists | | `make reset-x-synth reset-x-final` |
 | Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; Liberty arcs at the ports compared with 1.2's in the integration notes | | `make views-read`, `scripts/compare_liberty.py` |
@@ -134,20 +134,19 @@ Closed:
 
 Open or limited, each written down where it belongs:
 - DRC of the whole die. The sign-off drc check reads 58 of the die's 288
-  windows a draw. The row `whole-die-drc` in `signoff/pending` keeps the
-  item open with a reason that starts with 'tool:'. The own stand-in,
-  `make drc-standin` (`scripts/drc_standin.py`), runs the flow's deck that
-  the check runs over every window that no sign-off draw of the same GDS
-  read, with a 1 um margin, and fails on any rule there that the draws did
-  not report. It passed on the 1.2 GDS with its 29 draws, in 6 minutes at
-  four CPUs, and fails on a copy of the 2.0 GDS with one M3 spacing error
-  drawn in an unread window. On the 2.0 GDS, with six draws that read 159
-  of the 288 windows, its first run ended FAIL with three long-reach runs
-  of the latch-up rule timed out, and its second run, with an hour a
-  deck run, cleared 9 of the 10 windows and timed out on window 9,5
-  (run 25), so it ended FAIL there and the item stays open.
-  It accepts any number of markers in the stock rules that the draws
-  report, as sign-off does.
+  windows a draw, and its seven draws of the 2.0 GDS read 167. The row
+  `whole-die-drc` in `signoff/pending` keeps the item open with a reason
+  that starts with 'tool:'. The own stand-in, `make drc-standin`
+  (`scripts/drc_standin.py`), runs the flow's deck that the check runs over
+  every window that no draw of the same GDS read, with a 1 um margin, and
+  runs the deck's five rules that reach past that margin, the latch-up rule
+  among them, once over the whole die. It fails on any rule there that the
+  draws did not report. On the 2.0 GDS it passed on the 121 unread windows
+  in 8 minutes at six CPUs, with no marker of those five rules anywhere on
+  the die (run 27). `make drc-standin-case` and `make
+  drc-standin-latchup-case` show it failing on a planted M3 spacing error
+  and on a copy with no tap cells. It accepts any number of markers in the
+  stock rules that the draws report, as sign-off does.
 - The sign-off command still counts mutants 12 and 27 as survivors and
   sets aside mutant 21, the delay-line gate's enable stuck at 1, by rule
   and without proof. No own proof covers mutant 21.
@@ -214,8 +213,9 @@ After drc draws of a GDS, each `signoff run CONFIG --only drc --seed N
 --out FOLDER`, `make drc-windows DRC_RUNS="FOLDER/drc ..."` counts the
 windows that they read together and lists those that none read, and `make
 drc-standin DRC_STANDIN_GDS=GDS DRC_RUNS="FOLDER/drc ..."` runs the flow's
-deck over those windows; `make drc-standin-case` shows it failing on a
-planted spacing error. `make picture-r20` draws the picture above.
+deck over those windows; `make drc-standin-case` and `make
+drc-standin-latchup-case` show it failing on a planted spacing error and
+on a copy without tap cells. `make picture-r20` draws the picture above.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the team's synthesis, place-and-route, simulation and equivalence
