@@ -315,6 +315,17 @@ that decided something.
      - 40,229
      - 6,102
      - `26 Release 2.0 <26_release_2_0.rst>`_
+   * - 27
+     - 81abf77
+     - DRC of the 2.0 GDS decided: a seventh draw, the stand-in on the 121 windows that no draw read, and the long-reach rules once over the whole die
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (draws)
+     - 40,229
+     - 6,102
+     - `27 Whole-die DRC of 2.0 decided <27_drc_whole_die_2_0_decided.rst>`_
    * - 28
      - 4ddf431
      - clock report of 2.0 with register-only skew and each macro's lead on its drivers; the Liberty arcs of the scan ports traced to the chain order
