@@ -84,6 +84,11 @@ set hold_margin  12
 
 remove_fillers
 global_route -start_incremental
+
+# Slew and load repair on the extracted layout. Sign-off's first pass found
+# the scan-enable tree 7 % over the 320 ps slew limit at SS behind an INVx1
+# that no earlier stage had judged on extracted wires.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 20

@@ -337,3 +337,14 @@ that decided something.
      - 40,229
      - 6,102
      - `28 Clock report and Liberty arcs of 2.0 <28_clock_and_liberty_2_0.rst>`_
+   * - 29
+     - 0ca6297
+     - first synthesis, floorplan, placement and clock tree of the derivative adwa_srch_h40: 44,871 cells, 259.20 x 129.60 um, placed setup +57.0 ps
+     - +57.0 (placed)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 45,822
+     - not run
+     - `29 First synthesis and placement of the derivative <29_h40_synthesis_and_placement.rst>`_
