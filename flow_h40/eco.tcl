@@ -86,9 +86,12 @@ remove_fillers
 global_route -start_incremental
 
 # Slew and load repair on the extracted layout. Sign-off's first pass found
-# the scan-enable tree 7 % over the 320 ps slew limit at SS behind an INVx1
-# that no earlier stage had judged on extracted wires.
+# the scan-enable tree 7 % over the 320 ps slew limit at SS behind an
+# INVx1. The func constraints hold scan_en at 0, which hides that tree from
+# repair, so the case is lifted while the repair runs.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 20
