@@ -548,8 +548,9 @@ fix in the plan. The covering checks are the derivative's planned bench
 runs and the reports of its first full layout pass. The bench runs are the
 twelve runs of 2.0 at 40 hypotheses, with a hypothesis above 31 that wins
 and merges on a repeat, the full 80-bit reference load including a load
-while a search runs, and the ID and hypothesis count. None of them has run
-yet, so every finding is open. The findings are listed in the next table.
+while a search runs, and the ID and hypothesis count. The status column
+gives the result of the covering check in runs 30 and 31, the first full
+pass and its sign-off. The findings are listed in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +583,7 @@ yet, so every finding is open. The findings are listed in the next table.
        class, and the plan's case no longer promises none.
      - the first full pass's clock report with per-macro leads,
        ``scripts/hold_classes.py`` (hold classes)
-     - open
+     - pass
    * - R28
      - Section 1 of the plan kept 2.0's clock budgets, which hold the mean
        register arrival within 20 ps of 1.2's 217.4 ps, while section 6.2
@@ -597,7 +598,7 @@ yet, so every finding is open. The findings are listed in the next table.
        clock budgets.
      - the first full pass's clock report (mean, latest arrival, register
        skew)
-     - open
+     - pass
    * - R29
      - After a BUSY answer the plan had firmware send COMMAND again. A
        driver that sends a frame every ``ring_clk`` cycle learns of the
@@ -615,7 +616,7 @@ yet, so every finding is open. The findings are listed in the next table.
        does not change.
      - r6_refload (the full 80-bit load with a retry after the next
        word's data frames, and a load while a search runs)
-     - open
+     - pass
    * - R30
      - The list's repeat compare grows from 5 to 6 bits inside the
        one-cycle loop, and the profile read select from 4:1 to 5:1 over
@@ -633,7 +634,7 @@ yet, so every finding is open. The findings are listed in the next table.
      - the loop-path report of the first full pass at SS and FF, the
        worst paths by class, the SLVT share (``scripts/vt_share.py``),
        list_sat (a hypothesis above 31 winning and merging on a repeat)
-     - open
+     - pass
    * - R31
      - In the ring-reset case of the plan, a reset after REF_DATA_LO and
        REF_DATA_HI of word 17 left words 1 to 16 with their loaded values.
@@ -646,7 +647,7 @@ yet, so every finding is open. The findings are listed in the next table.
        that the order is free. Where the bench checks the reference memory
        it waits for CMD_PENDING = 0 before the reset.
      - resets, ring_regs
-     - open
+     - pass
    * - R32
      - The plan gave about 8,130 register clock pins on ``clk``, 2.0's
        6,813 with every added register. 32 of the added registers are on
@@ -656,7 +657,21 @@ yet, so every finding is open. The findings are listed in the next table.
      - low
      - The plan gives 8,098 and 382. The tree estimate does not change.
      - the first full pass's clock report (sink counts)
-     - open
+     - pass
+
+The covering checks gave these results. R27: the gates hang on an SRAM
+clock root of their own beside the tree's root (the plan's section 6.3),
+the macros lead their earliest drivers by 64.0 to 90.3 ps at SS and the
+SRAM inputs carry 125 hold cells (DLY 50, REF 54, REFX 15, WIN0 6),
+against 401 in 2.0. R28: the register mean is 253.2 ps, the latest
+arrival 297.5 ps against the specification's 350 ps, and the skew among
+the register clock pins 33.4 ps. R29 and R31: r6_refload, resets and
+ring_regs pass at 40 hypotheses in the sign-off bench. R30: the list loop
+has +152.4 ps of setup and +92.1 ps of hold at SS and +36.8 ps of hold at
+FF, the profile class +132.4 ps of setup at SS, list_sat passes and the
+SLVT share is 7.71 %. R32: the clock report counts 8,091 register clock
+pins on ``clk`` and 382 on ``ring_clk``, seven fewer on ``clk`` than the
+plan, since synthesis gave 8,473 registers where the plan estimated 8,480.
 
 The other cases worked through the plan held. The feed registers reach
 the farthest of the five group copies over about 114 um (``feed_sample``,

@@ -348,3 +348,25 @@ that decided something.
      - 45,822
      - not run
      - `29 First synthesis and placement of the derivative <29_h40_synthesis_and_placement.rst>`_
+   * - 30
+     - 0ca6297
+     - first full pass of the derivative: routing, ECO, views, own checks and sign-off in both modes, SIGNOFF FAIL on the slew of the scan-enable tree
+     - +35.4
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 47,708
+     - 7,229
+     - `30 First full pass of the derivative <30_h40_first_full_pass.rst>`_
+   * - 31
+     - 6499a9c
+     - derivative from the ECO on, with slew repaired on the extracted layout: SIGNOFF PASS, 28 checks
+     - +35.4
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 47,709
+     - 7,229
+     - `31 Sign-off of the derivative, first pass <31_h40_signoff.rst>`_

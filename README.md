@@ -15,7 +15,9 @@ profile sum saturated at 16 bits, and from release 1.2 on, STATUS bit 7
 and pins, with each SRAM macro's clock gated while the macro is idle and
 the hold buffers cut at their causes, as a drop-in replacement for 1.2.
 The block is one flat ASAP7 level, `adwa_srch`, at 983.04 MHz, with eight
-SRAM macros and full scan.
+SRAM macros and full scan. A derivative at 40 hypotheses per pass,
+`adwa_srch_h40`, is built beside it and described in its own section
+below.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -28,6 +30,39 @@ and the candidate list sit next to the result pins on the east. The clock
 enters at the centre of the south edge. The eight SRAM clock gates and
 their feed buffers are red, the lag buffer of the correlator's lane gate
 is blue and the 24 spare-cell clusters are magenta.
+
+## Derivative at 40 hypotheses, `adwa_srch_h40`
+
+`adwa_srch_h40` is a derivative of release 2.0 at the top of the
+requirements' range of hypotheses per pass: 40 hypotheses, shifts of -20
+to +19 subcarriers at 15 kHz, for a product with a wider Doppler and
+oscillator span. It is a level of its own with top module
+`adwa_srch_h40`, 80 correlator lanes in five groups, ten SRAM macros (the
+reference word of 80 bits in a 256x64 and a 256x32, the profile in five
+256x128 interleaved by hypothesis mod 5), a 259.20 x 129.60 um die and
+2.0's ports and pin order. Firmware reads ID 0xAD5A2803 and the
+hypothesis count from register 0x0B, and loads bits 79:64 of each
+reference word through REF_DATA_EXT (0x0A). The Adwa-SRCH 40-hypothesis
+derivative plan (`doc/derivative_h40.rst`) derives it, and the
+specification and the interface give its differences in their own
+sections. Its RTL and bench are patches over those of 2.0 in `h40/`, and
+its layout scripts are in `flow_h40/`.
+
+![Routed layout of the derivative](doc/images/layout_h40.png)
+
+The layout above is the derivative's first full pass (run 31, drawn with
+`make picture-h40`). Samples enter on the west through DLY, the window and
+reference macros (WIN0, WIN1, REF and REF_EXT_RAM) feed the lanes in the
+middle, and the five profile macros and the candidate list sit by the
+result pins on the east. The SRAM clock gates are red and the 24
+spare-cell clusters magenta.
+
+The derivative has been taken through its first full pass, not closed.
+Its RTL freeze is declared at the commit that records run 31, with the
+die of 259.20 x 129.60 um (33,592.3 um2, core 250.56 x 125.28 um at
+52.2 % starting utilization) held by a goal on `die_area_um2` in
+`signoff/adwa_srch_h40.toml` and by the floorplan check. Closure and a
+release of the derivative follow in later work.
 
 ## Releases
 
@@ -96,7 +131,38 @@ otherwise.
 | Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; Liberty arcs at the ports compared with 1.2's in the integration notes | | `make views-read`, `scripts/compare_liberty.py` |
 | Spare cells | at least 1.1's 384, near the control logic and over the die | 384 in 24 clusters, tied off | 364 free | integration notes |
 
+### Derivative, first full pass
+
+The next table gives the figures of the derivative's first full pass
+beside those of 2.0 (run 24). They come from run 31, the sign-off of the
+derivative's layout in the work tree at commit 6499a9c (`make signoff-h40
+H40_SIGNOFF_FLAGS="--record -j 6"`, SIGNOFF PASS), its own checks and its
+whole-workload configuration on the same build, and from run 29 for
+synthesis and placement. Slack is in the func mode at SS unless the row
+says otherwise.
+
+| Figure | Limit | Derivative (run 31) | 2.0 (run 24) |
+|---|---|---|---|
+| Cells at the first synthesis | at most 100,000 | 44,871 (run 29), 44,861 counted by sign-off | 37,641 |
+| Placed cells, cell area | | 47,709, 7,228.8 um2 | 40,229, 6,102 um2 |
+| Die, 2:1, at 53 % starting utilization | frozen | 259.20 x 129.60 um (33,592.3 um2), 52.2 % | 233.28 x 116.64 um |
+| Setup slack | >= 0 | +35.4 ps (CORDIC) | +27.7 ps |
+| Hold slack at FF, both modes | >= +10 ps | +14.7 ps | +14.4 ps |
+| Hold buffers by class | | 1,137: correlator 556, scan hops 178, sample input 146, SRAM inputs 125 | 1,039: SRAM inputs 401, scan hops 210, correlator 195, sample input 149 |
+| SLVT share | at most 25 % | 7.71 % | 10.23 % |
+| Clock insertion at SS: register mean, latest sink, register-only skew | latest at most 350 ps | 253.2, 297.5, 33.4 ps | 224.1, 262.0, 29.0 ps |
+| SRAM clock lead on own drivers (mean, earliest) | | 66.1 to 93.8 ps, 64.0 to 90.3 ps | 45.8 to 76.9 ps, 42.0 to 73.3 ps |
+| Candidate-list loop | slack >= 0 | +152.4 ps setup, +92.1 ps hold at SS; +36.8 ps hold at FF | +157.2, +105.2, +42.3 ps |
+| Static IR drop, 5 mW per macro, search window | at most 3 % | 1.20 % VDD, 1.50 % VSS | 1.10 %, 1.53 % |
+| Power at TT, search window | | 80.83 mW, of which 60.11 mW macros | 64.16 mW, 47.04 mW |
+| Power at TT, whole workload | | 56.09 mW, of which 51.80 mW macros | 45.37 mW, 41.39 mW |
+| Throughput, cycles between offset results | at most 256 | 256 | 256 |
+| DRC, LVS | | 0 violations on the one draw (68 of 338 windows), LVS pass | see above |
+| Coverage, mutants | | 99.21 % lines, 99.08 % branches; 28 of 30, 20 of 20 control | 99.18 %, 99.07 %; 28 of 30 |
+
 ## Status
+
+### Release 2.0
 
 RTL freeze was declared at commit cf782a1, with the core outline frozen at
 224.64 x 112.32 um. Releases 1.0 (runs 09 and 11), 1.1 (runs 12 and 16)
@@ -172,6 +238,56 @@ Open or limited, each written down where it belongs:
   delay cells. A parent that reuses 1.2's timing for them must read the
   2.0 views (integration notes).
 
+### Derivative `adwa_srch_h40`
+
+Closed:
+- every check of the sign-off command on the derivative's first pass
+  (run 31, SIGNOFF PASS, 28 checks) under the locked limits of
+  `adwa_srch_h40` and the outline goal, in both modes
+- the review of the derivative's plan: R27 to R32 in
+  `doc/design_review.rst`, each covered by runs 30 and 31
+- the derivative's bench under sign-off (commit 2bc5d15 and later): the
+  twelve runs of 2.0 at 40 hypotheses, with a hypothesis above 31 that
+  wins and merges on a repeat, a tie between hypotheses 31 and 32, a full
+  reload of 80-bit references refused during a burst and taken between
+  bursts, the ID and the hypothesis count; coverage 99.21 % of lines and
+  99.08 % of branches, mutants 28 of 30 and 20 of 20 control, with the
+  survivors 13 and 27 proved equivalent from reset by `make
+  mutant-proofs-h40` (runs 30 and 31)
+- the first full pass (runs 29 to 31): synthesis, floorplan, placement,
+  clock tree with the SRAM clock root, routing, ECO, finishing, views and
+  the own checks (equivalence of the final netlist, floorplan, pins,
+  SLVT share, hold classes, clock report, loop path, view read-back and
+  worst paths)
+- RTL freeze, with the outline held by the goal on `die_area_um2` and by
+  the floorplan check
+
+Open or limited:
+- The derivative is not released, and sign-off was not run with the
+  release bars. Its first sign-off (run 30) failed on the slew of the
+  scan-enable tree, which the ECO stage now repairs (run 31).
+- DRC of the derivative's whole die. Its one sign-off draw read 68 of the
+  die's 338 windows, and the own stand-in was not run on its GDS. The row
+  `whole-die-drc` in `signoff/pending` covers it too.
+- The correlator carries 556 hold buffers against 2.0's 195, 439 of them
+  on snapshot inputs, most put in by the route stage's repair with 15 ps
+  of margin on global-route estimates, where sign-off's extraction leaves
+  those paths at least 17.1 ps of hold without them (traced in run 30's
+  record; the repair itself was not replayed).
+- The rtl check rests 64 of 26,501 compare points on random cycles, all
+  multiplier outputs of the energy unit, as in 2.0.
+- Sign-off counts mutants 13 and 27 as survivors, and sets aside mutants
+  20 and 100 (the SRAM gates' scan-enable term) and 21 (the delay-line
+  gate's enable stuck at 1) by rule without an own proof.
+- The derivative's SRAM timing views are typical only, so its SRAM paths,
+  power and IR drop are estimates, as for 2.0.
+- The integration notes cover 2.0 only. The derivative's hand-off views
+  are written by `make h40-views` and read back by its own checks, but no
+  section describes them for a parent, and its Liberty arcs were not
+  compared with 2.0's.
+- The layout of the derivative was built once in the work tree and once
+  on a fresh clone (`make signoff`); no other thread count was tried.
+
 ## Building and checking
 
 The test command, which CI runs, is:
@@ -186,7 +302,13 @@ patched 1.1 and 1.2 copies under `--only design,bench`, the 2.0 flow
 through placement, the equivalence proof of the placed netlist against the
 2.0 RTL, the proofs of the two surviving mutants on the 2.0 RTL with their
 bad case, `signoff run --early` on the placed DEF, the floorplan check and
-the check of the supply feed points.
+the check of the supply feed points. It then does the same for the
+derivative: `signoff run signoff/adwa_srch_h40.toml --only
+lock,design,bench,coverage,mutants` on its sources, its flow through
+placement, the equivalence proof of its placed netlist, its early
+sign-off, its floorplan check, its feed points and the proofs of its two
+surviving mutants with their bad case. On a fresh clone of commit 93d013f
+with an empty HOME it ended "21 passed, 0 failed" in 16 min 52 s.
 
 `make signoff` rebuilds the 1.0 database from synthesis to GDS, runs the
 1.1 and 1.2 ECOs on it and holds each final DEF to its release's checksum,
@@ -200,7 +322,13 @@ routing, post-route ECO and finishing), writes the hand-off views of 2.0
 FF and the SDC of both modes) into `build/r20/views/`, runs the project's
 own checks on 2.0 (`make own-checks-r20`), the whole sign-off of
 `signoff/adwa_srch_2_0.toml` and the power goals of
-`signoff/adwa_srch_2_0_workload.toml` over the whole workload.
+`signoff/adwa_srch_2_0_workload.toml` over the whole workload, holding
+the 2.0 final DEF to its checksum (`eco/release_2_0.sha256`). `make
+signoff-2.0` does this part alone. `make signoff` then builds the
+derivative from synthesis to its views with the scripts of `flow_h40`,
+runs its own checks (`make own-checks-h40`), its sign-off
+(`signoff/adwa_srch_h40.toml`, flags in `H40_SIGNOFF_FLAGS`) and its
+whole-workload power (`signoff/adwa_srch_h40_workload.toml`).
 `SIGNOFF_FLAGS=--release` gives the release bars and `--record` writes the
 figures to `runs/signoff.csv`. `make signoff-1.0`, `make signoff-1.1` and
 `make signoff-1.2` sign off the earlier releases instead, and `make
