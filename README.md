@@ -57,12 +57,13 @@ middle, and the five profile macros and the candidate list sit by the
 result pins on the east. The SRAM clock gates are red and the 24
 spare-cell clusters magenta.
 
-The derivative has been taken through its first full pass, not closed.
-Its RTL freeze is declared at the commit that records run 31, with the
+The derivative's first full pass is signed off (run 31, SIGNOFF PASS),
+but it is not released and sign-off has not been run with the release
+bars. Its RTL freeze is declared at commit cc92878, which records run 31, with the
 die of 259.20 x 129.60 um (33,592.3 um2, core 250.56 x 125.28 um at
 52.2 % starting utilization) held by a goal on `die_area_um2` in
 `signoff/adwa_srch_h40.toml` and by the floorplan check. Closure and a
-release of the derivative follow in later work.
+release of the derivative are later work.
 
 ## Releases
 
