@@ -65,6 +65,8 @@ of 26,501 compare points on random cycles, all multiplier outputs of the
 energy unit. Mutants 13 and 27 survive and are proved equivalent from
 reset by ``make mutant-proofs-h40``.
 
-Not run: the own DRC stand-in on the derivative's GDS, so the derivative's
-whole-die DRC rests on one draw, and a second build to show that the
-layout repeats.
+A fresh clone of commit 6499a9c with an empty build folder, running
+``make signoff THREADS=4``, rebuilt the same synthesized netlist and the
+same final DEF of the derivative (checksum without date lines
+a0815e8c1e2fd230), after holding 1.0, 1.1, 1.2 and 2.0 to their
+checksums and signing off 2.0 again (SIGNOFF PASS, 29 checks).

@@ -34,7 +34,7 @@ def folder_windows(folder, die=DIE, grid=GRID, drawn=False):
     gds_files = sorted(glob.glob(os.path.join(folder, "window*.gds")), key=window_number)
     if not gds_files:
         raise WindowError(f"{folder} holds no window GDS")
-    cells = set()
+    placed = []
     for gds_file in gds_files:
         log_file = gds_file[:-len(".gds")] + ".log"
         if not drawn:
@@ -50,19 +50,34 @@ def folder_windows(folder, die=DIE, grid=GRID, drawn=False):
             raise WindowError(f"{gds_file} has no top cell")
 
         # A window keeps the die's boundary and the long wires that cross it
-        # whole, and clips the rest to the window and its halo. The largest
-        # box of a clipped layer is therefore that clip box.
-        box = None
+        # whole, and clips the rest to the window and its halo, so the
+        # largest box of a clipped layer is normally that clip box. A cell
+        # that crosses the halo can stay whole on its own layers, and on the
+        # derivative's die one such cell gave two windows the same largest
+        # box. Each clipped layer also votes for the grid cell of its box's
+        # centre, and the vote places a window whose largest box another
+        # window shares.
+        largest = None
+        votes = {}
         for layer in layout.layer_indexes():
             layer_box = top.dbbox_per_layer(layer)
             if layer_box.empty() or layer_box.width() > 1.5 * width or layer_box.height() > 1.5 * height:
                 continue
-            if box is None or layer_box.area() > box.area():
-                box = layer_box
-        if box is None:
+            if largest is None or layer_box.area() > largest.area():
+                largest = layer_box
+            cell = (int(layer_box.center().x // width), int(layer_box.center().y // height))
+            count, area = votes.get(cell, (0, 0.0))
+            votes[cell] = (count + 1, area + layer_box.area())
+        if largest is None:
             raise WindowError(f"{gds_file} gives no window")
-        column = int(box.center().x // width)
-        row = int(box.center().y // height)
+        placed.append(((int(largest.center().x // width), int(largest.center().y // height)),
+                       max(votes, key=votes.get), gds_file))
+    by_box = {}
+    for box_cell, _, _ in placed:
+        by_box[box_cell] = by_box.get(box_cell, 0) + 1
+    cells = set()
+    for box_cell, vote_cell, gds_file in placed:
+        column, row = box_cell if by_box[box_cell] == 1 else vote_cell
         if not (0 <= column < columns and 0 <= row < rows):
             raise WindowError(f"{gds_file} lies off the die")
         cells.add((column, row))

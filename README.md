@@ -286,8 +286,9 @@ Open or limited:
   are written by `make h40-views` and read back by its own checks, but no
   section describes them for a parent, and its Liberty arcs were not
   compared with 2.0's.
-- The layout of the derivative was built once in the work tree and once
-  on a fresh clone (`make signoff`); no other thread count was tried.
+- The derivative's final DEF was the same in the work tree and on a fresh
+  clone of commit 6499a9c (`make signoff`, run 31's record); no thread
+  count other than four was tried.
 
 ## Building and checking
 
