@@ -66,7 +66,12 @@ energy unit. Mutants 13 and 27 survive and are proved equivalent from
 reset by ``make mutant-proofs-h40``.
 
 A fresh clone of commit 6499a9c with an empty build folder, running
-``make signoff THREADS=4``, rebuilt the same synthesized netlist and the
-same final DEF of the derivative (checksum without date lines
-a0815e8c1e2fd230), after holding 1.0, 1.1, 1.2 and 2.0 to their
-checksums and signing off 2.0 again (SIGNOFF PASS, 29 checks).
+``make signoff THREADS=4 SIGNOFF_FLAGS="-j 4" H40_SIGNOFF_FLAGS="-j 4"``
+in 2 h 8 min, held 1.0, 1.1, 1.2 and 2.0 to their checksums, signed off
+2.0 again (SIGNOFF PASS, 29 checks) and rebuilt the same synthesized
+netlist and the same final DEF of the derivative (checksum without date
+lines a0815e8c1e2fd230). Its sign-off of the derivative passed 27 checks
+and ended SIGNOFF FAIL on ``record`` alone, because at that commit
+``runs/signoff.csv`` had no rows of ``adwa_srch_h40`` yet. They were
+committed with this record, and no fresh clone that holds them has been
+signed off since.

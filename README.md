@@ -286,9 +286,13 @@ Open or limited:
   are written by `make h40-views` and read back by its own checks, but no
   section describes them for a parent, and its Liberty arcs were not
   compared with 2.0's.
-- The derivative's final DEF was the same in the work tree and on a fresh
-  clone of commit 6499a9c (`make signoff`, run 31's record); no thread
-  count other than four was tried.
+- `make signoff` on a fresh clone of commit 6499a9c held 1.0 to 2.0 to
+  their checksums, signed off 2.0 (SIGNOFF PASS) and rebuilt the
+  derivative's final DEF exactly as in the work tree, but its sign-off of
+  the derivative ended FAIL on the `record` check alone, since
+  `runs/signoff.csv` held no rows of `adwa_srch_h40` at that commit (run
+  31's record). The rows are committed now, and no fresh clone has been
+  signed off since. No thread count other than four was tried.
 
 ## Building and checking
 
