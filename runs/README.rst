@@ -370,3 +370,14 @@ that decided something.
      - 47,709
      - 7,229
      - `31 Sign-off of the derivative, first pass <31_h40_signoff.rst>`_
+   * - 32
+     - 0969dd9
+     - whole-die DRC of the derivative: a second sign-off draw and the stand-in on the 229 windows that the two draws left, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (draws)
+     - 47,709
+     - 7,229
+     - `32 Whole-die DRC of the derivative <32_drc_whole_die_h40.rst>`_

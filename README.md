@@ -158,7 +158,7 @@ says otherwise.
 | Power at TT, search window | | 80.83 mW, of which 60.11 mW macros | 64.16 mW, 47.04 mW |
 | Power at TT, whole workload | | 56.09 mW, of which 51.80 mW macros | 45.37 mW, 41.39 mW |
 | Throughput, cycles between offset results | at most 256 | 256 | 256 |
-| DRC, LVS | | 0 violations on the one draw (68 of 338 windows), LVS pass | see above |
+| DRC, LVS | | 0 violations on each of two draws (109 of 338 windows); the own stand-in passed on the other 229 (run 32); LVS pass | see above |
 | Coverage, mutants | | 99.21 % lines, 99.08 % branches; 28 of 30, 20 of 20 control | 99.18 %, 99.07 %; 28 of 30 |
 
 ## Status
@@ -267,9 +267,12 @@ Open or limited:
 - The derivative is not released, and sign-off was not run with the
   release bars. Its first sign-off (run 30) failed on the slew of the
   scan-enable tree, which the ECO stage now repairs (run 31).
-- DRC of the derivative's whole die. Its one sign-off draw read 68 of the
-  die's 338 windows, and the own stand-in was not run on its GDS. The row
-  `whole-die-drc` in `signoff/pending` covers it too.
+- DRC of the derivative's whole die. Two sign-off draws of its GDS read
+  109 of the die's 338 windows with 0 violations, and the own stand-in
+  passed on the other 229 with only the draws' stock rules, and found no
+  marker of the five long-reach rules over the whole die (run 32). As for
+  2.0, the row `whole-die-drc` in `signoff/pending` keeps the item open,
+  since the sign-off command reads only part of the die a draw.
 - The correlator carries 556 hold buffers against 2.0's 195, 439 of them
   on snapshot inputs, most put in by the route stage's repair with 15 ps
   of margin on global-route estimates, where sign-off's extraction leaves
