@@ -316,8 +316,10 @@ derivative: `signoff run signoff/adwa_srch_h40.toml --only
 lock,design,bench,coverage,mutants` on its sources, its flow through
 placement, the equivalence proof of its placed netlist, its early
 sign-off, its floorplan check, its feed points and the proofs of its two
-surviving mutants with their bad case. On a fresh clone of commit 93d013f
-with an empty HOME it ended "21 passed, 0 failed" in 16 min 52 s.
+surviving mutants with their bad case. On fresh clones with an empty
+HOME it ended "21 passed, 0 failed" in 16 min 52 s at commit 93d013f and
+in 15 min 51 s at commit 0969dd9, after which only records and documents
+changed.
 
 `make signoff` rebuilds the 1.0 database from synthesis to GDS, runs the
 1.1 and 1.2 ECOs on it and holds each final DEF to its release's checksum,
