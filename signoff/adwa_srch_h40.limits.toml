@@ -81,3 +81,13 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_offset_cycles"
 max    = 256
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# die of 259.20 x 129.60 um, 2:1, around the core that 53 % starting
+# utilization gave at the first synthesis; frozen at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 33593

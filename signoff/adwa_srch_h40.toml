@@ -16,12 +16,5 @@ patience = 2
 from_ns = "search_from_ns"
 to_ns   = "search_to_ns"
 
-# ----------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------
-
-# Die of 259.20 x 129.60 um, 2:1, around the core that 53 % starting
-# utilization gave at the first synthesis, frozen at the RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 33593
+# The outline's goal (die area at most 33,593 um2, the 259.20 x 129.60 um
+# die of the RTL freeze) stands in the specification's limits.
