@@ -22,9 +22,16 @@ set started [clock seconds]
 # ----------------------------------------------------------------------
 
 # Sign-off's own SPEF files are read when ECO_SPEF_SLOW and
-# ECO_SPEF_FAST name them. Otherwise the routed metal is extracted here.
-# ASAP7 has one set of extraction rules, so both corners read the same
-# file in that case.
+# ECO_SPEF_FAST name them. Otherwise the routed metal is extracted here,
+# with the kit's via resistances in ohms a cut, which the technology LEF
+# lacks, and the rules' own corner, as the hand-off SPEF is. Without them
+# the extraction reads 10.6 % more capacitance than sign-off's. ASAP7 has
+# one set of extraction rules, so both corners read the same file.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 rules
+
 if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   set spef_slow $::env(ECO_SPEF_SLOW)
   set spef_fast $::env(ECO_SPEF_FAST)
@@ -76,9 +83,11 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------
 
-# The wires are extracted now, so the margins only cover the 10 ps of
-# hold that sign-off keeps for a parent's flat timing and the spread
-# between this extraction and sign-off's.
+# Hold is repaired here alone, on extracted wires. The margin is the
+# 10 ps of hold that sign-off keeps for a parent's flat timing, beyond the
+# 10 ps of clock uncertainty, and 2 ps for the wires that the ECO route
+# changes. Options of the router's own for this repair come in
+# hold_repair_options from the stage's wrapper.
 set setup_margin  5
 set hold_margin  12
 
@@ -94,7 +103,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 20
+if {![info exists hold_repair_options]} {
+  set hold_repair_options {}
+}
+repair_timing -hold  -hold_margin  $hold_margin {*}$hold_repair_options -max_buffer_percent 20
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 # Only new and resized cells move. Every other cell is locked while the

@@ -41,18 +41,14 @@ if {[catch {global_route -congestion_report_file $congestion_file -verbose} mess
 # Repair on global routes
 # ----------------------------------------------------------------------
 
-# As after the tree: 10 ps of hold for the parent, and 5 ps for the
-# step from global routes to extracted wires.
+# Hold is repaired once, in the ECO stage on extracted wires. Estimates
+# from global routes put hold buffers on paths that extraction clears.
 set setup_margin 10
-set hold_margin  15
 
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 20
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_file} message]} {
