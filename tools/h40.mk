@@ -81,9 +81,9 @@ $(eval $(call content_stamp,h40_5_route,$(H40_PNR_DIR)/4_cts.def $(H40_SETUP) $(
 $(H40_PNR_DIR)/5_3_fill.def: $(STAMPS)/h40_5_route.sha
 	$(call H40_RUN,5_route,$(H40_FLOW)/route.tcl,$(PNR_LATE_ALLOW))
 
-$(eval $(call content_stamp,h40_6_1_eco,$(H40_PNR_DIR)/5_3_fill.def $(H40_SETUP) $(H40_FLOW)/eco.tcl))
+$(eval $(call content_stamp,h40_6_1_eco,$(H40_PNR_DIR)/5_3_fill.def $(H40_SETUP) $(H40_FLOW)/eco.tcl tools/eco_options.tcl))
 $(H40_PNR_DIR)/6_1_eco.def: $(STAMPS)/h40_6_1_eco.sha
-	$(call H40_RUN,6_1_eco,$(H40_FLOW)/eco.tcl,$(PNR_LATE_ALLOW))
+	$(call H40_RUN,6_1_eco,tools/eco_options.tcl,$(PNR_LATE_ALLOW),ECO_SCRIPT=$(H40_FLOW)/eco.tcl)
 
 $(eval $(call content_stamp,h40_6_final,$(H40_PNR_DIR)/6_1_eco.def $(H40_SETUP) $(H40_FLOW)/finish.tcl))
 $(H40_PNR_DIR)/6_final.def: $(STAMPS)/h40_6_final.sha
