@@ -10,7 +10,7 @@ H40_SYNTH_DIR := $(H40_DIR)/synth
 H40_PNR_DIR   := $(H40_DIR)/pnr
 H40_VIEW_DIR  := $(H40_DIR)/views
 H40_BENCH_DIR := $(H40_DIR)/bench
-H40_FLOW      := flow_h40
+H40_FLOW      := $(H40_DIR)/flow
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -40,10 +40,27 @@ $(H40_BENCH_DIR)/V$(BENCH_TOP): $(STAMPS)/h40_bench.sha
 # Layout
 # ----------------------------------------------------------------------
 
-# Every stage of the derivative layout reads and writes build/h40/pnr with the
-# scripts of flow_h40, and stops where a constraint names nothing or a
-# setting is guessed.
-H40_RUN = BUILD_DIR=$(abspath $(H40_DIR)) THREADS=$(THREADS) $(4) \
+# The derivative's scripts run from one folder, which takes those that 40
+# hypotheses change from flow_h40 and every other from flow_2_0, so that a
+# stage sources its neighbours and the derivative's setup. A script in both
+# flow_h40 and the shared list is taken from flow_2_0.
+H40_SHARED_SCRIPTS := finish.tcl mode_sdc.tcl pdn.tcl place.tcl scan_order.tcl scan_stitch.tcl scan_swap.tcl stream_gds.py
+H40_OWN_SCRIPTS    := $(filter-out $(H40_SHARED_SCRIPTS),$(notdir $(wildcard flow_h40/*)))
+
+$(addprefix $(H40_FLOW)/,$(H40_SHARED_SCRIPTS)): $(H40_FLOW)/%: flow_2_0/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(H40_FLOW)/,$(H40_OWN_SCRIPTS)): $(H40_FLOW)/%: flow_h40/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every stage of the derivative layout reads and writes build/h40/pnr, and
+# stops where a constraint names nothing or a setting is guessed. The
+# scripts find the constraints through SDC_FILE and SDC_DIR, since their
+# folder is not in the project.
+H40_RUN = BUILD_DIR=$(abspath $(H40_DIR)) THREADS=$(THREADS) \
+  SDC_FILE=$(abspath $(SDC_FUNC)) SDC_DIR=$(abspath constraints) $(4) \
   $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit --no-guess $(addprefix --allow ,$(3)) \
   --run-record $(H40_PNR_DIR)/$(1).run.json -log $(H40_PNR_DIR)/$(1).log $(2) > /dev/null \
   || { tail -n 30 $(H40_PNR_DIR)/$(1).log; exit 1; }
@@ -73,7 +90,8 @@ $(H40_PNR_DIR)/3_place.v: $(H40_PNR_DIR)/3_place.def tools/write_netlist.tcl
 	LAYOUT_DB=$(H40_PNR_DIR)/3_place.odb LAYOUT_NETLIST=$@ \
 	  $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(H40_PNR_DIR)/3_place_netlist.log tools/write_netlist.tcl > /dev/null
 
-$(eval $(call content_stamp,h40_4_cts,$(H40_PNR_DIR)/3_place.def $(H40_SETUP) $(H40_FLOW)/cts.tcl $(H40_FLOW)/spare_cells.tcl))
+$(eval $(call content_stamp,h40_4_cts,$(H40_PNR_DIR)/3_place.def $(H40_SETUP) $(H40_FLOW)/cts.tcl $(H40_FLOW)/scan_order.tcl \
+  $(H40_FLOW)/spare_cells.tcl))
 $(H40_PNR_DIR)/4_cts.def: $(STAMPS)/h40_4_cts.sha
 	$(call H40_RUN,4_cts,$(H40_FLOW)/cts.tcl,$(PNR_LATE_ALLOW))
 
