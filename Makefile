@@ -803,7 +803,7 @@ H40_FLOORPLAN_ARGS := --netlist $(H40_SYNTH_DIR)/$(H40_TOP).v --setup $(H40_FLOW
 H40_PIN_ARGS := --die 259.20 129.60 --source "the final DEF of release 2.0" \
                 --description "Signal pins of the derivative, mapped from release 2.0"
 
-h40-pin-table: $(R20_PNR_DIR)/6_final.def scripts/pin_table.py
+h40-pin-table: $(R20_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl scripts/pin_table.py
 	python3 scripts/pin_table.py $< $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS)
 
 hold-classes-h40: $(H40_PNR_DIR)/6_final.def scripts/hold_classes.py
