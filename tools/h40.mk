@@ -43,9 +43,11 @@ $(H40_BENCH_DIR)/V$(BENCH_TOP): $(STAMPS)/h40_bench.sha
 # The derivative's scripts run from one folder, which takes those that 40
 # hypotheses change from flow_h40 and every other from flow_2_0, so that a
 # stage sources its neighbours and the derivative's setup. A script in both
-# flow_h40 and the shared list is taken from flow_2_0.
+# flow_h40 and the shared list stops the build.
 H40_SHARED_SCRIPTS := finish.tcl mode_sdc.tcl pdn.tcl place.tcl scan_order.tcl scan_stitch.tcl scan_swap.tcl stream_gds.py
-H40_OWN_SCRIPTS    := $(filter-out $(H40_SHARED_SCRIPTS),$(notdir $(wildcard flow_h40/*)))
+H40_OWN_SCRIPTS    := $(notdir $(wildcard flow_h40/*))
+$(if $(filter $(H40_SHARED_SCRIPTS),$(H40_OWN_SCRIPTS)),\
+  $(error flow_h40 holds $(filter $(H40_SHARED_SCRIPTS),$(H40_OWN_SCRIPTS)), which the derivative takes from flow_2_0))
 
 $(addprefix $(H40_FLOW)/,$(H40_SHARED_SCRIPTS)): $(H40_FLOW)/%: flow_2_0/%
 	@mkdir -p $(@D)
