@@ -828,9 +828,13 @@ picture-h40: $(H40_PNR_DIR)/6_final.def scripts/layout_picture.py
 	  --highlight '*.u_clock_gate.u_icg,*_u_macro_clkbuf:#ff0000:SRAM clock gates' \
 	  --highlight 'spare_c*:#ff00ff:spare cells'
 
-# The first full pass of the derivative, however dirty: sign-off in both
-# modes with every miss listed in signoff/pending
+# The derivative as released in 3.0, with its final DEF held to its
+# checksum, then sign-off in both modes and its power over the whole
+# workload. It takes the flags of make signoff unless H40_SIGNOFF_FLAGS
+# gives its own.
+H40_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-h40: own-checks-h40
+	python3 scripts/def_checksum.py $(H40_PNR_DIR)/6_final.def --expect eco/release_3_0.sha256
 	signoff run $(H40_SIGNOFF) $(H40_SIGNOFF_FLAGS)
 	signoff run $(H40_WORKLOAD) --only bench,power,placement,goals --out $(BUILD)/signoff/adwa_srch_h40-workload
 
