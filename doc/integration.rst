@@ -320,6 +320,48 @@ The views carry these caveats:
 * The ``shift`` SDC holds ``scan_en`` on its loads rather than on the port,
   as section 9 explains.
 
+The Liberty views that release 1.2 shipped were written before its
+hand-off SPEF existed, from the router's own SPEF, because the view rules
+at commit 04a2fd1 did not wait for the extraction (run 35). They
+therefore disagree with the SPEF view shipped beside them. The other views
+do not depend on the order of these rules. ``make eco12-views`` now writes
+both Liberty views after the hand-off SPEF, and run 35 found them equal
+byte for byte to views written that way at commit 04a2fd1. A parent of 1.2
+must read the two Liberty views again and time its paths to and from the
+block's ports with them before its own sign-off. Most arcs of the shipped
+views are pessimistic, but some are optimistic. They give the early
+clock-to-output delays up to 7.85 ps longer at SS and 3.54 ps longer at FF
+than the hand-off parasitics do, which overstates the parent's hold slack
+at its own registers. They also give input setup up to 3.27 ps and input
+hold up to 3.05 ps shorter at SS, and 1.41 and 1.38 ps shorter at FF. A
+parent that has already signed off with the shipped views keeps its result
+on each port path whose slack exceeds the move of its arc. The next table
+gives the range of the moves within each port group, as the rewritten
+views less the shipped ones, read at 40 ps of transition and 3 fF of load
+(run 35).
+
+============================= ====== =============== =============== =============== ===============
+Port group                    Corner Setup (ps)      Hold (ps)       Clock to        Clock to
+                                                                     output, late    output, early
+============================= ====== =============== =============== =============== ===============
+``rx_*``, ``tmr_win_start``   SS     -0.91 to +1.64  -1.38 to +1.04
+\                             FF     -0.61 to +0.46  -0.25 to +0.66
+``res_*``, ``done_irq``       SS     -2.08 to -1.93  +0.37 to +0.47  -7.42 to +1.10  -7.50 to +1.00
+\                             FF     -1.36 to -1.33  +0.45 to +0.57  -3.37 to +0.75  -3.54 to +0.73
+``ring_in_*``, ``ring_out_*`` SS     -13.94 to +1.46 -0.82 to +2.24  -5.83 to -0.33  -5.91 to -0.33
+\                             FF     -5.59 to +0.61  -0.46 to +0.87  -2.39 to -0.15  -2.45 to -0.09
+``scan_*``                    SS     -3.38 to +3.27  -2.93 to +3.05  -7.65 to -0.06  -7.85 to -0.14
+\                             FF     -1.48 to +1.41  -1.20 to +1.38  -2.91 to +0.96  -3.12 to +0.89
+``rst_n``                     SS     -3.95 to -3.59
+\                             FF     -1.55 to -1.51
+``ring_rst_n``                SS     +0.30
+\                             FF     +0.08
+============================= ====== =============== =============== =============== ===============
+
+The minimum period shrinks by 4.61 ps on ``clk`` and 9.53 ps on
+``ring_clk`` at SS, the clock tree paths move by less than 1 ps, and no pin
+capacitance moves by more than 0.35 fF.
+
 9 Shift constraints
 ===================
 
