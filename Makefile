@@ -812,10 +812,13 @@ hold-classes-h40: $(H40_PNR_DIR)/6_final.def scripts/hold_classes.py
 	  > $(H40_REPORT_DIR)/hold_classes.txt || { tail -n 1 $(H40_REPORT_DIR)/hold_classes.txt; exit 1; }
 	@tail -n 1 $(H40_REPORT_DIR)/hold_classes.txt
 
-# The own checks of the derivative at its first pass: the final netlist
-# equal to the RTL, the SLVT share, the floorplan and chain checks, the
-# pins against 2.0's, the hold classes, the clock report, and the
-# loop-path, view read-back and worst-path tables of its views.
+# The own checks of the derivative: the final netlist equal to the RTL,
+# the four-state reset and scan runs, the SLVT share, the floorplan and
+# chain checks, the pins and Liberty arcs against 2.0's, the hold
+# classes, the clock report, and the loop-path, view read-back and
+# worst-path tables of its views. The reset and scan benches instantiate
+# adwa_srch, whose ports the derivative shares, so they run on copies of
+# its netlists with the top module renamed.
 own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pass
 	python3 scripts/vt_share.py --limit 25 $(H40_PNR_DIR)/6_final.def
 	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
@@ -842,6 +845,12 @@ signoff-h40: own-checks-h40
 # proof reads
 h40-ci-flow: $(H40_PNR_DIR)/3_place.v
 
+	@mkdir -p $(H40_CHECKS_DIR)
+	sed 's/^module $(H40_TOP)\b/module $(TOP)/' $(H40_SYNTH_DIR)/$(H40_TOP).v > $(H40_CHECKS_DIR)/synth_as_$(TOP).v
+	sed 's/^module $(H40_TOP)\b/module $(TOP)/' $(H40_VIEW_DIR)/$(H40_TOP).v > $(H40_CHECKS_DIR)/final_as_$(TOP).v
+	$(MAKE) reset-x-synth SYNTH_NETLIST=$(H40_CHECKS_DIR)/synth_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
+	$(MAKE) reset-x-final FINAL_NETLIST=$(H40_CHECKS_DIR)/final_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(H40_CHECKS_DIR)/final_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
 h40-eq-place: $(BUILD)/h40_eq_place.pass
 
 h40-early: $(H40_PNR_DIR)/3_place.def

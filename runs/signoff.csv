@@ -65,16 +65,16 @@ adwa_srch_h40,bench_offset_cycles,256
 adwa_srch_h40,bench_search_cycles,4097
 adwa_srch_h40,bench_search_from_ns,93422.1
 adwa_srch_h40,bench_search_to_ns,97587.8
-adwa_srch_h40,cell_area_um2,7228.84
+adwa_srch_h40,cell_area_um2,7182.02
 adwa_srch_h40,core_area_um2,31390.2
 adwa_srch_h40,die_area_um2,33592.3
 adwa_srch_h40,excepted_endpoints,792
 adwa_srch_h40,exceptions,22
-adwa_srch_h40,hold_slack_ns,0.01465
+adwa_srch_h40,hold_slack_ns,0.011162
 adwa_srch_h40,max_delays_ns,1.017
 adwa_srch_h40,period_ns,1.017
-adwa_srch_h40,power_mw,80.8285
-adwa_srch_h40,setup_slack_ns,0.035445
+adwa_srch_h40,power_mw,80.8007
+adwa_srch_h40,setup_slack_ns,0.035071
 adwa_srch_h40,synth_cells,44861
 adwa_srch_h40,timed_endpoints,35988
-adwa_srch_h40,wire_length_um,269867
+adwa_srch_h40,wire_length_um,269600
