@@ -381,3 +381,36 @@ that decided something.
      - 47,709
      - 7,229
      - `32 Whole-die DRC of the derivative <32_drc_whole_die_h40.rst>`_
+   * - 33
+     - 033e7b3
+     - derivative from routing on, with hold repaired once in the ECO stage on extracted wires: hold buffers 1,137 to 325, SIGNOFF PASS, 29 checks
+     - +35.1
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 (draw)
+     - 46,897
+     - 7,182
+     - `33 Hold of the derivative repaired once <33_h40_hold_once.rst>`_
+   * - 34
+     - 033e7b3
+     - whole-die DRC of the derivative's release GDS: a second sign-off draw and the stand-in on the windows that the two draws left
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (draws)
+     - 46,897
+     - 7,182
+     - `34 Whole-die DRC of the derivative's release GDS <34_drc_whole_die_h40_release.rst>`_
+   * - 35
+     - 04a2fd1
+     - 1.2 rebuilt to its checksum, its Liberty views written as shipped (from the router's SPEF) and after the hand-off SPEF, and compared
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 44,569
+     - 6,470
+     - `35 Timing views of 1.2 built both ways <35_views_1_2_both_ways.rst>`_
