@@ -50,20 +50,22 @@ its layout scripts are in `flow_h40/`.
 
 ![Routed layout of the derivative](doc/images/layout_h40.png)
 
-The layout above is the derivative's first full pass (run 31, drawn with
-`make picture-h40`). Samples enter on the west through DLY, the window and
+The layout above is the derivative's layout of release 3.0 (run 33,
+drawn with `make picture-h40`). Samples enter on the west through DLY, the window and
 reference macros (WIN0, WIN1, REF and REF_EXT_RAM) feed the lanes in the
 middle, and the five profile macros and the candidate list sit by the
 result pins on the east. The SRAM clock gates are red and the 24
 spare-cell clusters magenta.
 
-The derivative's first full pass is signed off (run 31, SIGNOFF PASS),
-but it is not released and sign-off has not been run with the release
-bars. Its RTL freeze is declared at commit cc92878, which records run 31, with the
-die of 259.20 x 129.60 um (33,592.3 um2, core 250.56 x 125.28 um at
-52.2 % starting utilization) held by a goal on `die_area_um2` in
-`signoff/adwa_srch_h40.toml` and by the floorplan check. Closure and a
-release of the derivative are later work.
+Its RTL freeze is declared at commit cc92878, with the die of 259.20 x
+129.60 um (33,592.3 um2, core 250.56 x 125.28 um at 52.2 % starting
+utilization) held by the goal on `die_area_um2` in the specification's
+limits and by the floorplan check. Its hold is repaired once, in the ECO
+stage on extracted wires, which cut its hold buffers from the first
+pass's 1,137 to 325 (run 33). The layout is signed off (run 33, SIGNOFF
+PASS) and its final DEF is held to the checksum of release 3.0
+(`eco/release_3_0.sha256`). The integration notes describe its hand-off
+views for a parent.
 
 ## Releases
 
@@ -132,34 +134,37 @@ otherwise.
 | Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; Liberty arcs at the ports compared with 1.2's in the integration notes | | `make views-read`, `scripts/compare_liberty.py` |
 | Spare cells | at least 1.1's 384, near the control logic and over the die | 384 in 24 clusters, tied off | 364 free | integration notes |
 
-### Derivative, first full pass
+### Derivative `adwa_srch_h40`, release 3.0
 
-The next table gives the figures of the derivative's first full pass
-beside those of 2.0 (run 24). They come from run 31, the sign-off of the
-derivative's layout in the work tree at commit 6499a9c (`make signoff-h40
-H40_SIGNOFF_FLAGS="--record -j 6"`, SIGNOFF PASS), its own checks and its
-whole-workload configuration on the same build, and from run 29 for
-synthesis and placement. Slack is in the func mode at SS unless the row
-says otherwise.
+The next table gives every target of the derivative's specification
+beside its measured figure and the run that gave it, with 2.0's figure
+(run 24) beside it. Run 33 is the sign-off of the derivative's layout
+with hold repaired once, in the work tree at commit 033e7b3 (`make
+signoff-h40 THREADS=4 H40_SIGNOFF_FLAGS="-j 6"`, SIGNOFF PASS, 29
+checks), with its own checks and its whole-workload configuration on the
+same build and the own reset and scan runs of commit 7c24eb9 on the same
+final DEF. Slack is in the func mode unless the row says otherwise.
 
-| Figure | Limit | Derivative (run 31) | 2.0 (run 24) |
-|---|---|---|---|
-| Cells at the first synthesis | at most 100,000 | 44,871 (run 29), 44,861 counted by sign-off | 37,641 |
-| Placed cells, cell area | | 47,709, 7,228.8 um2 | 40,229, 6,102 um2 |
-| Die, 2:1, at 53 % starting utilization | frozen | 259.20 x 129.60 um (33,592.3 um2), 52.2 % | 233.28 x 116.64 um |
-| Setup slack | >= 0 | +35.4 ps (CORDIC) | +27.7 ps |
-| Hold slack at FF, both modes | >= +10 ps | +14.7 ps | +14.4 ps |
-| Hold buffers by class | | 1,137: correlator 556, scan hops 178, sample input 146, SRAM inputs 125 | 1,039: SRAM inputs 401, scan hops 210, correlator 195, sample input 149 |
-| SLVT share | at most 25 % | 7.71 % | 10.23 % |
-| Clock insertion at SS: register mean, latest sink, register-only skew | latest at most 350 ps | 253.2, 297.5, 33.4 ps | 224.1, 262.0, 29.0 ps |
-| SRAM clock lead on own drivers (mean, earliest) | | 66.1 to 93.8 ps, 64.0 to 90.3 ps | 45.8 to 76.9 ps, 42.0 to 73.3 ps |
-| Candidate-list loop | slack >= 0 | +152.4 ps setup, +92.1 ps hold at SS; +36.8 ps hold at FF | +157.2, +105.2, +42.3 ps |
-| Static IR drop, 5 mW per macro, search window | at most 3 % | 1.20 % VDD, 1.50 % VSS | 1.10 %, 1.53 % |
-| Power at TT, search window | | 80.83 mW, of which 60.11 mW macros | 64.16 mW, 47.04 mW |
-| Power at TT, whole workload | | 56.09 mW, of which 51.80 mW macros | 45.37 mW, 41.39 mW |
-| Throughput, cycles between offset results | at most 256 | 256 | 256 |
-| DRC, LVS | | 0 violations on each of two draws (109 of 338 windows); the own stand-in passed on the other 229 (run 32); LVS pass | see above |
-| Coverage, mutants | | 99.21 % lines, 99.08 % branches; 28 of 30, 20 of 20 control | 99.18 %, 99.07 %; 28 of 30 |
+| Target | Specification | Derivative | Run | 2.0 (run 24) |
+|---|---|---|---|---|
+| Core clock, 983.04 MHz (1.017 ns) at SS, 30 ps setup uncertainty | setup slack >= 0 | +35.1 ps, a correlator group's broadcast sign to a lane accumulator | 33 | +27.7 ps |
+| Hold at SS and FF, 10 ps uncertainty, both modes | hold slack >= +10 ps | +34.1 ps at SS, +11.2 ps at FF in both modes, from the reference store to a broadcast sign register | 33 | +36.3, +14.4 ps |
+| Scan shift mode at 100 MHz | slack >= 0 | +532.2 ps setup at SS, +11.2 ps hold at FF | 33 | +615.2, +14.4 ps |
+| Hold buffers | correlator at most 2.0's rate per lane (244 at 80 lanes), every other class no higher than the first pass | 325 in all, correlator 21, SRAM inputs 4, scan hops 114, sample input 96 | 33 | 1,039, correlator 195 |
+| Clock insertion delay at SS | latest at most 350 ps | 252.0 ps register mean, 296.2 ps latest sink, 33.2 ps register-only skew; SRAM clock pins 77 to 101 ps ahead of the mean | 33 | 224.1, 262.0, 29.0 ps |
+| SLVT share of cells | at most 25 % | 7.84 % | 33 | 10.23 % |
+| Outline | die area at most 33,593 um2, 2:1 | 259.20 x 129.60 um (33,592.3 um2), core 250.56 x 125.28 um | 33 | 233.28 x 116.64 um |
+| Signal routing on M2 to M7, power on M8 and M9 | top signal layer M7, top supply layer M9 | as stated | 33 | as stated |
+| Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.20 % (8.4 mV) on VDD, 1.50 % (10.5 mV) on VSS | 33 | 1.10, 1.53 % |
+| Power at TT | none | 80.80 mW over the search window, 56.09 mW over the whole workload | 33 | 64.16, 45.37 mW |
+| Throughput: cycles between offset results in a burst | at most 256 | 256 | 33 | 256 |
+| Candidate-list loop in one cycle | slack >= 0 at SS and FF | see the integration notes | 33 | +157.2 ps setup at SS |
+| Cell count | at most 100,000 | 44,861 synthesized, 46,897 placed | 33 | 37,641, 40,229 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations on two sign-off draws (109 of 338 windows), the own stand-in found only the draws' stock rules on the other 229 and no marker of the five long-reach rules over the die; LVS pass | 33, 34 | see above |
+| Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, eight of 1,010 or 1,011 flops and one of 376, shifted through | 33 | 9 chains, 7,153 flops |
+| No unknown control output after reset | none | none, synthesized and final netlists | 33 | none |
+| Hand-off views read back as a parent would | every view reads, every register clocked | GDS, LEF, Liberty at SS and FF, netlist, SPEF and both SDCs read; Liberty arcs at the ports compared with 2.0's | 33 | as stated |
+| Coverage and mutants | 90 % lines and branches; 26 of 30 and 14 of 20 | 99.21 % lines, 99.08 % branches; 28 of 30, 20 of 20 control | 33 | 99.18 %, 99.07 %; 28 of 30 |
 
 ## Status
 
