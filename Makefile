@@ -863,7 +863,8 @@ h40-power-sources-check: $(H40_PNR_DIR)/2_2_pdn.def
 	python3 scripts/power_sources.py $< signoff/adwa_srch_h40_power.toml --check
 
 # Mutants 11 and 27 and the bad mutant on the derivative's RTL, where
-# sign-off numbers the survivors 13 and 27
+# sign-off numbers the survivors 13 and 27, then the scan-idle test of
+# the set-aside mutants 20 and 100 and the proof and four-state runs of 21
 .PHONY: mutant-proofs-h40 mutant-proof-cases-h40
 mutant-proofs-h40:
 	$(MAKE) mutant-proofs MUTANT_RTL=h40
@@ -929,5 +930,6 @@ r20-floorplan-check: $(R20_PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $< $(R20_FLOORPLAN_ARGS)
 
 # The feed points are those of the 1.0 grid, which 2.0 keeps.
+	$(MAKE) mutant-scan-idle mutant-wrapper-proof mutant-wrapper-proof-case mutant-idle-x mutant-idle-x-case MUTANT_RTL=h40
 r20-power-sources-check: $(R20_PNR_DIR)/2_2_pdn.def
 	python3 scripts/power_sources.py $< signoff/adwa_srch_power.toml --check
