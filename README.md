@@ -46,7 +46,8 @@ reference word through REF_DATA_EXT (0x0A). The Adwa-SRCH 40-hypothesis
 derivative plan (`doc/derivative_h40.rst`) derives it, and the
 specification and the interface give its differences in their own
 sections. Its RTL and bench are patches over those of 2.0 in `h40/`, and
-its layout scripts are in `flow_h40/`.
+the layout scripts that it changes are in `flow_h40/`, the rest
+coming from `flow_2_0/`.
 
 ![Routed layout of the derivative](doc/images/layout_h40.png)
 
@@ -220,8 +221,13 @@ Open or limited, each written down where it belongs:
   and on a copy with no tap cells. It accepts any number of markers in the
   stock rules that the draws report, as sign-off does.
 - The sign-off command still counts mutants 12 and 27 as survivors and
-  sets aside mutant 21, the delay-line gate's enable stuck at 1, by rule
-  and without proof. No own proof covers mutant 21.
+  sets aside mutants 20, 21 and 101 by rule and without proof. The mutant
+  record (`tests/mutants/README.rst`) answers 20 and 101 with the
+  scan-idle test and 21 with a proof of the delay line's wrapper and
+  four-state bench runs, on the 2.0 sources as on the derivative's
+  (`make mutant-scan-idle mutant-wrapper-proof mutant-idle-x
+  MUTANT_RTL=r20` and their bad cases). The proof of 21 rests on the
+  project's model of the macro.
 - The 2.0 SRAM inputs carry 401 hold buffers, more than 1.2's 217, all on
   the four front macros, whose clock pins lead the register mean by only
   51 to 60 ps at SS against 65 to 81 ps for the profile macros, which need
@@ -247,60 +253,55 @@ Open or limited, each written down where it belongs:
 ### Derivative `adwa_srch_h40`
 
 Closed:
-- every check of the sign-off command on the derivative's first pass
-  (run 31, SIGNOFF PASS, 28 checks) under the locked limits of
-  `adwa_srch_h40` and the outline goal, in both modes
+- every check of the sign-off command on the layout of release 3.0 (run
+  33, SIGNOFF PASS, 29 checks, `record` among them) under the locked
+  limits of `adwa_srch_h40` with the outline goal, in both modes
+- hold repaired once, in the ECO stage on extracted wires: 325 hold
+  buffers against the first pass's 1,137, the correlator 21 against 556
+  and the aim of 244, every other class lower than in run 31, hold +11.2
+  ps at FF in both modes and setup +35.1 ps at SS (run 33)
+- the own checks of the derivative: the final netlist equal to its RTL,
+  the four-state reset runs on the synthesized and final netlists, the
+  scan shift through all nine chains, SLVT share, floorplan and chains,
+  pins against 2.0's, hold classes, clock report, the candidate-list loop
+  at SS and FF with the Vt of each cell, the Liberty arcs at the ports
+  against 2.0's, view read-back and worst paths
+- the hand-off views by `make h40-views` (GDS, LEF, Liberty at SS and FF,
+  the scan-inserted netlist, SPEF and the SDC of both modes), read back as
+  a parent would, and described in the integration notes (section 13)
+- the layout scripts of `flow_h40` reduced to those that 40 hypotheses
+  change; the rest are taken from `flow_2_0`, and a build from synthesis
+  gave the same final DEF (run 33's checksum)
 - the review of the derivative's plan: R27 to R32 in
   `doc/design_review.rst`, each covered by runs 30 and 31
-- the derivative's bench under sign-off (commit 2bc5d15 and later): the
-  twelve runs of 2.0 at 40 hypotheses, with a hypothesis above 31 that
-  wins and merges on a repeat, a tie between hypotheses 31 and 32, a full
-  reload of 80-bit references refused during a burst and taken between
-  bursts, the ID and the hypothesis count; coverage 99.21 % of lines and
-  99.08 % of branches, mutants 28 of 30 and 20 of 20 control, with the
-  survivors 13 and 27 proved equivalent from reset by `make
-  mutant-proofs-h40` (runs 30 and 31)
-- the first full pass (runs 29 to 31): synthesis, floorplan, placement,
-  clock tree with the SRAM clock root, routing, ECO, finishing, views and
-  the own checks (equivalence of the final netlist, floorplan, pins,
-  SLVT share, hold classes, clock report, loop path, view read-back and
-  worst paths)
-- RTL freeze, with the outline held by the goal on `die_area_um2` and by
-  the floorplan check
+- the derivative's bench under sign-off: coverage 99.21 % of lines and
+  99.08 % of branches, mutants 28 of 30 and 20 of 20 control; survivors
+  13 and 27 proved equivalent from reset, set-aside mutants 20 and 100
+  caught by the scan-idle test and 21 answered by the wrapper proof and
+  four-state runs (`make mutant-proofs-h40`, `tests/mutants/README.rst`)
+- RTL freeze, with the outline held by the goal on `die_area_um2` of the
+  specification's limits and by the floorplan check
 
 Open or limited:
-- The derivative is not released, and sign-off was not run with the
-  release bars. Its first sign-off (run 30) failed on the slew of the
-  scan-enable tree, which the ECO stage now repairs (run 31).
-- DRC of the derivative's whole die. Two sign-off draws of its GDS read
-  109 of the die's 338 windows with 0 violations, and the own stand-in
-  passed on the other 229 with only the draws' stock rules, and found no
-  marker of the five long-reach rules over the whole die (run 32). As for
-  2.0, the row `whole-die-drc` in `signoff/pending` keeps the item open,
-  since the sign-off command reads only part of the die a draw.
-- The correlator carries 556 hold buffers against 2.0's 195, 439 of them
-  on snapshot inputs, most put in by the route stage's repair with 15 ps
-  of margin on global-route estimates, where sign-off's extraction leaves
-  those paths at least 17.1 ps of hold without them (traced in run 30's
-  record; the repair itself was not replayed).
-- The rtl check rests 64 of 26,501 compare points on random cycles, all
+- DRC of the derivative's whole die. Two sign-off draws of the release
+  GDS read 109 of the die's 338 windows with 0 violations, and the own
+  stand-in passed on the other 229 with only the draws' stock rules, and
+  found no marker of the five long-reach rules over the whole die (run
+  34). As for 2.0, the row `whole-die-drc` in `signoff/pending` keeps the
+  item open, since the sign-off command reads only part of the die a
+  draw.
+- The route stage's setup repair on global routes still inserts 62 hold
+  buffers of its own, and the tree stage's hold repair on placement
+  estimates, which was not changed, inserts 252, 96 of them on the
+  sample input.
+- The rtl check rests 63 of 26,501 compare points on random cycles, all
   multiplier outputs of the energy unit, as in 2.0.
-- Sign-off counts mutants 13 and 27 as survivors, and sets aside mutants
-  20 and 100 (the SRAM gates' scan-enable term) and 21 (the delay-line
-  gate's enable stuck at 1) by rule without an own proof.
+- Sign-off counts mutants 13 and 27 as survivors and sets aside 20, 21 and
+  100 by its rule. The project's answers stand outside it, and the proof
+  of 21 rests on the project's model of the macro.
 - The derivative's SRAM timing views are typical only, so its SRAM paths,
   power and IR drop are estimates, as for 2.0.
-- The integration notes cover 2.0 only. The derivative's hand-off views
-  are written by `make h40-views` and read back by its own checks, but no
-  section describes them for a parent, and its Liberty arcs were not
-  compared with 2.0's.
-- `make signoff` on a fresh clone of commit 6499a9c held 1.0 to 2.0 to
-  their checksums, signed off 2.0 (SIGNOFF PASS) and rebuilt the
-  derivative's final DEF exactly as in the work tree, but its sign-off of
-  the derivative ended FAIL on the `record` check alone, since
-  `runs/signoff.csv` held no rows of `adwa_srch_h40` at that commit (run
-  31's record). The rows are committed now, and no fresh clone has been
-  signed off since. No thread count other than four was tried.
+- No thread count other than four was tried.
 
 ## Building and checking
 
@@ -341,10 +342,14 @@ own checks on 2.0 (`make own-checks-r20`), the whole sign-off of
 `signoff/adwa_srch_2_0_workload.toml` over the whole workload, holding
 the 2.0 final DEF to its checksum (`eco/release_2_0.sha256`). `make
 signoff-2.0` does this part alone. `make signoff` then builds the
-derivative from synthesis to its views with the scripts of `flow_h40`,
-runs its own checks (`make own-checks-h40`), its sign-off
-(`signoff/adwa_srch_h40.toml`, flags in `H40_SIGNOFF_FLAGS`) and its
-whole-workload power (`signoff/adwa_srch_h40_workload.toml`).
+derivative from synthesis to its views with the scripts of `flow_h40`
+and the unchanged ones of `flow_2_0`, runs its own checks (`make
+own-checks-h40`), holds its final DEF to the checksum of release 3.0
+(`eco/release_3_0.sha256`), and runs its sign-off
+(`signoff/adwa_srch_h40.toml`, with the flags of `SIGNOFF_FLAGS` unless
+`H40_SIGNOFF_FLAGS` gives others) and its whole-workload power
+(`signoff/adwa_srch_h40_workload.toml`). `make signoff-h40` does this
+part alone.
 `SIGNOFF_FLAGS=--release` gives the release bars and `--record` writes the
 figures to `runs/signoff.csv`. `make signoff-1.0`, `make signoff-1.1` and
 `make signoff-1.2` sign off the earlier releases instead, and `make
@@ -379,14 +384,14 @@ OpenROAD flow scripts' platform folder on the machine.
 | `tests/cases/` | generated test vectors and the bad inputs of the project's own checks |
 | `tests/cases_h40/` | the test vectors of the 40-hypothesis derivative, generated by the model at 40 |
 | `tests/checks/` | the good and bad inputs of the hold-class and pin-table checks |
-| `tests/mutants/` | deliberate mutants of the RTL for the equivalence proofs of the surviving mutants |
+| `tests/mutants/` | the mutant record, and deliberate mutants of the RTL with the bad inputs for the proofs and tests that answer the surviving and set-aside mutants |
 | `constraints/` | one SDC for each mode, `func` and `shift`, and the exceptions of the spare cells taken in 1.2 |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and finishing scripts of the frozen design, and the SPEF extraction of 1.2 |
 | `flow_2_0/` | the same of release 2.0, with the pin table of 1.2, the chain reordering and the spare cells |
 | `eco/` | release 1.1: RTL and bench patches, the design list of the patched copy, the ECO scripts and the 1.0 checksum; the 1.1 and 1.2 checksums; `eco/release_1_2/`, the same for release 1.2 |
 | `release_2_0/` | the RTL patch of release 2.0 and its design list |
 | `h40/` | the RTL and bench patches of the 40-hypothesis derivative over 2.0, and its design list |
-| `flow_h40/` | the layout scripts of the derivative, with its pins mapped from 2.0 |
+| `flow_h40/` | the layout scripts that the derivative changes, with its pins mapped from 2.0; the rest come from `flow_2_0/` |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the sign-off configurations of 1.0, 1.1, 1.2, 2.0 and the derivative, the specification's limits of both levels and the pending list |
 | `doc/` | specification, interface, integration notes, design review, the plan of 2.0 and the plan of the derivative |
