@@ -820,6 +820,12 @@ hold-classes-h40: $(H40_PNR_DIR)/6_final.def scripts/hold_classes.py
 # adwa_srch, whose ports the derivative shares, so they run on copies of
 # its netlists with the top module renamed.
 own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pass
+	@mkdir -p $(H40_CHECKS_DIR)
+	sed 's/^module $(H40_TOP)\b/module $(TOP)/' $(H40_SYNTH_DIR)/$(H40_TOP).v > $(H40_CHECKS_DIR)/synth_as_$(TOP).v
+	sed 's/^module $(H40_TOP)\b/module $(TOP)/' $(H40_VIEW_DIR)/$(H40_TOP).v > $(H40_CHECKS_DIR)/final_as_$(TOP).v
+	$(MAKE) reset-x-synth SYNTH_NETLIST=$(H40_CHECKS_DIR)/synth_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
+	$(MAKE) reset-x-final FINAL_NETLIST=$(H40_CHECKS_DIR)/final_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(H40_CHECKS_DIR)/final_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
 	python3 scripts/vt_share.py --limit 25 $(H40_PNR_DIR)/6_final.def
 	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
 	python3 scripts/pin_table.py $(H40_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS) --check
@@ -845,12 +851,6 @@ signoff-h40: own-checks-h40
 # proof reads
 h40-ci-flow: $(H40_PNR_DIR)/3_place.v
 
-	@mkdir -p $(H40_CHECKS_DIR)
-	sed 's/^module $(H40_TOP)\b/module $(TOP)/' $(H40_SYNTH_DIR)/$(H40_TOP).v > $(H40_CHECKS_DIR)/synth_as_$(TOP).v
-	sed 's/^module $(H40_TOP)\b/module $(TOP)/' $(H40_VIEW_DIR)/$(H40_TOP).v > $(H40_CHECKS_DIR)/final_as_$(TOP).v
-	$(MAKE) reset-x-synth SYNTH_NETLIST=$(H40_CHECKS_DIR)/synth_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
-	$(MAKE) reset-x-final FINAL_NETLIST=$(H40_CHECKS_DIR)/final_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
-	$(MAKE) scan-shift SCAN_NETLIST=$(H40_CHECKS_DIR)/final_as_$(TOP).v CHECKS_DIR=$(H40_CHECKS_DIR)
 h40-eq-place: $(BUILD)/h40_eq_place.pass
 
 h40-early: $(H40_PNR_DIR)/3_place.def
@@ -868,6 +868,7 @@ h40-power-sources-check: $(H40_PNR_DIR)/2_2_pdn.def
 .PHONY: mutant-proofs-h40 mutant-proof-cases-h40
 mutant-proofs-h40:
 	$(MAKE) mutant-proofs MUTANT_RTL=h40
+	$(MAKE) mutant-scan-idle mutant-wrapper-proof mutant-wrapper-proof-case mutant-idle-x mutant-idle-x-case MUTANT_RTL=h40
 
 mutant-proof-cases-h40:
 	$(MAKE) mutant-proof-cases MUTANT_RTL=h40
@@ -930,6 +931,5 @@ r20-floorplan-check: $(R20_PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $< $(R20_FLOORPLAN_ARGS)
 
 # The feed points are those of the 1.0 grid, which 2.0 keeps.
-	$(MAKE) mutant-scan-idle mutant-wrapper-proof mutant-wrapper-proof-case mutant-idle-x mutant-idle-x-case MUTANT_RTL=h40
 r20-power-sources-check: $(R20_PNR_DIR)/2_2_pdn.def
 	python3 scripts/power_sources.py $< signoff/adwa_srch_power.toml --check
