@@ -697,6 +697,67 @@ r20-liberty-compare: $(ECO12_VIEW_DIR)/$(TOP)_SS.lib $(ECO12_VIEW_DIR)/$(TOP)_FF
 	  && grep -q '^compare_liberty: FAIL, SS: 1 differences in pins, arcs or attributes, first pin res_valid only in ' \
 	  $(LIBERTY_COMPARE_DIR)/no_res_valid.out
 
+# The Liberty arcs at the ports of the derivative against those of 2.0,
+# at SS and FF. Library and cell carry each design's own name. A copy of
+# the derivative's SS view without the done_irq pin must be told apart,
+# and so must its SS view paired with the FF view of 2.0.
+.PHONY: h40-liberty-compare
+h40-liberty-compare: $(R20_VIEW_DIR)/$(TOP)_SS.lib $(R20_VIEW_DIR)/$(TOP)_FF.lib \
+                     $(H40_VIEW_DIR)/$(H40_TOP)_SS.lib $(H40_VIEW_DIR)/$(H40_TOP)_FF.lib scripts/compare_liberty.py
+	mkdir -p $(LIBERTY_COMPARE_DIR)
+	python3 scripts/compare_liberty.py --labels 2.0 h40 --cells $(TOP) $(H40_TOP) \
+	  $(R20_VIEW_DIR)/$(TOP)_SS.lib $(H40_VIEW_DIR)/$(H40_TOP)_SS.lib \
+	  $(R20_VIEW_DIR)/$(TOP)_FF.lib $(H40_VIEW_DIR)/$(H40_TOP)_FF.lib \
+	  --out $(LIBERTY_COMPARE_DIR)/h40_against_r20.txt > $(LIBERTY_COMPARE_DIR)/h40_against_r20.out \
+	  || { tail -n 3 $(LIBERTY_COMPARE_DIR)/h40_against_r20.out; exit 1; }
+	@tail -n 1 $(LIBERTY_COMPARE_DIR)/h40_against_r20.out
+	sed '/^    pin("done_irq") {/,/^    }/d' $(H40_VIEW_DIR)/$(H40_TOP)_SS.lib > $(LIBERTY_COMPARE_DIR)/adwa_srch_h40_SS_no_done_irq.lib
+	! python3 scripts/compare_liberty.py --cells $(TOP) $(H40_TOP) \
+	  $(R20_VIEW_DIR)/$(TOP)_SS.lib $(LIBERTY_COMPARE_DIR)/adwa_srch_h40_SS_no_done_irq.lib \
+	  > $(LIBERTY_COMPARE_DIR)/no_done_irq.out \
+	  && grep -q '^compare_liberty: FAIL, SS: 1 differences in pins, arcs or attributes, first pin done_irq only in ' \
+	  $(LIBERTY_COMPARE_DIR)/no_done_irq.out
+	! python3 scripts/compare_liberty.py --cells $(TOP) $(H40_TOP) \
+	  $(R20_VIEW_DIR)/$(TOP)_FF.lib $(H40_VIEW_DIR)/$(H40_TOP)_SS.lib > $(LIBERTY_COMPARE_DIR)/h40_corner_swap.out \
+	  && grep -q '^compare_liberty: FAIL, library $(TOP)_FF is paired with $(H40_TOP)_SS$$' \
+	  $(LIBERTY_COMPARE_DIR)/h40_corner_swap.out
+
+# Every port arc of the derivative that moved by more than 20 ps against
+# 2.0, traced on the views of both at SS and FF, and the hold paths of
+# the delay cells at its ports. The undriven SDC is the one that wrote
+# each Liberty view. A trace without res_ready must be refused.
+PORT_TRACE_DIR := $(BUILD)/port_trace
+.PHONY: h40-port-arcs
+h40-port-arcs: h40-liberty-compare scripts/scan_port_paths.tcl scripts/port_arc_causes.py scripts/port_delay_cells.tcl
+	mkdir -p $(PORT_TRACE_DIR)
+	for corner in SS FF; do \
+	  VIEW_DIR=$(R20_VIEW_DIR) VIEW_SDC=$(R20_DIR)/reports/$(TOP)_undriven.sdc DESIGN_NAME=$(TOP) CORNER=$$corner \
+	    TRACE_PORTS=all TRACE_OUT=$(PORT_TRACE_DIR)/r20_$$corner.txt sta -no_splash -threads 2 -exit \
+	    scripts/scan_port_paths.tcl > $(PORT_TRACE_DIR)/r20_$$corner.log 2>&1 || { tail -n 1 $(PORT_TRACE_DIR)/r20_$$corner.log; exit 1; }; \
+	  VIEW_DIR=$(H40_VIEW_DIR) VIEW_SDC=$(H40_DIR)/reports/$(H40_TOP)_undriven.sdc DESIGN_NAME=$(H40_TOP) CORNER=$$corner \
+	    TRACE_PORTS=all TRACE_OUT=$(PORT_TRACE_DIR)/h40_$$corner.txt sta -no_splash -threads 2 -exit \
+	    scripts/scan_port_paths.tcl > $(PORT_TRACE_DIR)/h40_$$corner.log 2>&1 || { tail -n 1 $(PORT_TRACE_DIR)/h40_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/port_arc_causes.py $(LIBERTY_COMPARE_DIR)/h40_against_r20.txt \
+	  --trace SS $(PORT_TRACE_DIR)/r20_SS.txt $(PORT_TRACE_DIR)/h40_SS.txt \
+	  --trace FF $(PORT_TRACE_DIR)/r20_FF.txt $(PORT_TRACE_DIR)/h40_FF.txt \
+	  --def $(R20_PNR_DIR)/6_final.def $(H40_PNR_DIR)/6_final.def --out $(PORT_TRACE_DIR)/causes.txt \
+	  > $(PORT_TRACE_DIR)/causes.out || { tail -n 1 $(PORT_TRACE_DIR)/causes.out; exit 1; }
+	@tail -n 1 $(PORT_TRACE_DIR)/causes.out
+	grep -v '^res_ready ' $(PORT_TRACE_DIR)/h40_SS.txt > $(PORT_TRACE_DIR)/h40_SS_no_res_ready.txt
+	! python3 scripts/port_arc_causes.py $(LIBERTY_COMPARE_DIR)/h40_against_r20.txt \
+	  --trace SS $(PORT_TRACE_DIR)/r20_SS.txt $(PORT_TRACE_DIR)/h40_SS_no_res_ready.txt \
+	  --trace FF $(PORT_TRACE_DIR)/r20_FF.txt $(PORT_TRACE_DIR)/h40_FF.txt \
+	  --def $(R20_PNR_DIR)/6_final.def $(H40_PNR_DIR)/6_final.def --out /dev/null > $(PORT_TRACE_DIR)/no_res_ready.out \
+	  && grep -q '^port_arc_causes: FAIL, 4 moved arcs have no traced path, first SS res_ready ' $(PORT_TRACE_DIR)/no_res_ready.out
+	CORNER=FF MODE=func DESIGN_NAME=$(H40_TOP) VIEW_DIR=$(H40_VIEW_DIR) sta -no_splash -threads 2 -exit \
+	  scripts/port_delay_cells.tcl > $(PORT_TRACE_DIR)/delay_cells_FF_func.txt 2>&1 \
+	  || { tail -n 1 $(PORT_TRACE_DIR)/delay_cells_FF_func.txt; exit 1; }
+	CORNER=FF MODE=shift SDC_FILE=$(H40_VIEW_DIR)/$(H40_TOP)_shift.sdc DESIGN_NAME=$(H40_TOP) VIEW_DIR=$(H40_VIEW_DIR) \
+	  sta -no_splash -threads 2 -exit scripts/port_delay_cells.tcl > $(PORT_TRACE_DIR)/delay_cells_FF_shift.txt 2>&1 \
+	  || { tail -n 1 $(PORT_TRACE_DIR)/delay_cells_FF_shift.txt; exit 1; }
+	@grep -h '^Input-port buffers' $(PORT_TRACE_DIR)/delay_cells_FF_func.txt
+
 # Worst setup and hold paths of both modes by endpoint class, the SRAM
 # clock-gate enables among them
 r20-paths:
@@ -830,6 +891,7 @@ own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pas
 	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
 	python3 scripts/pin_table.py $(H40_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS) --check
 	$(MAKE) hold-classes-h40
+	$(MAKE) h40-liberty-compare
 	$(MAKE) loop-path views-read worst-paths $(H40_REPORTS)
 
 picture-h40: $(H40_PNR_DIR)/6_final.def scripts/layout_picture.py

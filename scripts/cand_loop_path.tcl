@@ -125,17 +125,17 @@ proc loop_path {side title} {
     # The report searches again and frees the path ends, so everything is read from them first.
     set slack [expr {[$end slack] * 1e12}]
     set cells {}
-    set seen {}
+    set previous ""
     foreach pin [lreverse [[$end path] pins]] {
         if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
             continue
         }
         set instance [$pin instance]
         set name [get_full_name $instance]
-        if {[dict exists $seen $name]} {
+        if {$name eq $previous} {
             continue
         }
-        dict set seen $name 1
+        set previous $name
         set cell [get_property $instance ref_name]
         lappend cells [list $name $cell [vt_flavour $cell]]
     }
@@ -156,12 +156,16 @@ proc loop_path {side title} {
     }
     puts $text
 
-    # Arrival and increment at each cell, from the data path lines of the report
+    # Arrival and increment at each cell, from the data path lines of the
+    # report in path order, the launch register's clock pin left out. A
+    # register that launches and captures its own path appears twice, so
+    # each cell takes the next line of its instance.
     set times {}
     set data_path [string range $text 0 [string first "data arrival time" $text]]
     foreach line [split $data_path \n] {
-        if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/[^/\s]+\s+\(\S+\)\s*$} $line -> increment arrival instance]} {
-            dict set times $instance [list $increment $arrival]
+        if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/([^/\s]+)\s+\(\S+\)\s*$} $line -> increment arrival instance pin]
+            && $pin ne "CLK"} {
+            dict lappend times $instance [list $increment $arrival]
         }
     }
 
@@ -174,10 +178,12 @@ proc loop_path {side title} {
     set number 0
     foreach entry $cells {
         lassign $entry name cell vt
-        if {![dict exists $times $name]} {
+        if {![dict exists $times $name] || ![llength [dict get $times $name]]} {
             fail "$name is on the $title path but not in its report"
         }
-        lassign [dict get $times $name] increment arrival
+        set lines [dict get $times $name]
+        lassign [lindex $lines 0] increment arrival
+        dict set times $name [lrange $lines 1 end]
         puts [format "  %-3d %-52s %-22s %-5s %9s %9s" [incr number] $name $cell $vt $increment $arrival]
     }
     puts [format "%s slack at %s: %.1f ps (%s)" $title $corner $slack $state]

@@ -423,7 +423,7 @@ def compare(old, new, arguments):
     for key in ("nom_process", "nom_voltage", "nom_temperature"):
         if old.nominal[key] != new.nominal[key]:
             missing.append(f"{key} {old.nominal[key]} against {new.nominal[key]}")
-    if old.cell != new.cell:
+    if old.cell != new.cell and not arguments.cells:
         missing.append(f"cell {old.cell} against {new.cell}")
     if old.area != new.area:
         notes.append(f"cell area {old.area} against {new.area}")
@@ -538,7 +538,10 @@ def main():
     parser.add_argument("views", nargs="+", metavar="LIB",
                         help="pairs of views, the earlier release first (OLD NEW [OLD NEW ...])")
     parser.add_argument("--labels", nargs=2, default=["old", "new"], metavar=("OLD", "NEW"))
-    parser.add_argument("--cell", default=None)
+    names = parser.add_mutually_exclusive_group()
+    names.add_argument("--cell", default=None)
+    names.add_argument("--cells", nargs=2, default=None, metavar=("OLD", "NEW"),
+                       help="cell of each view where the two designs differ in name, such as a derivative")
     parser.add_argument("--slew-ps", type=float, default=40.0,
                         help="clock and data transition at which every table is read")
     parser.add_argument("--load-ff", type=float, default=3.0, help="output load at which every table is read")
@@ -553,10 +556,12 @@ def main():
 
     try:
         pairs = []
+        old_cell, new_cell = arguments.cells or (arguments.cell, arguments.cell)
         for number in range(0, len(arguments.views), 2):
-            old = View(arguments.views[number], arguments.cell)
-            new = View(arguments.views[number + 1], arguments.cell)
-            if old.name != new.name:
+            old = View(arguments.views[number], old_cell)
+            new = View(arguments.views[number + 1], new_cell)
+            # A derivative's library carries its own cell name, so the corner must still match.
+            if old.name.replace(old.cell, new.cell, 1) != new.name:
                 raise LibertyError(f"library {old.name} is paired with {new.name}")
             pairs.append((old, new))
     except LibertyError as error:
