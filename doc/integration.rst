@@ -12,8 +12,9 @@ Adwa-SRCH is delivered as one flat hard block, ``adwa_srch``, in ASAP7, with
 eight SRAM macros inside it. The ports and registers are specified in the
 Adwa-SRCH interface, and the function, floorplan and budgets in the
 Adwa-SRCH specification. These notes give what the parent level needs from
-release 1.2, and section 12 what changes with release 2.0. Sections 1 to 11
-are of release 1.2 unless they name another release. Every figure names the
+release 1.2, section 12 what changes with release 2.0, and section 13 the
+40-hypothesis derivative ``adwa_srch_h40`` of release 3.0. Sections 1 to
+11 are of release 1.2 unless they name another release. Every figure names the
 run that measured it, and the runs are listed in the project's run table.
 
 Release 1.1 is an ECO on the layout of release 1.0. It adds STATUS bit 15,
@@ -880,3 +881,501 @@ from run 24:
 * The power table is filled, and its 1.2 whole-workload column holds the
   figures of 1.2 instead of those of 1.1.
 * The sign-off results of 2.0 were read for these notes.
+
+13 Derivative ``adwa_srch_h40`` for a parent
+============================================
+
+``adwa_srch_h40`` is the derivative of release 2.0 at 40 hypotheses per
+pass. It is one flat ASAP7 block with top module and cell
+``adwa_srch_h40``, 80 correlator lanes and ten SRAM macros, and it keeps
+the ports, pin order, clocks, resets, port budgets and scan structure of
+2.0, nine scan chains among them. Its function is described in the
+Adwa-SRCH 40-hypothesis derivative plan, and what firmware sees of it in
+the Adwa-SRCH interface, section 9.
+It is not a drop-in for 2.0, because its die, macros, ID, registers,
+clock insertion delay and timing views differ. The derivative is not
+released.
+
+The figures of this section are of run 33, the layout whose hold is
+repaired once in the ECO stage (final DEF checksum 8bea04c9), and of its
+sign-off, which ended SIGNOFF PASS, with the whole-workload configuration
+run beside it, unless a row names another source. The views are those
+that ``make h40-views`` writes into ``build/h40/views/`` from that layout,
+and 2.0's are those of run 24 in ``build/r20/views/``.
+
+13.1 Outline and pins
+---------------------
+
+The die is 259.20 x 129.60 um (33,592.3 um2, 2:1), and the abstract gives
+it as the block's SIZE. The core is 250.56 x 125.28 um, inside the die by
+4.32 um on the east and west and by 2.16 um on the north and south, as in
+2.0. Both were fixed at the derivative's RTL freeze. Signals are routed on
+M2 to M7 in run 33 and the power mesh lies on M8 and M9, so the abstract
+blocks every routing layer, as that of 2.0 does.
+
+The 221 signal pins have the names, edges, layers, sizes and order of
+2.0. Each edge keeps its pins together and moves them with the larger
+die, as the next table shows. The places are read from the final DEF of
+run 33, and ``scripts/pin_table.py`` with ``--check`` against the
+derivative's pin table (``make own-checks-h40``) found all 221 pins equal
+to it. The ranges are die coordinates of the pin centres.
+
+====== ====== ===== =================================================== =========================
+Edge   Layer  Pins  Ports and place                                     Move against 2.0
+====== ====== ===== =================================================== =========================
+West   M4     50    ``rx_valid``, ``rx_ant0_i``, ``rx_ant0_q``,         y + 6.48 um
+                    ``rx_ant1_i``, ``rx_ant1_q``, ``tmr_win_start``,
+                    y = 87.08 to 105.90 um
+East   M4     50    ``res_valid``, ``res_ready``, ``res_last``,         x + 25.92 um, with the
+                    ``res_energy``, ``res_hyp``, ``res_offset``,        edge
+                    ``res_angle``, ``done_irq``, y = 87.52 to
+                    106.33 um
+North  M5     100   ``ring_clk`` (x = 88.57 um), ``ring_rst_n``,        x + 12.96 um, y + 12.96 um
+                    ``ring_in_valid``, ``ring_in_data``,                with the edge
+                    ``ring_out_valid``, ``ring_out_data``,
+                    x = 71.29 to 109.31 um
+South  M5     21    ``clk`` at x = 129.61 um (0.120 um wide, 0.48 um    x + 12.96 um
+                    deep), ``rst_n`` at x = 125.82 um, ``scan_en``,
+                    ``scan_in`` and ``scan_out``, x = 72.06 to
+                    129.61 um
+====== ====== ===== =================================================== =========================
+
+The north and south pins move by half the growth in width, so ``clk``
+still enters at the centre of the south edge. The pin of every port, with
+its centre, layer and size, is listed in the derivative's pin table, which
+``scripts/pin_table.py`` writes from the final DEF of release 2.0 mapped
+onto this die (``make h40-pin-table``).
+
+13.2 Registers and ID
+---------------------
+
+The next table lists the registers that firmware sees differently from
+2.0. The fields are those of the Adwa-SRCH interface, section 9.1, and of
+the Adwa-SRCH 40-hypothesis derivative plan, section 2.2.
+
+======= ============= ====== ============ ===============================================
+Address Name          Access Reset        Difference from 2.0
+======= ============= ====== ============ ===============================================
+0x00    ID            R      0xAD5A2803   2.0 reads 0xAD5A0002. Bits 15:8 give the
+                                          hypotheses per pass (0x28), and the revision
+                                          of the register map is 0x03.
+0x0A    REF_DATA_EXT  RW     0            new, bits 79:64 of the reference word in
+                                          [15:0], staged like REF_DATA_LO and
+                                          REF_DATA_HI
+0x0B    HYPOTHESES    R      0x00000028   new, hypotheses per pass in [7:0]
+======= ============= ====== ============ ===============================================
+
+Addresses 0x0C to 0x3F are unknown registers, answered ERROR. A
+reference word is sent in four frames, REF_DATA_LO, REF_DATA_HI,
+REF_DATA_EXT and COMMAND, so a load of 256 words takes at least 1,024
+frames (the Adwa-SRCH interface, section 9.2). Firmware must read ID or
+HYPOTHESES before it loads a reference, because a driver that never writes
+REF_DATA_EXT loads the same bits 79:64 into every word. ``res_hyp``
+carries 0 to 39 on its six bits, and the latency L grows from 300 to 308
+cycles (the Adwa-SRCH interface, section 9).
+
+13.3 Clock insertion delay and the SRAM clock root
+--------------------------------------------------
+
+The next table gives the clock report of run 33 at SS (0.63 V, 100 C),
+from the extracted layout with derates, written by the derivative's
+clock-report rule (``scripts/clock_report.tcl``), against that of 2.0
+(run 24, and run 28 for the register-only skew).
+
+============ ================== ============ ============ ========
+Clock        Figure             2.0          h40 (run 33) Limit
+============ ================== ============ ============ ========
+``clk``      Mean, registers    224.1 ps     252.0 ps
+``clk``      Earliest, any sink 132.5 ps     139.6 ps
+``clk``      Latest, any sink   262.0 ps     296.2 ps     350 ps
+``clk``      Skew, all sinks    96.5 ps      120.2 ps
+``clk``      Skew, registers    29.0 ps      33.2 ps
+``clk``      Slew               63.7 ps      64.2 ps
+``ring_clk`` Mean, registers    74.5 ps      79.1 ps
+``ring_clk`` Latest, any sink   83.3 ps      88.6 ps
+============ ================== ============ ============ ========
+
+The register mean is 27.9 ps later than that of 2.0 and 34.6 ps later than
+the 217.4 ps of 1.2, beyond the 20 ps within which the Adwa-SRCH
+specification, section 7.2, keeps the mean of 2.0. A parent balanced to
+1.2 or 2.0 must therefore balance its front end and L1 controller anew to
+the derivative's mean. The sign-off clocks check of run 33 gives a ``clk``
+latency of 253.3 ps at SS, 185.9 ps at TT and 149.3 ps at FF, and a skew
+among the port registers of at most 17.0 ps at SS, within its limit of
+50.85 ps. The latest port register is a correlator lane accumulator
+(270.3 ps at SS).
+
+The ten SRAM clock gates do not hang on the register tree. They hang on a
+clock root of their own, the BUFx16f ``sram_clock_root``, which stands
+beside the tree's root buffer on the net of the ``clk`` port and gives
+each gate an early tap (the Adwa-SRCH 40-hypothesis derivative plan,
+section 6.3). It loads the port's net, whose pin capacitance in the
+Liberty view grows by 5.1 fF at SS, 2.3 fF of that being the buffer's own
+input. The next table gives each macro's clock pin at SS in run 33, its
+lead on the register mean, and its lead on the mean and on the earliest of
+the registers that drive its inputs.
+
+======= ===================================== ========= ========= ========= =========
+Macro   Instance                              Arrival   Lead on   Lead on   Lead on
+                                                        the mean  drivers'  earliest
+                                                                  mean      driver
+======= ===================================== ========= ========= ========= =========
+DLY     ``u_front.u_delay_ram``               162.8 ps  89.2 ps   79.0 ps   76.3 ps
+WIN0    ``u_front.u_window_ram0``             163.7 ps  88.3 ps   76.8 ps   75.1 ps
+WIN1    ``u_front.u_window_ram1``             156.7 ps  95.3 ps   83.8 ps   82.1 ps
+REF     ``u_front.u_ref_ram``                 163.2 ps  88.8 ps   76.8 ps   74.7 ps
+REFX    ``u_front.u_ref_ext_ram``             175.1 ps  76.9 ps   65.8 ps   63.7 ps
+PRF0    ``u_back.u_profile.u_profile_ram0``   150.7 ps  101.3 ps  92.8 ps   90.1 ps
+PRF1    ``u_back.u_profile.u_profile_ram1``   159.3 ps  92.7 ps   84.1 ps   81.5 ps
+PRF2    ``u_back.u_profile.u_profile_ram2``   150.7 ps  101.3 ps  92.7 ps   90.1 ps
+PRF3    ``u_back.u_profile.u_profile_ram3``   159.0 ps  93.0 ps   84.5 ps   81.8 ps
+PRF4    ``u_back.u_profile.u_profile_ram4``   162.2 ps  89.8 ps   81.2 ps   78.6 ps
+======= ===================================== ========= ========= ========= =========
+
+Every lead stays below the 150 ps at SS that the plan allows, and every
+macro leads its earliest driver by at least 63.7 ps, against 42.0 ps in
+2.0. The SRAM inputs carry 4 hold buffers in run 33, against 401 in 2.0
+(``make hold-classes-h40``). The Liberty models carry the tree as the
+clock-tree-path arcs of ``clk``, whose latest path grows by 27.6 ps at SS
+and 19.9 ps at FF against 2.0, while the earliest stays within 1 ps.
+
+13.4 Liberty arcs at the ports
+------------------------------
+
+``make h40-liberty-compare`` compares the derivative's Liberty views with
+those of 2.0 pin by pin with ``scripts/compare_liberty.py``, at SS and FF,
+where ``--cells adwa_srch adwa_srch_h40`` pairs the two designs' cells. It
+is run by ``make own-checks-h40``. Both views hold the same 221 pins and
+the same 1,311 timing arcs in each corner, and every table is read at
+40 ps of transition and 3 fF of load, as in section 12.4. The target also
+shows the comparison failing on a copy of the derivative's SS view without
+``done_irq`` and on its SS view paired with 2.0's FF view. The next table
+gives the largest change of each kind within each port group at SS, as
+the derivative less 2.0. A positive change of setup or clock-to-output
+delay takes time from the parent's budget, and a positive change of hold
+asks the parent to hold its data longer.
+
+============================= ========= ========= ============= ============= ===========
+Port group                    Setup     Hold      Clock to      Clock to      Pin
+                                                  output, late  output, early capacitance
+============================= ========= ========= ============= ============= ===========
+``rx_*``, ``tmr_win_start``   -83.4 ps  +75.0 ps                              -0.90 fF
+``res_*``, ``done_irq``       -69.9 ps  +102.9 ps +106.8 ps     +108.0 ps     -1.48 fF
+``ring_in_*``, ``ring_out_*`` +105.0 ps +39.4 ps  +46.8 ps      +47.3 ps      +0.90 fF
+``scan_*``                    -106.9 ps +96.7 ps  +98.2 ps      +92.6 ps      +2.12 fF
+``rst_n``                     +49.6 ps                                        -1.86 fF
+``ring_rst_n``                -1.4 ps                                         +0.20 fF
+============================= ========= ========= ============= ============= ===========
+
+The next table gives the same at FF.
+
+============================= ========= ========= ============= ============= ===========
+Port group                    Setup     Hold      Clock to      Clock to      Pin
+                                                  output, late  output, early capacitance
+============================= ========= ========= ============= ============= ===========
+``rx_*``, ``tmr_win_start``   -44.4 ps  +41.0 ps                              -0.90 fF
+``res_*``, ``done_irq``       -30.2 ps  +50.5 ps  +61.2 ps      +61.7 ps      +1.55 fF
+``ring_in_*``, ``ring_out_*`` +50.2 ps  +17.8 ps  +19.3 ps      +19.9 ps      +0.93 fF
+``scan_*``                    -49.1 ps  +44.4 ps  +57.4 ps      +54.0 ps      +2.12 fF
+``rst_n``                     +26.2 ps                                        -1.86 fF
+``ring_rst_n``                -0.8 ps                                         +0.20 fF
+============================= ========= ========= ============= ============= ===========
+
+The clock pins change as the next table shows.
+
+============ ====== ================ ================ ============== ===========
+Clock        Corner Latest tree path Earliest tree    Minimum period Pin
+                                     path                            capacitance
+============ ====== ================ ================ ============== ===========
+``clk``      SS     +27.6 ps         -0.2 ps          -7.3 ps        +5.13 fF
+``clk``      FF     +19.9 ps         -0.8 ps          -5.3 ps        +5.59 fF
+``ring_clk`` SS     +3.1 ps          +2.4 ps          -9.7 ps        +0.76 fF
+``ring_clk`` FF     +1.6 ps          +1.4 ps          -3.3 ps        +0.76 fF
+============ ====== ================ ================ ============== ===========
+
+At 3 fF the output transitions change by at most 5.7 ps, but over the
+whole tables by up to 138.8 ps (``scan_out[1]``, faster in the
+derivative). The limits change by at most 1.6 ps of max_transition on the
+data and reset pins. Whether the derivative meets the port budgets of
+section 4 is decided by its sign-off timing, which passes setup and hold
+at SS, TT and FF in both modes in run 33.
+
+13.5 Causes of the moved arcs
+-----------------------------
+
+727 timing arcs at the data ports and resets moved by more than 20 ps at
+SS or FF. Each was traced with ``make h40-port-arcs``, which runs
+``scripts/scan_port_paths.tcl`` with ``TRACE_PORTS=all`` on the views of
+both releases at both corners, with the undriven constraints that wrote
+each Liberty view, the port budgets and the clock uncertainty taken off
+and 40 ps on every input, as the models count. For every arc the trace
+gives the path between the port and its flop, the cells on it and the
+flop's clock arrival, and ``scripts/port_arc_causes.py`` splits the change
+into the data path, the flop's clock arrival and the flop's own setup,
+hold or output time, and measures the distance from the pin to the flop
+in both final DEFs. The traced changes agree with the Liberty changes
+within 13.9 ps. The target also shows the split failing on a trace
+without ``res_ready``. The next table gives, by port group, the moved
+arcs at SS, the range of their change and of its two main terms, and the
+cause.
+
+=================== ==== ============== ============== ============== ==============================================
+Group, check        Arcs Change         Data path      Clock at the   Cause
+                                                       flop
+=================== ==== ============== ============== ============== ==============================================
+``rx_*``,           100  -83.4 to       -68.6 to       -18.6 to       port buffer HB2xp67 or HB1xp67 now a BUFx2, and
+``tmr_win_start``,       -23.5 ps       -11.4 ps       -14.0 ps       one hold cell fewer behind it (4 delay cells to
+setup                                                                 2 on 88 of the arcs), plus the later clock
+``rx_*``,           100  +21.0 to       -58.7 to       +14.0 to       the same, mirrored
+``tmr_win_start``,       +75.0 ps       -7.8 ps        +18.6 ps
+hold
+``res_ready``,      2    -69.9 to       -64.6 to       -20.8 ps       port buffer HB1xp67 now a BUFx3 (SLVT), 3 delay
+setup                    -68.1 ps       -41.3 ps                      cells to 1, first flop 24 um from the pin
+                                                                      against 38 um
+``res_ready``,      2    +72.3 to       -85.2 to       +18.5 to       the same, 1 or 2 delay cells to none
+hold                     +102.9 ps      -52.6 ps       +19.2 ps
+``res_*``,          69   -55.9 to       -78.2 to       +15.0 to       the later clock at the result flops (39 arcs),
+``done_irq``,            +108.0 ps      +94.3 ps       +22.2 ps       ``res_valid`` 162 um from its pin against
+clock to output                                                       63 um, ``done_irq`` 170 against 147 um, and
+                                                                      several ``res_angle`` flops closer (41 to 6 um)
+``ring_in_*``,      43   -82.4 to       -66.4 to       -4.4 to        a worst path that now ends at the register
+setup                    +105.0 ps      +132.6 ps      -2.1 ps        bank's ``ref_addr`` flops instead of the ring
+                                                                      node's output register (30 arcs, for example
+                                                                      ``ring_in_data[35]``), and hold cells added
+                                                                      or removed at the port (40 arcs)
+``ring_in_*``, hold 30   +20.1 to       -36.4 to       +1.9 to        one delay cell fewer on the path (28 arcs)
+                         +39.4 ps       -17.3 ps       +4.4 ps
+``ring_out_*``,     41   -27.5 to       -31.3 to       +2.5 to        load on the flop's output net (1.4 to 5.4 fF at
+clock to output          +47.3 ps       +44.8 ps       +4.4 ps        ``ring_out_data[36]``, 24 arcs) and flops up to
+                                                                      26 um from their pins against 10 um (17 arcs)
+``scan_in``,        15   -106.9 to      -87.9 to       -48.8 to       chain order, each chain now starting at a lane
+setup                    +28.9 ps       +21.4 ps       -3.5 ps        accumulator of the latest leaf (chains 0 to 4,
+                                                                      6 and 7), clocked 40 to 49 ps later than
+                                                                      2.0's first flops
+``scan_in``, hold   15   +23.0 to       -76.4 to       +18.5 to       the same, mirrored
+                         +96.7 ps       +21.9 ps       +48.8 ps
+``scan_out``,       28   +31.0 to       +14.6 to       +1.9 to        chain order, the last flops of chains 2 to 6
+clock to output          +98.2 ps       +83.6 ps       +25.7 ps       73 to 173 um from their pins against 24 to
+                                                                      61 um, and the later clock of the snapshot
+                                                                      registers
+``rst_n``, setup    2    +48.0 to       +52.2 ps       -16.1 to       two more buffers on the reset tree, and the
+                         +49.6 ps                      -3.0 ps        synchronizer 140 um from the pin against 125 um
+=================== ==== ============== ============== ============== ==============================================
+
+The table holds 447 arcs at SS. At FF 280 arcs moved by more than 20 ps,
+with the same causes in the same groups and about half the change
+(``rx_*`` setup -44.4 ps, ``res_*`` clock to output +61.2 ps, ``scan_*``
+setup -49.1 ps). The port-buffer masters changed because hold is now
+repaired once, in the ECO stage on extracted wires (run 33). In 2.0 the
+post-route repair on estimates made 60 of the 111 input-port buffers delay
+cells, and at sign-off's extraction 58 of those 60 ports would keep at
+least 17.6 ps of hold at FF with a BUFx2 in their place
+(``scripts/port_delay_cells.tcl`` on the 2.0 views at FF in func). The
+clock term is the later insertion delay of section 13.3, and the chain
+order is that of 2.0's reorder by clock leaf, which in the derivative puts
+the correlator lane accumulators, the latest leaf of the larger tree, at
+the head of chains 0 to 7 (except chain 5, which starts at
+``u_back.u_energy.antenna_power[1][5]``). The traced rows of each arc are
+in ``build/port_trace/causes.txt``.
+
+13.6 Delay cells at the input ports
+-----------------------------------
+
+The next table counts the 111 input-port buffers (the instances
+``input<N>``) by master in the final netlists, as
+``scripts/port_delay_cells.tcl`` reports them on each release's views.
+
+===================== ============= ============
+Master                2.0 (run 24)  h40 (run 33)
+===================== ============= ============
+BUFx2_ASAP7_75t_R     50            101
+BUFx3_ASAP7_75t_SL    1             2
+HB1xp67_ASAP7_75t_R   13            6
+HB2xp67_ASAP7_75t_R   47            2
+===================== ============= ============
+
+Eight ports keep a delay cell: ``rx_valid``, ``tmr_win_start``,
+``ring_in_data[23]``, ``ring_in_data[32]`` and ``scan_in[0]``, ``[3]``,
+``[4]`` and ``[5]``. Each was made a delay cell for hold at FF. The
+minimum input delay is 0 ps from the mean clock arrival, so the data
+leaves at the early arrival of the reference register (136.0 ps at FF for
+``clk``, 42.4 ps for ``ring_clk``), while the first flop captures at its
+own late arrival plus the 10 ps uncertainty and its hold time. The first
+flops of these ports are clocked later than the reference, and a short
+path from the pin then misses the +10 ps that sign-off keeps. The next
+table gives the worst hold path of each port at FF in func with sign-off's
+constraints, as built and with a BUFx2 in place of the delay cell (``make
+h40-port-arcs``). The stage column names the layout stage whose hold
+repair made the buffer a delay cell, read from the DEF of each stage of
+run 33.
+
+==================== ============= ====== ========= ========= ========= ======================================
+Port                 Master        Stage  Cell      Slack     Slack     First flop
+                                          delay               with
+                                                              BUFx2
+==================== ============= ====== ========= ========= ========= ======================================
+``rx_valid``         HB1xp67       ECO    31.8 ps   +29.0 ps  +8.6 ps   ``u_front.u_input.rx_valid_port``
+``tmr_win_start``    HB1xp67       ECO    32.7 ps   +30.4 ps  +8.7 ps   ``u_search_ctrl.strobe_port``
+``ring_in_data[23]`` HB1xp67       tree   21.1 ps   +17.4 ps  +8.4 ps   ``u_reg_bank.ref_data_hi[23]``
+``ring_in_data[32]`` HB2xp67       tree   22.3 ps   +25.7 ps  +13.7 ps  ``u_ring_node.ring_out_data[32]``
+``scan_in[0]``       HB1xp67       ECO    30.8 ps   +32.4 ps  +11.1 ps  lane accumulator, group 4
+``scan_in[3]``       HB1xp67       ECO    28.5 ps   +36.0 ps  +16.8 ps  lane accumulator, group 3
+``scan_in[4]``       HB1xp67       ECO    32.2 ps   +33.3 ps  +9.1 ps   lane accumulator, group 0
+``scan_in[5]``       HB2xp67       tree   38.2 ps   +21.4 ps  -4.9 ps   ``u_back.u_energy.antenna_power[1][5]``
+==================== ============= ====== ========= ========= ========= ======================================
+
+Five of the eight would fall below +10 ps with a BUFx2. The flops of
+``rx_valid`` and ``tmr_win_start`` lie 76 um from their pins and are
+clocked 12 ps after the early reference arrival at FF.
+``ring_in_data[23]`` reaches its register through one AO32x1, with the
+delay cell the only other cell on the path.
+``scan_in[0]``, ``[4]`` and ``[5]`` start at flops whose late clock
+arrives 17 to 30 ps after the early reference arrival at FF, because the
+chains start at the latest leaf (section 13.5). In shift, read with the
+shift view's constraints, which hold ``scan_en`` on its loads,
+``scan_in[0]`` would keep +6.6 ps and ``scan_in[3]`` +12.3 ps with a
+BUFx2. ``scan_in[3]`` is therefore kept by the ECO stage's 12 ps margin,
+and ``ring_in_data[32]``, which keeps +13.7 ps with a BUFx2, was made a
+delay cell by the tree stage's repair at 15 ps on placement estimates and
+was not needed on the extracted layout. Behind the port buffers, the
+sample inputs still carry two hold cells each from the tree stage (96 hold
+buffers in the sample-input class of run 33).
+
+13.7 Power and IR drop
+----------------------
+
+The next table gives the power at TT by group over the search window and
+over the whole workload, from the sign-off of run 33 and its
+whole-workload configuration, against 2.0 (run 24). Leakage is counted
+within the other groups as well, so it is not added to the total.
+
+================ ============== ============== ============== ==============
+Group            2.0, search    h40, search    2.0, whole     h40, whole
+                 window         window         workload       workload
+================ ============== ============== ============== ==============
+Total            64.16 mW       80.80 mW       45.37 mW       56.09 mW
+SRAM macros      47.04 mW       60.11 mW       41.39 mW       51.80 mW
+Clock            2.65 mW        3.14 mW        1.26 mW        1.33 mW
+Sequential       6.55 mW        7.86 mW        2.21 mW        2.36 mW
+Combinational    7.91 mW        9.69 mW        0.51 mW        0.60 mW
+Leakage          1.07 mW        1.33 mW        1.08 mW        1.34 mW
+================ ============== ============== ============== ==============
+
+The macro figures include the 5 mW per macro that the IR-drop limit
+assumes, 50 mW for the ten macros, so their Liberty share over the whole
+workload is 1.80 mW. The search window runs from 93,422.1 to 97,587.8 ns
+of the bench's workload run (4,097 cycles), and the power check annotates
+100 % of 189,869 pins. The next table gives the static IR drop over the
+search window that the parent inherits, with the feed of section 6
+(pads 16 um wide on the same 50 um pitch) repeated over the larger die.
+
+====== =========================== =========================== ========
+Rail   2.0 (run 24)                h40 (run 33)                Limit
+====== =========================== =========================== ========
+VDD    1.10 % (7.73 mV), WIN0      1.20 % (8.43 mV), REFX      3 %
+VSS    1.53 % (10.7 mV), WIN0      1.50 % (10.5 mV), WIN0      3 %
+====== =========================== =========================== ========
+
+The feed has 208 points on VDD and 160 on VSS, against 150 and 130 on the
+die of 2.0. The macro power, and with it the drop, rests on the
+typical-only SRAM views and on the assumed 5 mW per macro, as for 2.0.
+
+13.8 Candidate-list loop
+------------------------
+
+The compare, merge and shift of the candidate list must close in one
+cycle at SS and FF. ``scripts/cand_loop_path.tcl``, run by ``make
+own-checks-h40`` through the ``loop-path`` target on the derivative's
+views, reports the worst setup and hold path among the list registers
+with the master and Vt of every cell, the Vt being read from the master's
+suffix (``_R``, ``_L`` or ``_SL``). The next table gives the slack against
+2.0 (same target on 2.0's views).
+
+====== ======= ============= ============= ===============================
+Corner Check   2.0           h40 (run 33)  Vt of the h40 path's cells
+====== ======= ============= ============= ===============================
+SS     setup   +157.2 ps     +151.8 ps     RVT 6, LVT 1, SLVT 14
+SS     hold    +105.2 ps     +91.7 ps      RVT 2
+FF     setup   +523.1 ps     +531.1 ps     RVT 6, LVT 1, SLVT 14
+FF     hold    +42.3 ps      +36.7 ps      RVT 2
+====== ======= ============= ============= ===============================
+
+The setup path is the same at both corners. It runs from
+``u_back.u_cand_list.entry_energy[2][1]`` through the compare and merge to
+``u_back.u_cand_list.entry_angle[5][9]``, as the next table shows with
+the delay of each cell at SS and FF. The instances of
+``u_back.u_cand_list`` are given without that prefix.
+
+=== ============================ ====================== ===== ========= =========
+No  Instance                     Master                 Vt    SS        FF
+=== ============================ ====================== ===== ========= =========
+1   ``entry_energy[2][1]``       SDFHx1_ASAP7_75t_R     RVT   119.2 ps  57.7 ps
+2   ``_1338_``                   AO32x1_ASAP7_75t_SL    SLVT  33.7 ps   19.0 ps
+3   ``_1339_``                   OA331x1_ASAP7_75t_SL   SLVT  29.1 ps   18.2 ps
+4   ``_1340_``                   OA222x2_ASAP7_75t_R    RVT   52.2 ps   27.0 ps
+5   ``_1342_``                   OA332x1_ASAP7_75t_SL   SLVT  29.0 ps   18.0 ps
+6   ``_1343_``                   OA332x1_ASAP7_75t_SL   SLVT  31.4 ps   19.9 ps
+7   ``_1345_``                   OA332x1_ASAP7_75t_SL   SLVT  29.3 ps   18.3 ps
+8   ``remap3796``                OA21x2_ASAP7_75t_SL    SLVT  23.1 ps   13.9 ps
+9   ``_1347_``                   AOI21x1_ASAP7_75t_SL   SLVT  8.9 ps    5.3 ps
+10  ``_1349_``                   MAJx2_ASAP7_75t_SL     SLVT  29.9 ps   16.6 ps
+11  ``_1351_``                   MAJx2_ASAP7_75t_SL     SLVT  24.5 ps   13.9 ps
+12  ``remap3982``                MAJx2_ASAP7_75t_R      RVT   47.8 ps   23.3 ps
+13  ``_1561_``                   OA22x2_ASAP7_75t_SL    SLVT  26.0 ps   14.5 ps
+14  ``_1567_``                   AND5x1_ASAP7_75t_SL    SLVT  30.8 ps   18.0 ps
+15  ``_1568_``                   AO221x2_ASAP7_75t_SL   SLVT  45.3 ps   26.5 ps
+16  ``_1665_``                   OR2x4_ASAP7_75t_SL     SLVT  51.4 ps   27.9 ps
+17  ``remap4113``                AND2x4_ASAP7_75t_SL    SLVT  43.5 ps   24.9 ps
+18  ``rebuffer2083``             BUFx3_ASAP7_75t_L      LVT   52.7 ps   29.2 ps
+19  ``_2386_``                   AND2x2_ASAP7_75t_R     RVT   45.8 ps   23.9 ps
+20  ``_2387_``                   AO331x1_ASAP7_75t_R    RVT   55.5 ps   26.9 ps
+21  ``entry_angle[5][9]``        SDFHx1_ASAP7_75t_R     RVT   capture
+=== ============================ ====================== ===== ========= =========
+
+The instances ``remap3796``, ``remap3982``, ``remap4113`` and
+``rebuffer2083`` are top-level cells that the layout put on the path. The
+hold path at both corners runs from ``entry_angle[5][3]`` through the
+OAI21x1_ASAP7_75t_R ``_2370_`` back to its own D pin (96.8 and 18.1 ps at
+SS, 47.2 and 7.7 ps at FF), both cells RVT. The worst hold path of 2.0
+has four cells, so the two releases' hold paths differ, and 2.0's setup
+path has 20 cells with 7 of them SLVT.
+
+13.9 What a parent of 2.0 changes
+---------------------------------
+
+A parent built for 2.0 takes the derivative with the following changes:
+
+* The die of 259.20 x 129.60 um instead of 233.28 x 116.64 um, the new
+  abstract and the pin places of section 13.1, and the cell name
+  ``adwa_srch_h40`` in its netlist.
+* Ten SRAM placeholders to replace in the GDS instead of eight, the added
+  ones being a 256 x 32 for reference bits 79:64 (REFX) and a fifth
+  256 x 128 for the profile (PRF4), with 9,480.2 um2 of macros against
+  7,724.6 um2 (the Adwa-SRCH 40-hypothesis derivative plan, section 3.1).
+* The pads of section 6 over the whole larger die, and 5 mW for each of
+  ten macros in its own power analysis.
+* The front end and the L1 controller balanced to the clock mean of
+  252.0 ps at SS instead of 224.1 ps, and 5.1 fF more on the ``clk`` pin.
+* Firmware that reads the ID 0xAD5A2803, loads REF_DATA_EXT, may read
+  HYPOTHESES, sends four frames per reference word, and takes ``res_hyp``
+  up to 39 and a latency of 308 cycles (section 13.2).
+* The derivative's Liberty, SPEF and SDC views in place of 2.0's. A
+  parent that reuses 2.0's port timing misreads the arcs of section 13.4,
+  above all the hold of the sample inputs, which grows by up to 75.0 ps at
+  SS and 41.0 ps at FF.
+* A test program that takes the chain heads, tails, lengths and inversion
+  counts from the derivative's netlist, since the chains are ordered anew.
+
+13.10 Not covered
+-----------------
+
+The port arcs were compared at one reading point, and only changes above
+20 ps were traced. The trace reads the setup, hold and clock-to-output
+paths with the budgets taken off, and OpenSTA's clock-to-output values lie
+above the tables' as for 2.0 (run 28), so only changes are compared.
+TT views were not compared. The delay-cell table reads FF in func with
+sign-off's constraints, and the shift mode was read only from the shift
+view's constraints. The derivative's sign-off was run without the release
+bars. Its DRC in run 33 read part of the die, and the stand-in over the
+other windows (run 32) was run on the layout of run 31, not on that of
+run 33.
