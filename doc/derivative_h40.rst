@@ -41,8 +41,9 @@ hypotheses simply takes eight cycles more.
 ``make h40-src`` builds ``build/h40/src`` from the 2.0 sources in
 ``build/r20/src`` by applying ``h40/rtl.patch`` and ``h40/bench.patch``.
 ``h40/design.json`` lists the derivative's files and bench runs, the model
-generates its cases into ``tests/cases_h40``, the layout scripts stand in
-``flow_h40`` and the sign-off configurations in
+generates its cases into ``tests/cases_h40``, the layout scripts that the
+derivative changes stand in ``flow_h40``, with the rest taken from
+``flow_2_0`` by its make rules, and the sign-off configurations in
 ``signoff/adwa_srch_h40*.toml``. The specification's limits for the
 derivative allow at most 100,000 cells, hold static IR drop within 3 % on
 each rail and the offset gap of the bench workload within 256 cycles, and
@@ -820,6 +821,20 @@ derivative's views, giving the slack and the Vt of every cell on the worst
 path, the profile read and write-back in the worst paths by class, and
 the SLVT share of the placed design against 25 %. A path found long at
 placement is fixed in the RTL.
+
+6.5 Hold repair
+---------------
+
+Hold is repaired after the clock tree on placement estimates, at 15 ps,
+and once more in the post-route ECO on the extracted wires. The route
+stage does not repair hold, because global-route estimates put hold
+cells on paths that the extracted wires clear. The ECO stage extracts
+with the kit's via resistances, as the hand-off SPEF is extracted, and
+aims at 12 ps of hold slack beyond the 10 ps clock uncertainty of the
+constraints. Of the 12 ps, 10 ps are kept for a parent's flat timing and
+2 ps cover the wires that the ECO route changes. Ends that meet the
+margin get no further cells. With this repair the correlator holds at
+most 2.0's rate of hold cells per lane, 195 x 80/64 or 244.
 
 7 Size and floorplan
 ====================
