@@ -414,3 +414,14 @@ that decided something.
      - 44,569
      - 6,470
      - `35 Timing views of 1.2 built both ways <35_views_1_2_both_ways.rst>`_
+   * - 36
+     - 02dab05
+     - release run of 3.0 on a fresh clone: 1.0 to 2.0 held to their checksums, the derivative's final DEF to that of 3.0, SIGNOFF PASS with the release bars on 2.0 and on the derivative
+     - +35.1
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 (draw)
+     - 46,897
+     - 7,182
+     - `36 Release run of 3.0 <36_release_3_0.rst>`_

@@ -16,8 +16,8 @@ and pins, with each SRAM macro's clock gated while the macro is idle and
 the hold buffers cut at their causes, as a drop-in replacement for 1.2.
 The block is one flat ASAP7 level, `adwa_srch`, at 983.04 MHz, with eight
 SRAM macros and full scan. A derivative at 40 hypotheses per pass,
-`adwa_srch_h40`, is built beside it and described in its own section
-below.
+`adwa_srch_h40`, is released beside it as release 3.0 and described in
+its own section below.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -63,9 +63,10 @@ Its RTL freeze is declared at commit cc92878, with the die of 259.20 x
 utilization) held by the goal on `die_area_um2` in the specification's
 limits and by the floorplan check. Its hold is repaired once, in the ECO
 stage on extracted wires, which cut its hold buffers from the first
-pass's 1,137 to 325 (run 33). The layout is signed off (run 33, SIGNOFF
-PASS) and its final DEF is held to the checksum of release 3.0
-(`eco/release_3_0.sha256`). The integration notes describe its hand-off
+pass's 1,137 to 325 (run 33). It is released as 3.0 at commit 02dab05:
+the release run on a fresh clone rebuilt its final DEF to the checksum
+of `eco/release_3_0.sha256` and ended SIGNOFF PASS with the release bars
+(run 36). The integration notes describe its hand-off
 views for a parent.
 
 ## Releases
@@ -75,13 +76,16 @@ commit.
 
 | Release | Commit | Content | Release run |
 |---|---|---|---|
+| 3.0 | 02dab05 | the 40-hypothesis derivative `adwa_srch_h40`, a level of its own with ten SRAM macros in a 259.20 x 129.60 um die and 2.0's ports; hold repaired once on extracted wires (325 hold buffers); hand-off views and integration notes; 2.0 stays the 32-hypothesis product | run 36 |
 | 2.0 | a12beb5 | the 1.2 function laid out anew in the 1.2 die and pins: SRAM clocks gated while idle, hold buffers cut from 5,480 to 1,039, power over the whole workload from 66.2 to 45.4 mW | run 26 |
 | 1.2 | 04a2fd1 | STATUS bit 7, ENERGY_SATURATED, and ID 0xAD5A0002 as a metal-only ECO on the 1.1 layout (20 spare cells taken); hand-off SPEF equal to sign-off's extraction; IR drop judged while searching | run 21 |
 | 1.1 | 2d4de12 | STATUS bit 15, SATURATED, as an ECO on the 1.0 layout; 384 spare cells; a shift SDC view under which OpenSTA clocks every register | run 16 |
 | 1.0 | b9f9b9a | first release | run 11 |
 
-No release changes a port, register address or stream timing, and
-firmware cannot tell 2.0 from 1.2. The RTL and bench changes of 1.1 are
+No release up to 2.0 changes a port, register address or stream timing,
+and firmware cannot tell 2.0 from 1.2. Release 3.0 keeps 2.0's ports and
+pin order on a larger die, and firmware tells it apart by its ID and
+hypothesis count. The RTL and bench changes of 1.1 are
 patches in `eco/`, those of 1.2 patches in `eco/release_1_2/` and the RTL
 change of 2.0, the SRAM clock gates and nothing else, the patch in
 `release_2_0/`. Make applies them in turn to copies in `build/eco/src`,
@@ -144,7 +148,10 @@ with hold repaired once, in the work tree at commit 033e7b3 (`make
 signoff-h40 THREADS=4 H40_SIGNOFF_FLAGS="-j 6"`, SIGNOFF PASS, 29
 checks), with its own checks and its whole-workload configuration on the
 same build and the own reset and scan runs of commit 7c24eb9 on the same
-final DEF. Slack is in the func mode unless the row says otherwise.
+final DEF. Run 36, the release run on a fresh clone of commit 02dab05
+(`make signoff THREADS=4 SIGNOFF_FLAGS="--release -j 6"`), rebuilt the
+same final DEF and ended SIGNOFF PASS with the same figures. Slack is in
+the func mode unless the row says otherwise.
 
 | Target | Specification | Derivative | Run | 2.0 (run 24) |
 |---|---|---|---|---|
@@ -255,7 +262,9 @@ Open or limited, each written down where it belongs:
 Closed:
 - every check of the sign-off command on the layout of release 3.0 (run
   33, SIGNOFF PASS, 29 checks, `record` among them) under the locked
-  limits of `adwa_srch_h40` with the outline goal, in both modes
+  limits of `adwa_srch_h40` with the outline goal, in both modes, and
+  again with the release bars on a fresh clone of commit 02dab05, where
+  the final DEF was rebuilt to its checksum (run 36)
 - hold repaired once, in the ECO stage on extracted wires: 325 hold
   buffers against the first pass's 1,137, the correlator 21 against 556
   and the aim of 244, every other class lower than in run 31, hold +11.2
@@ -321,11 +330,11 @@ the check of the supply feed points. It then does the same for the
 derivative: `signoff run signoff/adwa_srch_h40.toml --only
 lock,design,bench,coverage,mutants` on its sources, its flow through
 placement, the equivalence proof of its placed netlist, its early
-sign-off, its floorplan check, its feed points and the proofs of its two
-surviving mutants with their bad case. On fresh clones with an empty
-HOME it ended "21 passed, 0 failed" in 16 min 52 s at commit 93d013f and
-in 15 min 51 s at commit 0969dd9, after which only records and documents
-changed.
+sign-off, its floorplan check, its feed points, the proofs of its two
+surviving mutants with their bad case, and the answers to its set-aside
+mutants 20, 100 and 21 with their bad cases. On a fresh clone of commit
+09c6989 with an empty HOME it ended "21 passed, 0 failed" in 11 min
+24 s.
 
 `make signoff` rebuilds the 1.0 database from synthesis to GDS, runs the
 1.1 and 1.2 ECOs on it and holds each final DEF to its release's checksum,
