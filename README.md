@@ -166,7 +166,7 @@ the func mode unless the row says otherwise.
 | Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.20 % (8.4 mV) on VDD, 1.50 % (10.5 mV) on VSS | 33 | 1.10, 1.53 % |
 | Power at TT | none | 80.80 mW over the search window, 56.09 mW over the whole workload | 33 | 64.16, 45.37 mW |
 | Throughput: cycles between offset results in a burst | at most 256 | 256 | 33 | 256 |
-| Candidate-list loop in one cycle | slack >= 0 at SS and FF | see the integration notes | 33 | +157.2 ps setup at SS |
+| Candidate-list loop in one cycle | slack >= 0 at SS and FF | +151.8 ps setup and +91.7 ps hold at SS, +531.1 ps and +36.7 ps at FF; setup path of 21 cells, 14 of them SLVT (integration notes, section 13.8) | 33, 36 | +157.2, +105.2 ps at SS, +523.1, +42.3 ps at FF |
 | Cell count | at most 100,000 | 44,861 synthesized, 46,897 placed | 33 | 37,641, 40,229 |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations on two sign-off draws (109 of 338 windows), the own stand-in found only the draws' stock rules on the other 229 and no marker of the five long-reach rules over the die; LVS pass | 33, 34 | see above |
 | Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, eight of 1,010 or 1,011 flops and one of 376, shifted through | 33 | 9 chains, 7,153 flops |
