@@ -333,8 +333,8 @@ placement, the equivalence proof of its placed netlist, its early
 sign-off, its floorplan check, its feed points, the proofs of its two
 surviving mutants with their bad case, and the answers to its set-aside
 mutants 20, 100 and 21 with their bad cases. On a fresh clone of commit
-09c6989 with an empty HOME it ended "21 passed, 0 failed" in 11 min
-24 s.
+f26924f with an empty HOME it ended "21 passed, 0 failed" in 12 min
+36 s, after which only the README changed.
 
 `make signoff` rebuilds the 1.0 database from synthesis to GDS, runs the
 1.1 and 1.2 ECOs on it and holds each final DEF to its release's checksum,
