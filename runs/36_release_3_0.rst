@@ -47,9 +47,9 @@ included.
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS adwa_srch_h40: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The lock check is not applicable on a clone that has no lock folder beside
-it ("there is no ../shared/lock, so nothing was compared"). In the work
-tree it passed on both configurations (run 33 for the derivative). The
+The lock check is not applicable on a clone that has no copy of the
+specification's locked files beside it, so nothing was compared there. In
+the work tree it passed (run 33 for the derivative). The
 derivative's draw read the same 68 windows as run 33's, with the same
 72,169 stock markers, and run 34 decided the other windows of this GDS.
 
