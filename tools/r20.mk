@@ -73,7 +73,8 @@ $(R20_PNR_DIR)/3_place.v: $(R20_PNR_DIR)/3_place.def tools/write_netlist.tcl
 	LAYOUT_DB=$(R20_PNR_DIR)/3_place.odb LAYOUT_NETLIST=$@ \
 	  $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(R20_PNR_DIR)/3_place_netlist.log tools/write_netlist.tcl > /dev/null
 
-$(eval $(call content_stamp,r20_4_cts,$(R20_PNR_DIR)/3_place.def $(R20_SETUP) $(R20_FLOW)/cts.tcl $(R20_FLOW)/spare_cells.tcl))
+$(eval $(call content_stamp,r20_4_cts,$(R20_PNR_DIR)/3_place.def $(R20_SETUP) $(R20_FLOW)/cts.tcl $(R20_FLOW)/scan_order.tcl \
+  $(R20_FLOW)/spare_cells.tcl))
 $(R20_PNR_DIR)/4_cts.def: $(STAMPS)/r20_4_cts.sha
 	$(call R20_RUN,4_cts,$(R20_FLOW)/cts.tcl,$(PNR_LATE_ALLOW))
 
