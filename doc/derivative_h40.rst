@@ -402,12 +402,13 @@ COMMAND alone again would write bits of two words at one address. Skipping
 a data register that seems to hold the wanted value is not allowed for the
 same reason.
 
-The causes of BUSY are those of the Adwa-SRCH specification, section 2.4,
-so the bound stays at two BUSY answers per word, or at most 512 in a
-256-word load. 2.0's bench load of 256 words received 382. The fourth
-frame changes the spacing of the COMMAND frames, so the derivative's count
-is not predicted here, and the bench run of the load measures it against
-the bound.
+The command register stays full as long as in 2.0, up to 9 ``ring_clk``
+edges after the edge that accepts a word, or 16 right after a core reset
+(Adwa-SRCH specification, section 2.4). The fourth frame spaces the COMMAND
+frames one edge further apart, so a word is answered BUSY at most twice in
+a load and up to 4 times right after a core reset, even with the fastest
+driver. The bench run of the load fails if a word is answered BUSY more
+than twice.
 
 A driver written for 32 hypotheses that never writes REF_DATA_EXT loads
 its reset value or the last value written into bits 79:64 of every word.
@@ -1128,7 +1129,7 @@ none has been run yet.
    * - Load of 256 words back to back
      - Every word is sent as REF_DATA_LO, REF_DATA_HI, REF_DATA_EXT and
        COMMAND, at least 1,024 frames and one REF_ADDR write. At most two
-       BUSY answers per word. A word answered BUSY after data frames of
+       BUSY answers per word with the testbench's driver. A word answered BUSY after data frames of
        the next word were sent is resent from REF_DATA_LO and written
        whole at its own address.
      - r6_refload, with at least one such retry

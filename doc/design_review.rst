@@ -138,14 +138,17 @@ next table.
      - ``signoff run`` (power, ir)
      - pass from run 05
 
-R6 is settled at a bound of two BUSY answers per word, not the one that the
-finding first asked for. A word of a back-to-back load can find both a
-refresh raised ahead of it and the handshake of the previous word still in
-the channel, and each costs one BUSY answer. The case that the finding
-names is fixed: the 256-word load took 638 COMMAND frames (256 accepted, 382
-answered BUSY) in place of about 1,700, and ``r6_refload`` fails if any word
-is answered BUSY more than twice. The bound is stated in the Adwa-SRCH
-specification, section 2.4, and the Adwa-SRCH interface, section 6.
+R6 is settled with a bound that depends on the driver, not the one BUSY
+answer per word that the finding first asked for. A refresh raised on the
+edge that accepts a word and that word's own handshake keep the command
+register full for up to 9 ``ring_clk`` edges, or up to 16 right after a
+core reset, when the first handshake waits 64 ``clk`` cycles. A driver that
+resends at once meets up to 3 BUSY answers per word in a load and up to 5
+right after a core reset. The case that the finding names is fixed: the
+256-word load of the testbench took 638 COMMAND frames (256 accepted, 382
+answered BUSY) in place of about 1,700, and ``r6_refload`` fails if a word
+is answered BUSY more than twice with the testbench's driver. The Adwa-SRCH
+specification, section 2.4, derives the bound for each design and driver.
 
 R9 is covered by the routed layout of run 04, which has no routing overflow
 and no router violations. R11 first failed in run 05 with 3.75 % on VSS at a

@@ -525,8 +525,10 @@ The following items stay open at release 1.2:
   windows itself.
 * The figures that rest on the typical-only SRAM views (SRAM paths, power,
   IR drop) are estimates.
-* Review finding R6 holds with a bound of two BUSY answers per word in a
-  back-to-back reference load, as the Adwa-SRCH interface, section 6, states.
+* Review finding R6 holds with a bound that depends on how soon the driver
+  resends a refused word: up to 3 BUSY answers per word in a back-to-back
+  reference load, and up to 5 right after a core reset, for a driver that
+  resends at once (Adwa-SRCH specification, section 2.4).
 
 12 Release 2.0 for a parent
 ===========================

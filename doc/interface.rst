@@ -61,6 +61,9 @@ Output               Reset          Value
 ``ring_out_valid``   ``ring_rst_n`` 0
 ==================== ============== =====
 
+``res_last``, like the data outputs, is meaningful only while ``res_valid``
+is 1. After a stream it stays 1 until the next stream loads an entry.
+
 2 Samples and strobe
 ====================
 
@@ -260,7 +263,9 @@ that starts its offset W - 1 is accepted. ARM clears BURSTS_DONE, and ABORT
 leaves it. After an ABORT of a stream whose first entry was offered, STATUS
 shows ARMED = 0, STREAMING = 1 and DONE_IRQ = 0 until the stream ends. While
 CORE_IN_RESET is 1, bits 3 to 15 read 0, and TIMING and TIMING_MAG keep their
-last values until the first handshake after the core reset.
+last values until the first handshake after the core reset. CMD_PENDING
+falls, and DISCARD rises for a discarded command, one ``ring_clk`` cycle
+after CORE_IN_RESET rises.
 
 While no command waits, the ring side runs a status refresh about every 6
 ``ring_clk`` cycles, so the shadow lags the core by at most about two
@@ -303,12 +308,16 @@ shadow.
 
 A reference load sends three frames per word (REF_DATA_LO, REF_DATA_HI and
 COMMAND). When the words follow back to back, the COMMAND frame of a word
-can find the command register still full, because the handshake of the
-previous word has not ended or a refresh was raised ahead of it. A word can
-therefore be answered BUSY up to two times. A load of 256 words in the
-testbench received 382 BUSY answers. Once the frames of the next word have
-been sent, the staging registers hold that word, so a refused word is sent
-again from its REF_DATA_LO frame.
+can find the command register still full, because a refresh raised on the
+edge that accepted the previous word and that word's own handshake hold it
+for up to 9 ``ring_clk`` edges, or up to 16 right after a core reset. How
+often a word is answered BUSY depends on how soon the driver resends it. A
+driver that learns each answer on the edge after its frame and resends at
+once meets up to 3 BUSY answers per word in a load and up to 5 right after
+a core reset. The Adwa-SRCH specification, section 2.4, derives these
+bounds. A load of 256 words in the testbench received 382 BUSY answers.
+Once the frames of the next word have been sent, the staging registers hold
+that word, so a refused word is sent again from its REF_DATA_LO frame.
 
 7 Channel handshake
 ===================
@@ -367,6 +376,8 @@ The outcomes for commands and strobes that meet a search are listed below.
      - Executed in ARMED once the last feed period of the previous burst has
        ended, and the next burst uses the new word. Executed also in IDLE,
        TAIL after the last feed period, and STREAM.
+   * - REF_WRITE in the cycle that accepts a strobe
+     - Executed, and the burst that the strobe starts uses the new word.
    * - Strobe during a burst
      - Ignored with STROBE_IGNORED.
    * - Strobe in the tail of a burst
@@ -376,11 +387,20 @@ The outcomes for commands and strobes that meet a search are listed below.
        cycle of that ``rx_valid`` is ignored with STROBE_IGNORED.
    * - Strobe and ABORT in the same cycle
      - The ABORT wins, and the strobe is ignored with STROBE_IGNORED.
+   * - Strobe in the cycle of an ARM
+     - The strobe is judged two cycles after it reaches the port. Judged in
+       the cycle that executes an ARM, it finds IDLE and is ignored with
+       STROBE_IGNORED.
    * - Strobe in IDLE, TAIL or STREAM
      - Ignored with STROBE_IGNORED.
    * - ARM during a search
      - Refused with ARM_REFUSED in ARMED, BURST, TAIL and STREAM. The search
        continues unchanged, and ``done_irq`` is not cleared.
+   * - ARM in the cycle after the eighth transfer
+     - STREAM returns to IDLE on the edge that sets ``done_irq``, so STATUS
+       shows STREAMING in that cycle, and the ARM is refused with
+       ARM_REFUSED. After an aborted stream, an ARM in the cycle after
+       ``res_last`` is transferred is executed, as the next rows give.
    * - ARM after an ABORT while a stream continues
      - Refused with ARM_REFUSED until ``res_last`` is transferred. An ARM
        executed in the cycle of that transfer is also refused.
@@ -460,8 +480,8 @@ input rises. The outcomes of a reset of one domain alone are listed below.
    * - Core reset during a search
      - The search stops, ``res_valid`` and ``done_irq`` fall, and
        ``rx_valid`` and ``tmr_win_start`` are ignored without flags. After the
-       reset the core is in IDLE with zero configuration and flags, and the
-       reference memory keeps its contents.
+       reset the core is in IDLE with zero configuration, flags and
+       BURSTS_DONE, and the reference memory keeps its contents.
    * - Core reset during a result transfer
      - ``res_valid`` falls without a transfer and ``res_last`` is not sent. The
        sink discards a partial stream.
@@ -549,8 +569,10 @@ h - 16.
 A word is sent in four frames, REF_DATA_LO, REF_DATA_HI, REF_DATA_EXT and
 COMMAND, and firmware writes all three data registers for every word. A
 load of 256 words thus takes at least 1,024 frames and one write of
-REF_ADDR. A word can still be answered BUSY up to two times. A word
-answered BUSY is sent again from its REF_DATA_LO frame, with all three
+REF_ADDR. With four frames a word, a word is answered BUSY at most twice
+in a load and up to 4 times right after a core reset, even with the fastest
+driver (Adwa-SRCH specification, section 2.4). A word answered BUSY is sent
+again from its REF_DATA_LO frame, with all three
 data registers and then COMMAND, because by the time the answer is seen
 the staging registers may already hold frames of the next word. REF_ADDR
 steps only on an answer OK, so the resent word lands at its own address.

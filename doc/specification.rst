@@ -170,15 +170,47 @@ cycles (65 ns), which is longer than the ring side takes to see the reset and
 drop req. Later requests execute without the wait.
 
 The channel carries one command or one status refresh at a time, and a
-refresh starts only when no command waits. In a back-to-back reference load
-the COMMAND frame of a word can find the one-entry command register still
-full for two reasons: the handshake of the previous word has not ended, or a
-refresh was raised just ahead of the word. Each costs one BUSY answer, so a
-word is answered BUSY at most twice, and the bound is two BUSY answers per
-word. A 256-word load in ``r6_refload`` takes 638 COMMAND frames (256
-accepted and 382 answered BUSY); the design review's estimate for the plan
-without the command register was about 1,700 frames. The run fails if any word is answered
-BUSY more than twice.
+refresh starts only when no command waits. A handshake takes 6 ``ring_clk``
+cycles from the edge that raises req to the edge on which the channel is
+idle again, and the command register empties on the third edge after req
+rises. The channel looks at the command register as it stood before an
+edge, so the edge that accepts a command can also raise a refresh. The
+command register then stays full for the 6 cycles of that refresh and the 3
+of the command's own handshake, and a COMMAND frame on any of the 9 edges
+after the accepting edge is answered BUSY. The first request after a core
+reset is a refresh, and the core executes it only after the 64-cycle wait
+above, which makes that handshake 12 or 13 cycles long. A command accepted
+on the edge that raises it keeps the register full for up to 16 edges.
+
+The number of BUSY answers of a word therefore depends on how soon the
+driver resends it. Let f be the edge, counted from the edge that accepts a
+word, of the next word's first COMMAND frame, and P the edges between two
+COMMAND frames of a refused word. That word is answered BUSY at most
+floor((W - f) / P) + 1 times, where W is 9, or 16 after a core reset. A
+driver that sends every frame of a word on consecutive edges, learns each
+answer on the edge after its frame and resends a refused word at once from
+REF_DATA_LO has f = 3 and P = 3. The testbench's driver keeps the next
+word's frames queued and resends one edge later, with P = 4. The derivative
+of section 11 sends four frames a word, which adds 1 to f and to P. The
+next table gives the bounds for these drivers. Answers while CORE_IN_RESET
+is 1 are not counted.
+
+=========== ========= ===== ===== ============ ===========================
+Design      Driver    f     P     In a load    Right after a core reset
+=========== ========= ===== ===== ============ ===========================
+2.0         fastest   3     3     3            5
+2.0         testbench 3     4     2            4
+derivative  fastest   4     4     2            4
+derivative  testbench 4     5     2            3
+=========== ========= ===== ===== ============ ===========================
+
+A 256-word load in ``r6_refload`` takes 638 COMMAND frames with the
+testbench's driver (256 accepted and 382 answered BUSY). The design review's
+estimate for the plan without the command register was about 1,700 frames.
+The run loads two 256-word images and fails if a data frame is refused, if a
+word is answered BUSY more than twice, if REF_ADDR does not end where the
+load started, or if the search on the loaded reference differs from the
+model.
 
 Every crossing path of the table, and the path from each reset input, is
 constrained to one ``clk`` period (1,017 ps) without clock latency and has no
@@ -396,7 +428,11 @@ All eight are valid at the end because at least 24 hypotheses enter.
 For each burst the block keeps the offset with the largest CORDIC magnitude,
 with its angle and magnitude. The estimate is set to offset 0, angle 0 and
 magnitude 0 when an ARM or a strobe is accepted, and ABORT leaves it as it
-is. An offset replaces it only when its magnitude is strictly larger, so the
+is. An update due in the cycle of an ABORT still takes place, and none
+follows it, so a CORDIC result that ends in the ABORT's own cycle enters the
+estimate and later ones do not. A core reset also sets the estimate to
+offset 0, angle 0 and magnitude 0, which TIMING and TIMING_MAG show from the
+first handshake after the reset. An offset replaces it only when its magnitude is strictly larger, so the
 earliest offset wins a tie and a silent burst reports offset 0, angle 0 and
 magnitude 0. A CORDIC result still in flight when a strobe is accepted
 belongs to the previous burst and does not enter the new estimate. The
@@ -429,7 +465,10 @@ burst counter. A strobe accepted in ARMED moves to BURST. The sample that
 starts offset W - 1 ends the burst and moves to ARMED if bursts remain, or
 to TAIL after the B-th burst. TAIL ends when the last hypothesis of the offset
 tagged final has entered the candidate list. STREAM ends with the eighth
-transfer, which sets ``done_irq`` and returns to IDLE.
+transfer. STREAM returns to IDLE on the edge that sets ``done_irq``, so
+STATUS shows STREAMING in the cycle after the eighth transfer, and an ARM
+executed in that cycle is refused with ARM_REFUSED. After an aborted
+stream, an ARM in the cycle after ``res_last`` is transferred is executed.
 
 A strobe is accepted in ARMED alone. In every other state it is ignored and
 sets the sticky STROBE_IGNORED flag two cycles after it reaches the port. A
@@ -1104,7 +1143,7 @@ r2_tail               strobe in the tail of the previous burst
 r4                    all energies zero, fewer than eight distinct non-zero sums, shift 31
 r5_core_reset         core reset shorter than one ``ring_clk`` period and one spanning a
                       handshake, a command in the first cycle after each, DISCARD
-r6_refload            256 reference words back to back, at most two BUSY answers per word
+r6_refload            256 reference words back to back, at most two BUSY answers per word with the testbench's driver
 r7_arm_abort          ARM during a search, ABORT in each state, a new search right after an
                       ABORT, ABORT during a stream whose first entry was offered, a
                       REF_WRITE right after an ABORT during the evaluation
