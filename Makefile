@@ -190,6 +190,16 @@ script-cases:
 	  | grep -q '^hold_classes: 6 hold buffers, 8 endpoints, 1 mixed'
 	! python3 scripts/hold_classes.py tests/checks/hold_classes_small.def --max 5 > $(BUILD)/hold_over.out \
 	  && grep -q '^hold_classes: FAIL, 6 hold buffers, over the limit of 5$$' $(BUILD)/hold_over.out
+	python3 scripts/hold_classes.py tests/checks/hold_classes_small.def --class-max 'scan hops=2' --class-max u_back.u_sum=1 \
+	  | grep -q '^hold_classes: 6 hold buffers, 8 endpoints, 1 mixed'
+	! python3 scripts/hold_classes.py tests/checks/hold_classes_small.def --class-max 'scan hops=1' > $(BUILD)/hold_class_over.out \
+	  && grep -q '^hold_classes: FAIL, classes over their limits: scan hops 2 over 1$$' $(BUILD)/hold_class_over.out
+	! python3 scripts/hold_classes.py tests/checks/hold_classes_small.def --class-max 'scan hop=9' > $(BUILD)/hold_class_name.out \
+	  && grep -q '^hold_classes: FAIL, class scan hop of --class-max is not among the classes of the layout$$' $(BUILD)/hold_class_name.out
+	! python3 scripts/hold_classes.py tests/checks/hold_classes_small.def --class-max 'scan hops|u_back.*=3' --others-max 0 \
+	  > $(BUILD)/hold_class_others.out \
+	  && grep -q '^hold_classes: FAIL, classes over their limits: SRAM inputs 1 over 0, outputs 1 over 0, mixed 1 over 0$$' \
+	  $(BUILD)/hold_class_others.out
 	! python3 scripts/hold_classes.py tests/checks/hold_classes_unknown_instance.def > $(BUILD)/hold_unknown.out \
 	  && grep -q '^hold_classes: FAIL, .*net hop2 names instance u_front.u_core.ff_x, not in COMPONENTS$$' $(BUILD)/hold_unknown.out
 	python3 scripts/pin_table.py tests/checks/pins_1_2.def flow_2_0/pins.tcl --check
@@ -848,7 +858,7 @@ h40-bench: $(H40_BENCH_DIR)/V$(BENCH_TOP)
 # Derivative checks and sign-off
 # ----------------------------------------------------------------------
 
-.PHONY: own-checks-h40 hold-classes-h40 picture-h40 signoff-h40 h40-ci-flow h40-eq-place h40-early h40-floorplan-check \
+.PHONY: own-checks-h40 hold-classes-h40 hold-classes-h40-case hold-goal-case-h40 picture-h40 signoff-h40 h40-ci-flow h40-eq-place h40-early h40-floorplan-check \
         h40-pin-table h40-power-sources-check
 
 H40_CHECKS_DIR := $(H40_DIR)/checks
@@ -867,11 +877,39 @@ H40_PIN_ARGS := --die 259.20 129.60 --source "the final DEF of release 2.0" \
 h40-pin-table: $(R20_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl scripts/pin_table.py
 	python3 scripts/pin_table.py $< $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS)
 
+# The derivative's hold buffers by class: the correlator at most 2.0's
+# rate per lane (195 at 64 lanes, 244 at 80), and every other class no
+# higher than in the first full pass (run 31), where energy and profile
+# had 6 together and a class absent then has none.
+H40_HOLD_LIMITS := --class-max 'SRAM inputs=125' --class-max 'scan hops=178' --class-max u_back.u_correlator=244 \
+                   --class-max u_front.u_input=146 --class-max u_reg_bank=24 --class-max u_ring_node=24 \
+                   --class-max u_back.u_result_port=4 --class-max 'u_back.u_energy|u_back.u_profile=6' \
+                   --class-max 'u_cmd_ring.*=1' --class-max mixed=73 --others-max 0
+
 hold-classes-h40: $(H40_PNR_DIR)/6_final.def scripts/hold_classes.py
 	@mkdir -p $(H40_REPORT_DIR)
-	python3 scripts/hold_classes.py $< $(HOLD_LEFS) --csv $(H40_REPORT_DIR)/hold_classes.csv \
+	python3 scripts/hold_classes.py $< $(HOLD_LEFS) $(H40_HOLD_LIMITS) --csv $(H40_REPORT_DIR)/hold_classes.csv \
 	  > $(H40_REPORT_DIR)/hold_classes.txt || { tail -n 1 $(H40_REPORT_DIR)/hold_classes.txt; exit 1; }
 	@tail -n 1 $(H40_REPORT_DIR)/hold_classes.txt
+
+# The same limits fail on the final layout of 2.0, whose front macros'
+# inputs carry some 400 hold buffers.
+hold-classes-h40-case: $(R20_PNR_DIR)/6_final.def scripts/hold_classes.py
+	@mkdir -p $(H40_REPORT_DIR)
+	! python3 scripts/hold_classes.py $< $(HOLD_LEFS) $(H40_HOLD_LIMITS) > $(H40_REPORT_DIR)/hold_classes_case.txt
+	tail -n 1 $(H40_REPORT_DIR)/hold_classes_case.txt | grep '^hold_classes: FAIL, classes over their limits: SRAM inputs [0-9]* over 125'
+
+# The hold goal of +10 ps on a DEF that misses it: the route stage's layout
+# of the derivative, before the ECO stage repairs hold, passes the slack
+# check at 0 ps and must fail the goal. It takes about five minutes and
+# runs outside make signoff.
+hold-goal-case-h40: $(H40_PNR_DIR)/5_3_fill.def
+	! signoff run $(H40_SIGNOFF) --only slack,goals -D final_def=$< --out $(BUILD)/signoff/h40_hold_goal_case
+	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	  goals = {item["name"]: item for item in checks["goals"]["items"]}; \
+	  print("slack", checks["slack"]["status"], "goal", goals["hold_slack_ns"]["status"], goals["hold_slack_ns"]["text"]); \
+	  sys.exit(0 if checks["slack"]["status"] == "pass" and goals["hold_slack_ns"]["status"] == "fail" else 1)' \
+	  $(BUILD)/signoff/h40_hold_goal_case/report.json
 
 # The own checks of the derivative: the final netlist equal to the RTL,
 # the four-state reset and scan runs, the SLVT share, the floorplan and
@@ -890,7 +928,7 @@ own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pas
 	python3 scripts/vt_share.py --limit 25 $(H40_PNR_DIR)/6_final.def
 	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
 	python3 scripts/pin_table.py $(H40_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS) --check
-	$(MAKE) hold-classes-h40
+	$(MAKE) hold-classes-h40 hold-classes-h40-case
 	$(MAKE) h40-liberty-compare
 	$(MAKE) loop-path views-read worst-paths $(H40_REPORTS)
 

@@ -6,6 +6,7 @@
 
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -534,10 +535,23 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF (repeatable)")
     parser.add_argument("--max", type=int, help="fail when there are more hold buffers than this")
+    parser.add_argument("--class-max", action="append", default=[], metavar="CLASSES=COUNT",
+                        help="fail when the classes matched by CLASSES (glob patterns joined by '|') have "
+                             "more hold buffers together than COUNT (repeatable)")
+    parser.add_argument("--others-max", type=int,
+                        help="fail when a class that no --class-max matches has more hold buffers than this")
     parser.add_argument("--csv", help="write the class table to this file")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit (default 2)")
     parser.add_argument("--verbose", action="store_true", help="list the mixed buffers")
     options = parser.parse_args()
+
+    class_limits = []
+    for entry in options.class_max:
+        patterns, separator, count = entry.rpartition("=")
+        if not separator or not patterns or not count.isdigit():
+            print(f"hold_classes: FAIL, --class-max {entry}: expected CLASSES=COUNT")
+            return 1
+        class_limits.append((patterns, patterns.split("|"), int(count)))
 
     try:
         # Inputs
@@ -591,10 +605,36 @@ def main():
         print_mixed(buffers)
     print()
 
-    # Summary and limit
+    # Summary and limits
     area_text = f", {area:.3f} um2" if cells else ""
     if options.max is not None and total > options.max:
         print(f"hold_classes: FAIL, {total} hold buffers, over the limit of {options.max}")
+        return 1
+
+    # A class that has no buffers counts 0. A pattern that matches neither a
+    # fixed class nor a unit of the layout's registers is misspelt.
+    counts = {row["class"]: row["buffers"] for row in rows}
+    known = set(FIXED_CLASSES) | {MIXED}
+    known |= {unit_of(name, options.depth) for name in layout.places
+              if not design_files.is_physical(layout.masters[name])}
+    over = []
+    limited = set()
+    for entry, patterns, limit in class_limits:
+        for pattern in patterns:
+            if not fnmatch.filter(known, pattern):
+                print(f"hold_classes: FAIL, class {pattern} of --class-max is not among the classes of the layout")
+                return 1
+        members = {label for label in known if any(fnmatch.fnmatchcase(label, pattern) for pattern in patterns)}
+        limited |= members
+        count = sum(counts.get(label, 0) for label in members)
+        if count > limit:
+            over.append(f"{entry} {count} over {limit}")
+    if options.others_max is not None:
+        for label, count in counts.items():
+            if label not in limited and count > options.others_max:
+                over.append(f"{label} {count} over {options.others_max}")
+    if over:
+        print(f"hold_classes: FAIL, classes over their limits: {', '.join(over)}")
         return 1
     print(f"hold_classes: {total} hold buffers, {len(endpoints)} endpoints, {mixed} mixed{area_text}")
     return 0

@@ -17,3 +17,10 @@ patience = 2
 [power]
 from_ns = "search_from_ns"
 to_ns   = "search_to_ns"
+
+# The specification's hold target: +10 ps at SS and FF in both modes,
+# beyond the 10 ps uncertainty that the slack check already takes off.
+# It is the margin that a parent's flat timing may spend.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010

@@ -18,3 +18,10 @@ to_ns   = "search_to_ns"
 
 # The outline's goal (die area at most 33,593 um2, the 259.20 x 129.60 um
 # die of the RTL freeze) stands in the specification's limits.
+
+# The specification's hold target: +10 ps at SS and FF in both modes,
+# beyond the 10 ps uncertainty that the slack check already takes off.
+# It is the margin that a parent's flat timing may spend.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010

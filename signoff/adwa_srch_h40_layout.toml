@@ -69,9 +69,14 @@ model = ["sim/fakeram_256x128.sv"]
 # Files
 # ----------------------------------------------------------------------
 
+# The final DEF can be swapped for an earlier stage's (-D final_def=...),
+# which the hold goal's bad case uses.
+[vars]
+final_def = "build/h40/pnr/6_final.def"
+
 [files]
 synth = "build/h40/synth/adwa_srch_h40.v"
-def   = "build/h40/pnr/6_final.def"
+def   = "$final_def"
 gds   = "build/h40/views/adwa_srch_h40.gds"
 
 # ----------------------------------------------------------------------
