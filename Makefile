@@ -682,7 +682,7 @@ own-checks-r20: r20-views $(R20_REPORT_DIR)/clock_report.txt $(BUILD)/r20_eq.pas
 	python3 scripts/pin_table.py $(R20_DIR)/start/6_release.def $(R20_FLOW)/pins.tcl --check
 	python3 scripts/pin_table.py $(R20_PNR_DIR)/6_final.def $(R20_FLOW)/pins.tcl --check
 	$(MAKE) hold-classes-r20
-	$(MAKE) r20-liberty-compare
+	$(MAKE) r20-liberty-compare r20-view-arcs
 	$(MAKE) loop-path views-read worst-paths $(R20_REPORTS)
 
 r20-own-checks: own-checks-r20
@@ -706,6 +706,48 @@ r20-liberty-compare: $(ECO12_VIEW_DIR)/$(TOP)_SS.lib $(ECO12_VIEW_DIR)/$(TOP)_FF
 	  > $(LIBERTY_COMPARE_DIR)/no_res_valid.out \
 	  && grep -q '^compare_liberty: FAIL, SS: 1 differences in pins, arcs or attributes, first pin res_valid only in ' \
 	  $(LIBERTY_COMPARE_DIR)/no_res_valid.out
+
+# Clock-to-output arcs of the 2.0 views against the block's own timing,
+# read as a parent reads them with the derate of the integration notes.
+# A copy of the SS view with one arc 10 ps longer must be told apart.
+VIEW_ARCS_DIR := $(BUILD)/view_arcs
+.PHONY: r20-view-arcs
+r20-view-arcs: $(addprefix $(R20_VIEW_DIR)/$(TOP),.v _SS.spef _FF.spef _func.sdc _SS.lib _FF.lib) \
+               scripts/view_arcs.tcl scripts/shift_arc.py
+	mkdir -p $(VIEW_ARCS_DIR)
+	for corner in SS FF; do \
+	  VIEW_DIR=$(R20_VIEW_DIR) DESIGN_NAME=$(TOP) CORNER=$$corner ARC_REPORT=$(VIEW_ARCS_DIR)/r20_$$corner.txt \
+	    sta -no_splash -threads 2 -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/r20_$$corner.log 2>&1 \
+	    || { tail -n 12 $(VIEW_ARCS_DIR)/r20_$$corner.log; exit 1; }; \
+	  tail -n 1 $(VIEW_ARCS_DIR)/r20_$$corner.log; \
+	done
+	python3 scripts/shift_arc.py --pin res_valid --by 10 \
+	  $(R20_VIEW_DIR)/$(TOP)_SS.lib $(VIEW_ARCS_DIR)/$(TOP)_SS_res_valid_shifted.lib
+	! VIEW_DIR=$(R20_VIEW_DIR) DESIGN_NAME=$(TOP) CORNER=SS VIEW_LIB=$(VIEW_ARCS_DIR)/$(TOP)_SS_res_valid_shifted.lib \
+	  ARC_REPORT=$(VIEW_ARCS_DIR)/r20_SS_shifted.txt sta -no_splash -threads 2 -exit scripts/view_arcs.tcl \
+	  > $(VIEW_ARCS_DIR)/r20_SS_shifted.log 2>&1 \
+	  && grep -q '^VIEW ARCS $(TOP) SS: FAIL 1 of 428 arcs differ from the block by more than 2.0 ps, first res_valid rise late ' \
+	  $(VIEW_ARCS_DIR)/r20_SS_shifted.log
+
+# The same for the derivative's views. The bad copy has the early falling
+# arc of done_irq at FF 10 ps shorter.
+.PHONY: h40-view-arcs
+h40-view-arcs: $(addprefix $(H40_VIEW_DIR)/$(H40_TOP),.v _SS.spef _FF.spef _func.sdc _SS.lib _FF.lib) \
+               scripts/view_arcs.tcl scripts/shift_arc.py
+	mkdir -p $(VIEW_ARCS_DIR)
+	for corner in SS FF; do \
+	  VIEW_DIR=$(H40_VIEW_DIR) DESIGN_NAME=$(H40_TOP) CORNER=$$corner ARC_REPORT=$(VIEW_ARCS_DIR)/h40_$$corner.txt \
+	    sta -no_splash -threads 2 -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/h40_$$corner.log 2>&1 \
+	    || { tail -n 12 $(VIEW_ARCS_DIR)/h40_$$corner.log; exit 1; }; \
+	  tail -n 1 $(VIEW_ARCS_DIR)/h40_$$corner.log; \
+	done
+	python3 scripts/shift_arc.py --pin done_irq --copy early --table cell_fall --by -10 \
+	  $(H40_VIEW_DIR)/$(H40_TOP)_FF.lib $(VIEW_ARCS_DIR)/$(H40_TOP)_FF_done_irq_shifted.lib
+	! VIEW_DIR=$(H40_VIEW_DIR) DESIGN_NAME=$(H40_TOP) CORNER=FF VIEW_LIB=$(VIEW_ARCS_DIR)/$(H40_TOP)_FF_done_irq_shifted.lib \
+	  ARC_REPORT=$(VIEW_ARCS_DIR)/h40_FF_shifted.txt sta -no_splash -threads 2 -exit scripts/view_arcs.tcl \
+	  > $(VIEW_ARCS_DIR)/h40_FF_shifted.log 2>&1 \
+	  && grep -q '^VIEW ARCS $(H40_TOP) FF: FAIL 1 of 428 arcs differ from the block by more than 2.0 ps, first done_irq fall early ' \
+	  $(VIEW_ARCS_DIR)/h40_FF_shifted.log
 
 # The Liberty arcs at the ports of the derivative against those of 2.0,
 # at SS and FF. Library and cell carry each design's own name. A copy of
@@ -929,7 +971,7 @@ own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pas
 	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
 	python3 scripts/pin_table.py $(H40_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS) --check
 	$(MAKE) hold-classes-h40 hold-classes-h40-case
-	$(MAKE) h40-liberty-compare
+	$(MAKE) h40-liberty-compare h40-view-arcs
 	$(MAKE) loop-path views-read worst-paths $(H40_REPORTS)
 
 picture-h40: $(H40_PNR_DIR)/6_final.def scripts/layout_picture.py

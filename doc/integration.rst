@@ -318,6 +318,17 @@ The views carry these caveats:
 * Each Liberty model was written in a session with its corner alone, from the
   ``func`` constraints without the driving cells, so the parent's own drivers
   apply. The models describe the ``func`` mode: ``scan_en`` has no arc.
+* The derates of the ``func`` constraints (0.95 early and 1.05 late on cells
+  and nets, 0.90 and 1.10 on the SRAMs) are included in the setup, hold and
+  minimum-period arcs of the Liberty models, but not in their clock-to-output
+  and clock-tree-path arcs. Those are cell delays, which the parent derates
+  as it derates its own cells. The parent must therefore derate the block's
+  instance by 0.95 early and 1.05 late on cell delay, and must not derate
+  its check arcs again. Without that derate a parent reads the late
+  clock-to-output delays about 5 % short and the early ones about 5 % long.
+* The tables of an output pin are indexed by the total load, the pin's own
+  capacitance included. That capacitance stands for the port net inside the
+  block, and a parent's timing tool adds it to the load that it sees.
 * The ``shift`` SDC holds ``scan_en`` on its loads rather than on the port,
   as section 9 explains.
 
@@ -763,6 +774,44 @@ port budgets of section 4 is decided by its sign-off timing, not by this
 comparison. The constraints of run 24 apply those budgets to every port,
 and its setup and hold checks pass at SS, TT and FF in both modes.
 
+The Liberty views are also checked against the block's own timing.
+``scripts/view_arcs.tcl`` (``make r20-view-arcs``) times the netlist, SPEF
+and ``func`` SDC view in OpenSTA with the SDC's derates and without its
+driving cells. It then reads the Liberty view in a parent netlist at the
+same clock transition (40 ps) and output load, with the derate of section 8
+on the block's instance, and fails where a late or early clock-to-output
+arc differs from the block's by more than 2 ps. Reading a table between its
+load and transition indices errs by up to 1.1 ps on the views of 2.0 and
+the derivative, as bounded from the slopes of neighbouring segments, and
+the smallest derate share that the check must resolve is 5.3 ps, so the
+tolerance lies between the two. The target also shows the check failing on
+a copy of the SS view whose late rising arc of ``res_valid`` is 10 ps
+longer. The next table gives the result on the 2.0 views. The derate share
+is what the tables leave out, as OpenSTA's late delay less the table's and
+the table's early delay less OpenSTA's.
+
+============================= ====== ================ ============= ============= ===============
+Port group                    Corner Clock to output, Derate share, Derate share, Parent with
+                                     late, OpenSTA    late (ps)     early (ps)    derate less
+                                     (ps)                                         OpenSTA (ps)
+============================= ====== ================ ============= ============= ===============
+``res_*``, ``done_irq``       SS     366.3 to 464.5   17.0 to 21.8  16.3 to 20.8  -0.26 to +0.52
+\                             FF     211.1 to 265.5   9.8 to 12.4   9.5 to 12.1   -0.11 to +0.36
+``ring_out_*``                SS     222.9 to 264.4   10.6 to 12.5  9.9 to 11.9   -0.08 to +0.20
+\                             FF     117.8 to 134.3   5.5 to 6.3    5.3 to 6.1    -0.05 to +0.11
+``scan_out``                  SS     344.6 to 475.7   16.3 to 22.5  15.6 to 21.0  -0.43 to +0.50
+\                             FF     177.5 to 255.2   8.3 to 11.9   8.1 to 11.6   -0.14 to +0.35
+============================= ====== ================ ============= ============= ===============
+
+The setup and hold arcs of the input ports carry the derate. At ``rx_*``,
+``tmr_win_start`` and ``scan_in`` they agree with OpenSTA's derated setup
+and hold to 0.2 ps at both corners. At ``res_ready`` and ``ring_in_*``,
+each of which reaches several flops, they lie up to 11.9 ps above it, on
+the pessimistic side. The comparison with 1.2 above reads every table at 3 fF
+in total, so its clock-to-output delays lie 0.2 to 13.8 ps below those that
+a parent with 3 fF on the pin reads, most at ``scan_out[1]``, whose pin
+carries 4.45 fF.
+
 12.5 Spare cells
 ----------------
 
@@ -856,6 +905,15 @@ The following items stay open for 2.0 at run 24:
   on the gate, so such a fault changes the power and not the function.
 * The sign-off comparison with the RTL rests 63 of its 22,387 compare
   points on random cycles instead of a proof.
+* The clock-to-output and clock-tree-path arcs of the Liberty views leave
+  out the derate, which the parent adds on the block's instance (section 8).
+  A parent that does not derate cell delays must add 5 % of each
+  clock-to-output arc to its late delay, up to 22.5 ps at SS, and take 5 %
+  from its early delay. The clock-tree-path arcs, and the views of 1.2,
+  were not compared with the block's timing.
+* The setup and hold arcs of ``res_ready`` and ``ring_in_*`` lie up to
+  11.9 ps above the block's own timing (section 12.4). The cause was not
+  traced.
 
 12.8 Changes since run 23
 -------------------------
@@ -1101,6 +1159,33 @@ derivative). The limits change by at most 1.6 ps of max_transition on the
 data and reset pins. Whether the derivative meets the port budgets of
 section 4 is decided by its sign-off timing, which passes setup and hold
 at SS, TT and FF in both modes in run 33.
+
+``make h40-view-arcs`` checks the derivative's views against its own
+timing with ``scripts/view_arcs.tcl``, as section 12.4 describes for 2.0,
+with the same 2 ps tolerance. The parent derates the block's instance as
+section 8 requires. The target also shows the check failing on a copy of
+the FF view whose early falling arc of ``done_irq`` is 10 ps shorter. The
+next table gives the result.
+
+============================= ====== ================ ============= ============= ===============
+Port group                    Corner Clock to output, Derate share, Derate share, Parent with
+                                     late, OpenSTA    late (ps)     early (ps)    derate less
+                                     (ps)                                         OpenSTA (ps)
+============================= ====== ================ ============= ============= ===============
+``res_*``, ``done_irq``       SS     387.4 to 540.8   18.2 to 25.5  17.3 to 24.5  -0.16 to +0.31
+\                             FF     222.8 to 306.6   10.5 to 14.5  10.0 to 13.9  -0.07 to +0.20
+``ring_out_*``                SS     229.5 to 274.1   10.8 to 12.9  10.2 to 12.4  -0.07 to +0.23
+\                             FF     120.2 to 139.4   5.7 to 6.6    5.4 to 6.3    -0.08 to +0.08
+``scan_out``                  SS     383.5 to 523.4   18.1 to 25.1  17.2 to 22.9  -0.63 to +0.42
+\                             FF     193.0 to 281.3   9.1 to 13.4   8.8 to 12.6   -0.28 to +0.21
+============================= ====== ================ ============= ============= ===============
+
+The setup and hold arcs of the input ports carry the derate. They agree
+with OpenSTA's derated setup and hold to 0.25 ps at ``rx_*``,
+``tmr_win_start`` and ``scan_in``, and lie up to 12.8 ps above it at
+``res_ready`` and ``ring_in_*``. The output pins carry up to 4.92 fF
+(``scan_out[2]``), so the comparison with 2.0 above, read at 3 fF in
+total, gives clock-to-output delays up to 13.8 ps below a parent's reading.
 
 13.5 Causes of the moved arcs
 -----------------------------
@@ -1373,9 +1458,13 @@ A parent built for 2.0 takes the derivative with the following changes:
 
 The port arcs were compared at one reading point, and only changes above
 20 ps were traced. The trace reads the setup, hold and clock-to-output
-paths with the budgets taken off, and OpenSTA's clock-to-output values lie
-above the tables' as for 2.0 (run 28), so only changes are compared.
-TT views were not compared. The delay-cell table reads FF in func with
+paths with the budgets taken off. Its clock-to-output values carry the
+derate that the tables leave to the parent (section 8), and the tables were
+read at 3 fF without the pin's capacitance, so only changes are compared.
+The view check of section 13.4 reads one clock transition (40 ps) and the
+3 fF load of the constraints. It does not compare the clock-tree-path arcs,
+and the setup and hold arcs were compared once, outside it. TT views were
+not compared. The delay-cell table reads FF in func with
 sign-off's constraints, and the shift mode was read only from the shift
 view's constraints. The derivative's sign-off was run without the release
 bars. Its DRC in run 33 read part of the die, and the stand-in over the

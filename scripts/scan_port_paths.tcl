@@ -178,9 +178,9 @@ foreach port $resets {
   }
 }
 
-# Clock to output comes out 18 to 35 ps above the view's table at 3 fF in
-# both releases, which was not explained, so only the changes of the
-# outputs are compared.
+# Clock to output carries the derate here, which the view's tables leave
+# to the parent, and the tables are compared at 3 fF without the pin's
+# own capacitance, so only the changes of the outputs are compared.
 foreach port $outputs {
   foreach edge {rise fall} {
     foreach {side check} {max late min early} {
