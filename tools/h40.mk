@@ -97,9 +97,9 @@ $(eval $(call content_stamp,h40_4_cts,$(H40_PNR_DIR)/3_place.def $(H40_SETUP) $(
 $(H40_PNR_DIR)/4_cts.def: $(STAMPS)/h40_4_cts.sha
 	$(call H40_RUN,4_cts,$(H40_FLOW)/cts.tcl,$(PNR_LATE_ALLOW))
 
-$(eval $(call content_stamp,h40_5_route,$(H40_PNR_DIR)/4_cts.def $(H40_SETUP) $(H40_FLOW)/route.tcl))
+$(eval $(call content_stamp,h40_5_route,$(H40_PNR_DIR)/4_cts.def $(H40_SETUP) $(H40_FLOW)/route.tcl tools/route_checks.tcl))
 $(H40_PNR_DIR)/5_3_fill.def: $(STAMPS)/h40_5_route.sha
-	$(call H40_RUN,5_route,$(H40_FLOW)/route.tcl,$(PNR_LATE_ALLOW))
+	$(call H40_RUN,5_route,tools/route_checks.tcl,$(PNR_LATE_ALLOW),ROUTE_SCRIPT=$(H40_FLOW)/route.tcl)
 
 $(eval $(call content_stamp,h40_6_1_eco,$(H40_PNR_DIR)/5_3_fill.def $(H40_SETUP) $(H40_FLOW)/eco.tcl tools/eco_options.tcl))
 $(H40_PNR_DIR)/6_1_eco.def: $(STAMPS)/h40_6_1_eco.sha
