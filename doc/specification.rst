@@ -1142,7 +1142,10 @@ r1_profile            profile accumulation with B = 2, W = 11 and B = 8, W = 3
 r2_tail               strobe in the tail of the previous burst
 r4                    all energies zero, fewer than eight distinct non-zero sums, shift 31
 r5_core_reset         core reset shorter than one ``ring_clk`` period and one spanning a
-                      handshake, a command in the first cycle after each, DISCARD
+                      handshake, a command in the first cycle after each, DISCARD, STATUS
+                      read in every ``ring_clk`` cycle across 35 core resets of 0.1 to 40 ns
+                      (bits 3 to 15 read 0 while CORE_IN_RESET is 1, a status load in the
+                      first cycle of the reset included)
 r6_refload            256 reference words back to back, at most two BUSY answers per word with the testbench's driver
 r7_arm_abort          ARM during a search, ABORT in each state, a new search right after an
                       ABORT, ABORT during a stream whose first entry was offered, a
