@@ -93,7 +93,7 @@ include tools/mutants.mk
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: worst-paths picture views-read loop-path own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff signoff-2.0
+.PHONY: worst-paths picture views-read loop-path own-checks power-sources-check synth floorplan place cts route eco final views ci-flow eq early bench floorplan-check power-sources model-check script-cases check signoff signoff-2.1
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -282,19 +282,19 @@ loop-path: $(REPORT_VIEWS)
 	CORNER=FF VIEW_DIR=$(REPORT_VIEW_DIR) SDC_FILE=$(REPORT_SDC) sta -no_splash -threads 2 -exit scripts/cand_loop_path.tcl > $(REPORT_DIR)/loop_path_FF.txt
 	@grep -h '^Summary' $(REPORT_DIR)/loop_path_SS.txt $(REPORT_DIR)/loop_path_FF.txt
 
-# Release 2.0 from synthesis to GDS with its own checks, after the
+# Release 2.1 from synthesis to GDS with its own checks, after the
 # rebuild of release 1.2 that its frozen check starts from, then the
-# sign-off command on 2.0 and its power over the whole workload
+# sign-off command on 2.1 and its power over the whole workload
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
-signoff: signoff-2.0
+signoff: signoff-2.1
 	$(MAKE) signoff-h40
 
-# Release 2.0 as it was signed off, with its final DEF held to its
+# Release 2.1 as it was signed off, with its final DEF held to its
 # checksum
-signoff-2.0: own-checks-r20
-	python3 scripts/def_checksum.py $(R20_PNR_DIR)/6_final.def --expect eco/release_2_0.sha256
+signoff-2.1: own-checks-r20
+	python3 scripts/def_checksum.py $(R20_PNR_DIR)/6_final.def --expect eco/release_2_1.sha256
 	signoff run $(R20_SIGNOFF) $(SIGNOFF_FLAGS)
-	signoff run $(R20_WORKLOAD) --only bench,power,placement,goals --out $(BUILD)/signoff/adwa_srch-2.0-workload
+	signoff run $(R20_WORKLOAD) --only bench,power,placement,goals --out $(BUILD)/signoff/adwa_srch-2.1-workload
 
 # ----------------------------------------------------------------------
 # Release 1.1 ECO
@@ -586,7 +586,7 @@ eco12-views: $(ECO12_VIEW_FILES)
 .PHONY: r20-src r20-synth r20-bench r20-floorplan r20-place r20-cts r20-route r20-eco r20-final r20-views
 
 # The copy of the sources: the frozen RTL and bench with the 1.1 and 1.2
-# patches and then those of 2.0
+# patches and then those of 2.0 and 2.1
 $(eval $(call content_stamp,r20_src,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(ECO12_PATCHES) $(R20_PATCHES)))
 $(R20_SRC)/.patched: $(STAMPS)/r20_src.sha
 	rm -rf $(R20_SRC)
@@ -668,11 +668,12 @@ hold-classes-r20: $(R20_PNR_DIR)/6_final.def scripts/hold_classes.py
 	  > $(R20_REPORT_DIR)/hold_classes.txt || { tail -n 1 $(R20_REPORT_DIR)/hold_classes.txt; exit 1; }
 	@tail -n 1 $(R20_REPORT_DIR)/hold_classes.txt
 
-# The own checks of release 2.0: the 1.2 start held to its checksum, the
+# The own checks of release 2.1: the 1.2 start held to its checksum, the
 # final netlist equal to the RTL, the four-state and scan runs, the SLVT
-# share, the floorplan and chain checks, the hold classes, the clock
-# report with the mean that a parent balances to, and the loop-path, view
-# read-back and worst-path tables of the 2.0 views.
+# share, the floorplan and chain checks, the hold classes, the Liberty
+# arcs against 1.2's and against the block's own timing, the clock report
+# with the mean that a parent balances to, and the loop-path, view
+# read-back and worst-path tables of the 2.1 views.
 own-checks-r20: r20-views $(R20_REPORT_DIR)/clock_report.txt $(BUILD)/r20_eq.pass $(R20_DIR)/start/6_release.def
 	$(MAKE) reset-x-synth SYNTH_NETLIST=$(R20_SYNTH_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
 	$(MAKE) reset-x-final FINAL_NETLIST=$(R20_VIEW_DIR)/$(TOP).v CHECKS_DIR=$(R20_CHECKS_DIR)
@@ -707,7 +708,7 @@ r20-liberty-compare: $(ECO12_VIEW_DIR)/$(TOP)_SS.lib $(ECO12_VIEW_DIR)/$(TOP)_FF
 	  && grep -q '^compare_liberty: FAIL, SS: 1 differences in pins, arcs or attributes, first pin res_valid only in ' \
 	  $(LIBERTY_COMPARE_DIR)/no_res_valid.out
 
-# Clock-to-output arcs of the 2.0 views against the block's own timing,
+# Clock-to-output arcs of the 2.1 views against the block's own timing,
 # read as a parent reads them with the derate of the integration notes.
 # A copy of the SS view with one arc 10 ps longer must be told apart.
 VIEW_ARCS_DIR := $(BUILD)/view_arcs
@@ -749,7 +750,7 @@ h40-view-arcs: $(addprefix $(H40_VIEW_DIR)/$(H40_TOP),.v _SS.spef _FF.spef _func
 	  && grep -q '^VIEW ARCS $(H40_TOP) FF: FAIL 1 of 428 arcs differ from the block by more than 2.0 ps, first done_irq fall early ' \
 	  $(VIEW_ARCS_DIR)/h40_FF_shifted.log
 
-# The Liberty arcs at the ports of the derivative against those of 2.0,
+# The Liberty arcs at the ports of the derivative against those of 2.1,
 # at SS and FF. Library and cell carry each design's own name. A copy of
 # the derivative's SS view without the done_irq pin must be told apart,
 # and so must its SS view paired with the FF view of 2.0.
@@ -847,7 +848,7 @@ mutant-proof-cases-r20:
 
 .PHONY: h40-src h40-synth h40-bench h40-floorplan h40-place h40-cts h40-route h40-eco h40-final h40-views
 
-# The copy of the sources: those of 2.0 and then the derivative's own
+# The copy of the sources: those of 2.1 and then the derivative's own
 # patches. Its top file replaces adwa_srch.sv, so patch removes files that
 # a patch empties.
 $(eval $(call content_stamp,h40_src,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(ECO12_PATCHES) $(R20_PATCHES) $(H40_PATCHES)))
@@ -955,9 +956,12 @@ hold-goal-case-h40: $(H40_PNR_DIR)/5_3_fill.def
 
 # The own checks of the derivative: the final netlist equal to the RTL,
 # the four-state reset and scan runs, the SLVT share, the floorplan and
-# chain checks, the pins and Liberty arcs against 2.0's, the hold
-# classes, the clock report, and the loop-path, view read-back and
-# worst-path tables of its views. The reset and scan benches instantiate
+# chain checks, the pins and Liberty arcs against 2.1's, the views' arcs
+# against its own timing, the hold-class limits on their bad case, the
+# clock report, and the loop-path, view read-back and worst-path tables of
+# its views. The hold-class limits themselves run last in signoff-h40,
+# after the sign-off command, since the layout of release 3.1 misses one
+# of them (signoff/pending). The reset and scan benches instantiate
 # adwa_srch, whose ports the derivative shares, so they run on copies of
 # its netlists with the top module renamed.
 own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pass
@@ -970,7 +974,7 @@ own-checks-h40: h40-views $(H40_REPORT_DIR)/clock_report.txt $(BUILD)/h40_eq.pas
 	python3 scripts/vt_share.py --limit 25 $(H40_PNR_DIR)/6_final.def
 	python3 scripts/check_floorplan.py $(H40_PNR_DIR)/6_final.def $(H40_FLOORPLAN_ARGS)
 	python3 scripts/pin_table.py $(H40_PNR_DIR)/6_final.def $(H40_FLOW)/pins.tcl $(H40_PIN_ARGS) --check
-	$(MAKE) hold-classes-h40 hold-classes-h40-case
+	$(MAKE) hold-classes-h40-case
 	$(MAKE) h40-liberty-compare h40-view-arcs
 	$(MAKE) loop-path views-read worst-paths $(H40_REPORTS)
 
@@ -979,15 +983,16 @@ picture-h40: $(H40_PNR_DIR)/6_final.def scripts/layout_picture.py
 	  --highlight '*.u_clock_gate.u_icg,*_u_macro_clkbuf:#ff0000:SRAM clock gates' \
 	  --highlight 'spare_c*:#ff00ff:spare cells'
 
-# The derivative as released in 3.0, with its final DEF held to its
-# checksum, then sign-off in both modes and its power over the whole
-# workload. It takes the flags of make signoff unless H40_SIGNOFF_FLAGS
-# gives its own.
+# The derivative as released in 3.1, with its final DEF held to its
+# checksum, then sign-off in both modes, its power over the whole workload
+# and its hold-class limits. It takes the flags of make signoff unless
+# H40_SIGNOFF_FLAGS gives its own.
 H40_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-h40: own-checks-h40
-	python3 scripts/def_checksum.py $(H40_PNR_DIR)/6_final.def --expect eco/release_3_0.sha256
+	python3 scripts/def_checksum.py $(H40_PNR_DIR)/6_final.def --expect eco/release_3_1.sha256
 	signoff run $(H40_SIGNOFF) $(H40_SIGNOFF_FLAGS)
 	signoff run $(H40_WORKLOAD) --only bench,power,placement,goals --out $(BUILD)/signoff/adwa_srch_h40-workload
+	$(MAKE) hold-classes-h40
 
 # Synthesis through placement, with the netlist that the equivalence
 # proof reads

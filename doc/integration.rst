@@ -12,8 +12,9 @@ Adwa-SRCH is delivered as one flat hard block, ``adwa_srch``, in ASAP7, with
 eight SRAM macros inside it. The ports and registers are specified in the
 Adwa-SRCH interface, and the function, floorplan and budgets in the
 Adwa-SRCH specification. These notes give what the parent level needs from
-release 1.2, section 12 what changes with release 2.0, and section 13 the
-40-hypothesis derivative ``adwa_srch_h40`` of release 3.0. Sections 1 to
+release 1.2, section 12 what changes with releases 2.0 and 2.1, and
+section 13 the 40-hypothesis derivative ``adwa_srch_h40`` of releases 3.0
+and 3.1. Sections 1 to
 11 are of release 1.2 unless they name another release. Every figure names the
 run that measured it, and the runs are listed in the project's run table.
 
@@ -258,7 +259,10 @@ Chain  Clock        Flops  Inversions Ports                             Register
 8      ``ring_clk`` 344    344        ``scan_in[8]``, ``scan_out[8]``   ``u_reg_bank.shadow[57]``            ``spare_c08_flop_0``
 ====== ============ ====== ========== ================================= ==================================== ======================
 
-The 45 spare flops that stay free (section 10) are on no chain.
+The 45 spare flops that stay free (section 10) are on no chain. Releases
+2.1 and 3.1 hold 342 and 374 flops on chain 8, two fewer than 2.0 and 3.0,
+because the two flops of the core-reset copy's synchronizer
+(``u_cmd_ring.u_core_reset_copy_sync``) are off the chains in them.
 
 The inversion counts follow the layout, so a parent's test program must take
 them from the released netlist. No chain crosses a
@@ -782,11 +786,12 @@ same clock transition (40 ps) and output load, with the derate of section 8
 on the block's instance, and fails where a late or early clock-to-output
 arc differs from the block's by more than 2 ps. Reading a table between its
 load and transition indices errs by up to 1.1 ps on the views of 2.0 and
-the derivative, as bounded from the slopes of neighbouring segments, and
-the smallest derate share that the check must resolve is 5.3 ps, so the
-tolerance lies between the two. The target also shows the check failing on
-a copy of the SS view whose late rising arc of ``res_valid`` is 10 ps
-longer. The next table gives the result on the 2.0 views. The derate share
+3.0, as bounded from the slopes of neighbouring segments, and the smallest
+derate share that the check must resolve is 5.3 ps on those views and
+5.4 ps on those of 2.1 and 3.1, so the tolerance lies between the two. The
+target also shows the check failing on a copy of the SS view whose late
+rising arc of ``res_valid`` is 10 ps longer. The next table gives the
+result on the views of 2.1, the layout of run 37. The derate share
 is what the tables leave out, as OpenSTA's late delay less the table's and
 the table's early delay less OpenSTA's.
 
@@ -795,22 +800,22 @@ Port group                    Corner Clock to output, Derate share, Derate share
                                      late, OpenSTA    late (ps)     early (ps)    derate less
                                      (ps)                                         OpenSTA (ps)
 ============================= ====== ================ ============= ============= ===============
-``res_*``, ``done_irq``       SS     366.3 to 464.5   17.0 to 21.8  16.3 to 20.8  -0.26 to +0.52
-\                             FF     211.1 to 265.5   9.8 to 12.4   9.5 to 12.1   -0.11 to +0.36
-``ring_out_*``                SS     222.9 to 264.4   10.6 to 12.5  9.9 to 11.9   -0.08 to +0.20
-\                             FF     117.8 to 134.3   5.5 to 6.3    5.3 to 6.1    -0.05 to +0.11
-``scan_out``                  SS     344.6 to 475.7   16.3 to 22.5  15.6 to 21.0  -0.43 to +0.50
-\                             FF     177.5 to 255.2   8.3 to 11.9   8.1 to 11.6   -0.14 to +0.35
+``res_*``, ``done_irq``       SS     359.0 to 487.6   16.7 to 22.9  16.0 to 21.1  -0.22 to +0.50
+\                             FF     203.8 to 268.6   9.4 to 12.5   9.2 to 11.9   -0.11 to +0.47
+``ring_out_*``                SS     225.3 to 272.4   10.7 to 12.8  10.0 to 12.3  -0.09 to +0.19
+\                             FF     118.9 to 138.6   5.6 to 6.5    5.4 to 6.3    -0.03 to +0.12
+``scan_out``                  SS     337.8 to 446.2   16.0 to 20.8  15.3 to 20.0  -0.41 to +0.55
+\                             FF     174.1 to 243.3   8.2 to 11.3   8.0 to 10.9   -0.08 to +0.37
 ============================= ====== ================ ============= ============= ===============
 
-The setup and hold arcs of the input ports carry the derate. At ``rx_*``,
-``tmr_win_start`` and ``scan_in`` they agree with OpenSTA's derated setup
-and hold to 0.2 ps at both corners. At ``res_ready`` and ``ring_in_*``,
-each of which reaches several flops, they lie up to 11.9 ps above it, on
-the pessimistic side. The comparison with 1.2 above reads every table at 3 fF
-in total, so its clock-to-output delays lie 0.2 to 13.8 ps below those that
-a parent with 3 fF on the pin reads, most at ``scan_out[1]``, whose pin
-carries 4.45 fF.
+The setup and hold arcs of the input ports carry the derate. On the 2.0
+views, at ``rx_*``, ``tmr_win_start`` and ``scan_in`` they agree with
+OpenSTA's derated setup and hold to 0.2 ps at both corners. At
+``res_ready`` and ``ring_in_*``, each of which reaches several flops, they
+lie up to 11.9 ps above it, on the pessimistic side. The comparison with
+1.2 above reads every table at 3 fF in total, so its clock-to-output delays
+lie 0.2 to 13.8 ps below those that a parent with 3 fF on the pin reads,
+most at ``scan_out[1]``, whose pin carries 4.45 fF.
 
 12.5 Spare cells
 ----------------
@@ -908,12 +913,12 @@ The following items stay open for 2.0 at run 24:
 * The clock-to-output and clock-tree-path arcs of the Liberty views leave
   out the derate, which the parent adds on the block's instance (section 8).
   A parent that does not derate cell delays must add 5 % of each
-  clock-to-output arc to its late delay, up to 22.5 ps at SS, and take 5 %
-  from its early delay. The clock-tree-path arcs, and the views of 1.2,
-  were not compared with the block's timing.
+  clock-to-output arc to its late delay, up to 22.9 ps at SS on the views
+  of 2.1 (run 37), and take 5 % from its early delay. The clock-tree-path
+  arcs, and the views of 1.2, were not compared with the block's timing.
 * The setup and hold arcs of ``res_ready`` and ``ring_in_*`` lie up to
-  11.9 ps above the block's own timing (section 12.4). The cause was not
-  traced.
+  11.9 ps above the block's own timing on the 2.0 views (section 12.4).
+  The cause was not traced.
 
 12.8 Changes since run 23
 -------------------------
@@ -941,6 +946,97 @@ from run 24:
 * The power table is filled, and its 1.2 whole-workload column holds the
   figures of 1.2 instead of those of 1.1.
 * The sign-off results of 2.0 were read for these notes.
+
+12.9 Release 2.1
+----------------
+
+Release 2.1 is a new layout of ``adwa_srch`` from the RTL of 2.0 with two
+repairs, built in run 37. The die, the 221 signal pins, the ports, the
+register map and the ID are those of 2.0, and the abstract of 2.1 equals
+that of 2.0, so a parent built for 2.0 takes 2.1 with new views only. A
+parent and its test program see the following changes:
+
+* STATUS bits 15:3 read 0 whenever CORE_IN_RESET reads 1, in every cycle
+  of a core reset. In 2.0 up to two reads that showed CORE_IN_RESET at 1
+  could still carry the flags from before the reset.
+* The two flops of the core-reset copy's synchronizer in the ring domain
+  (``u_cmd_ring.u_core_reset_copy_sync``) are plain flops off the scan
+  chains, like those of every other synchronizer (section 7). Chain 8
+  holds 342 flops against 344 in 2.0, and the core chains hold 851 or 852.
+  A test program takes the heads, tails, lengths and inversion counts of
+  the chains from the 2.1 netlist.
+* The layout holds 876 hold buffers, 132 of them on the SRAM inputs,
+  against 1,039 and 401 in 2.0.
+
+``scripts/compare_liberty.py`` compares the Liberty views of 2.0 and 2.1
+pin by pin at SS and FF, read at 40 ps of transition and 3 fF of load as
+in section 12.4. Both hold the same pins and the same 1,311 timing arcs at
+each corner. The 2.0 views were written again at commit 505ffd7 from a
+rebuild of the 2.0 layout whose final DEF equals that of the release. The
+next table gives the largest change of each kind within each port group,
+as 2.1 less 2.0. The ``res_*`` row leaves out ``res_ready``, which has a
+row of its own.
+
+============================= ====== ========= ========= ============= ============= ===========
+Port group                    Corner Setup     Hold      Clock to      Clock to      Pin
+                                                         output, late  output, early capacitance
+============================= ====== ========= ========= ============= ============= ===========
+``rx_*``, ``tmr_win_start``   SS     -30.1 ps  +26.3 ps                              -1.07 fF
+\                             FF     -10.4 ps  -10.9 ps                              -1.07 fF
+``res_ready``                 SS     -18.8 ps  +40.2 ps                              +0.05 fF
+\                             FF     -6.7 ps   +8.4 ps                               +0.14 fF
+``res_*``, ``done_irq``       SS                         -81.6 ps      -81.9 ps      +2.13 fF
+\                             FF                         -35.7 ps      -35.8 ps      +2.13 fF
+``ring_in_*``                 SS     +152.5 ps -21.5 ps                              -0.70 fF
+\                             FF     +71.8 ps  -9.2 ps                               -0.73 fF
+``ring_out_*``                SS                         -32.0 ps      -32.7 ps      +0.38 fF
+\                             FF                         -12.7 ps      -12.9 ps      +0.38 fF
+``scan_in``                   SS     -66.4 ps  +59.8 ps                              -1.00 fF
+\                             FF     -20.8 ps  +16.4 ps                              -1.00 fF
+``scan_out``                  SS                         +51.9 ps      +49.6 ps      -2.04 fF
+\                             FF                         +22.5 ps      +20.9 ps      -2.04 fF
+``rst_n``                     SS     +49.7 ps                                        -0.30 fF
+\                             FF     +26.7 ps                                        -0.33 fF
+``ring_rst_n``                SS     -1.9 ps                                         +0.05 fF
+\                             FF     -1.1 ps                                         +0.05 fF
+============================= ====== ========= ========= ============= ============= ===========
+
+The setup of ``ring_in_data[45]`` moves most, from 701.3 to 853.8 ps at
+SS. The clock-to-output delay of ``res_angle[13]`` shortens most among the
+results, and ``scan_in[5]`` and ``scan_out[5]`` move most among the scan
+ports. On the clock pins the latest tree path of ``clk`` shortens by
+3.3 ps at SS, the minimum period of ``ring_clk`` grows from 921.0 to
+1,009.6 ps at SS, and the pin capacitance grows by 2.14 fF on ``clk`` and
+falls by 0.75 fF on ``ring_clk``. Whether 2.1 meets the port budgets of
+section 4 is decided by its sign-off timing, not by this comparison.
+
+The next table gives the clock report of run 37 at SS (0.63 V, 100 C),
+from the extracted layout with derates, against that of 2.0 (run 24, and
+run 28 for the register-only skew).
+
+============ ================== ============ ============ =================
+Clock        Figure             2.0 (run 24) 2.1 (run 37) Limit
+============ ================== ============ ============ =================
+``clk``      Mean, registers    224.1 ps     223.2 ps     197.4 to 237.4 ps
+``clk``      Earliest, any sink 132.5 ps     135.4 ps
+``clk``      Latest, any sink   262.0 ps     261.1 ps     350 ps
+``clk``      Skew, all sinks    96.5 ps      93.4 ps
+``clk``      Skew, registers    29.0 ps      28.3 ps      40 ps
+``clk``      Slew               63.7 ps      62.7 ps
+``ring_clk`` Mean, registers    74.5 ps      74.5 ps
+``ring_clk`` Latest, any sink   83.3 ps      84.4 ps
+============ ================== ============ ============ =================
+
+The register mean is 0.9 ps earlier than that of 2.0 and 5.8 ps later
+than the 217.4 ps of 1.2, so a parent balanced to 1.2 or 2.0 keeps its
+trees. The SRAM clock pins lead the register mean by 59.7 to 77.6 ps,
+against 51.4 to 81.2 ps in 2.0, and their earliest drivers by 49.8 to
+67.7 ps, against 42.0 to 73.3 ps.
+
+The other tables of this section were measured on the layout of 2.0
+(run 24) and were not drawn again for 2.1. Of section 12.4 only the view
+check is of the 2.1 views. The causes of the moved arcs were not traced,
+and TT views were not compared.
 
 13 Derivative ``adwa_srch_h40`` for a parent
 ============================================
@@ -1165,26 +1261,26 @@ timing with ``scripts/view_arcs.tcl``, as section 12.4 describes for 2.0,
 with the same 2 ps tolerance. The parent derates the block's instance as
 section 8 requires. The target also shows the check failing on a copy of
 the FF view whose early falling arc of ``done_irq`` is 10 ps shorter. The
-next table gives the result.
+next table gives the result on the views of 3.1, the layout of run 37.
 
 ============================= ====== ================ ============= ============= ===============
 Port group                    Corner Clock to output, Derate share, Derate share, Parent with
                                      late, OpenSTA    late (ps)     early (ps)    derate less
                                      (ps)                                         OpenSTA (ps)
 ============================= ====== ================ ============= ============= ===============
-``res_*``, ``done_irq``       SS     387.4 to 540.8   18.2 to 25.5  17.3 to 24.5  -0.16 to +0.31
-\                             FF     222.8 to 306.6   10.5 to 14.5  10.0 to 13.9  -0.07 to +0.20
-``ring_out_*``                SS     229.5 to 274.1   10.8 to 12.9  10.2 to 12.4  -0.07 to +0.23
-\                             FF     120.2 to 139.4   5.7 to 6.6    5.4 to 6.3    -0.08 to +0.08
-``scan_out``                  SS     383.5 to 523.4   18.1 to 25.1  17.2 to 22.9  -0.63 to +0.42
-\                             FF     193.0 to 281.3   9.1 to 13.4   8.8 to 12.6   -0.28 to +0.21
+``res_*``, ``done_irq``       SS     386.5 to 538.4   18.1 to 25.6  17.3 to 23.5  -0.68 to +0.53
+\                             FF     221.0 to 297.2   10.3 to 13.9  10.0 to 13.3  -0.07 to +0.29
+``ring_out_*``                SS     229.1 to 271.1   10.8 to 12.8  10.1 to 12.2  -0.10 to +0.24
+\                             FF     121.6 to 137.6   5.6 to 6.4    5.5 to 6.3    -0.03 to +0.18
+``scan_out``                  SS     376.6 to 501.2   17.7 to 23.5  16.9 to 22.3  -0.45 to +0.34
+\                             FF     193.0 to 275.7   9.0 to 13.0   8.7 to 12.2   -0.16 to +0.29
 ============================= ====== ================ ============= ============= ===============
 
-The setup and hold arcs of the input ports carry the derate. They agree
-with OpenSTA's derated setup and hold to 0.25 ps at ``rx_*``,
-``tmr_win_start`` and ``scan_in``, and lie up to 12.8 ps above it at
-``res_ready`` and ``ring_in_*``. The output pins carry up to 4.92 fF
-(``scan_out[2]``), so the comparison with 2.0 above, read at 3 fF in
+The setup and hold arcs of the input ports carry the derate. On the 3.0
+views they agree with OpenSTA's derated setup and hold to 0.25 ps at
+``rx_*``, ``tmr_win_start`` and ``scan_in``, and lie up to 12.8 ps above it
+at ``res_ready`` and ``ring_in_*``. The output pins of 3.0 carry up to
+4.92 fF (``scan_out[2]``), so the comparison with 2.0 above, read at 3 fF in
 total, gives clock-to-output delays up to 13.8 ps below a parent's reading.
 
 13.5 Causes of the moved arcs
@@ -1463,10 +1559,98 @@ derate that the tables leave to the parent (section 8), and the tables were
 read at 3 fF without the pin's capacitance, so only changes are compared.
 The view check of section 13.4 reads one clock transition (40 ps) and the
 3 fF load of the constraints. It does not compare the clock-tree-path arcs,
-and the setup and hold arcs were compared once, outside it. TT views were
-not compared. The delay-cell table reads FF in func with
-sign-off's constraints, and the shift mode was read only from the shift
+and the setup and hold arcs were compared once, on the 3.0 views and
+outside it. TT views were not compared. The delay-cell table reads FF in
+func with sign-off's constraints, and the shift mode was read only from the shift
 view's constraints. The derivative's sign-off was run without the release
 bars. Its DRC in run 33 read part of the die, and the stand-in over the
 other windows (run 32) was run on the layout of run 31, not on that of
 run 33.
+
+13.11 Release 3.1
+-----------------
+
+Release 3.1 is a new layout of ``adwa_srch_h40`` from the RTL of 3.0 with
+the two repairs of 2.1 (section 12.9), built in run 37. The die, the 221
+signal pins, the ports, the registers of section 13.2 and the ID
+0xAD5A2803 are those of 3.0, and the abstract of 3.1 equals that of 3.0,
+so a parent built for 3.0 takes 3.1 with new views only. A parent and its
+test program see the following changes:
+
+* STATUS bits 15:3 read 0 whenever CORE_IN_RESET reads 1, as in 2.1.
+* Chain 8 holds 374 flops against 376 in 3.0, because the two flops of
+  ``u_cmd_ring.u_core_reset_copy_sync`` are off the chains, and the core
+  chains hold 1,010 or 1,011. A test program takes the heads, tails,
+  lengths and inversion counts of the chains from the 3.1 netlist.
+* The layout holds 241 hold buffers against 325 in 3.0, and none on the
+  SRAM inputs against 4.
+
+``scripts/compare_liberty.py`` compares the Liberty views of 3.0 and 3.1
+pin by pin at SS and FF, read as in section 13.4. Both hold the same pins
+and the same 1,311 timing arcs at each corner. The 3.0 views were written
+again at commit 505ffd7 from a rebuild of the 3.0 layout whose final DEF
+equals that of the release. The next table gives the largest change of
+each kind within each port group, as 3.1 less 3.0, with ``res_ready``
+apart from the other ``res_*`` ports.
+
+============================= ====== ========= ========= ============= ============= ===========
+Port group                    Corner Setup     Hold      Clock to      Clock to      Pin
+                                                         output, late  output, early capacitance
+============================= ====== ========= ========= ============= ============= ===========
+``rx_*``, ``tmr_win_start``   SS     -23.1 ps  +16.9 ps                              +0.76 fF
+\                             FF     +10.9 ps  -11.7 ps                              +0.76 fF
+``res_ready``                 SS     +35.6 ps  -50.2 ps                              -1.45 fF
+\                             FF     +13.2 ps  -30.1 ps                              -1.45 fF
+``res_*``, ``done_irq``       SS                         +33.6 ps      +35.8 ps      -0.79 fF
+\                             FF                         -13.7 ps      +12.7 ps      -0.79 fF
+``ring_in_*``                 SS     -142.1 ps +27.4 ps                              +0.85 fF
+\                             FF     -66.5 ps  +14.1 ps                              +0.85 fF
+``ring_out_*``                SS                         -41.8 ps      -42.9 ps      +0.45 fF
+\                             FF                         -16.3 ps      -17.1 ps      +0.45 fF
+``scan_in``                   SS     +54.1 ps  -54.6 ps                              -0.83 fF
+\                             FF     +20.4 ps  -21.1 ps                              -0.80 fF
+``scan_out``                  SS                         -57.9 ps      -52.8 ps      -2.71 fF
+\                             FF                         -29.0 ps      -26.2 ps      -2.71 fF
+``rst_n``                     SS     -62.5 ps                                        +2.06 fF
+\                             FF     -32.5 ps                                        +2.06 fF
+``ring_rst_n``                SS     -4.4 ps                                         +0.50 fF
+\                             FF     -2.2 ps                                         +0.50 fF
+============================= ====== ========= ========= ============= ============= ===========
+
+The setup of ``ring_in_data[12]`` moves most, from 238.9 to 96.7 ps at
+SS. ``scan_in[1]`` and ``scan_out[1]`` move most among the scan ports, and
+the hold of ``res_ready`` falls by 50.2 ps at SS. At FF the results move
+both ways, the late delay of ``done_irq`` by -13.7 ps and the early delay
+of ``res_angle[2]`` by +12.7 ps. On the clock pins the latest tree path of
+``clk`` shortens by 4.5 ps at SS, the minimum period of ``ring_clk`` grows
+from 911.4 to 951.1 ps at SS, and the pin capacitance grows by 0.69 fF on
+``clk`` and 0.40 fF on ``ring_clk``. Whether 3.1 meets the port budgets of
+section 4 is decided by its sign-off timing, not by this comparison.
+
+The next table gives the clock report of run 37 at SS (0.63 V, 100 C),
+from the extracted layout with derates, against that of 3.0 (run 33).
+
+============ ================== ============ ============ ========
+Clock        Figure             3.0 (run 33) 3.1 (run 37) Limit
+============ ================== ============ ============ ========
+``clk``      Mean, registers    252.0 ps     250.1 ps
+``clk``      Earliest, any sink 139.6 ps     138.7 ps
+``clk``      Latest, any sink   296.2 ps     292.9 ps     350 ps
+``clk``      Skew, all sinks    120.2 ps     118.6 ps
+``clk``      Skew, registers    33.2 ps      32.5 ps
+``clk``      Slew               64.2 ps      63.8 ps
+``ring_clk`` Mean, registers    79.1 ps      82.9 ps
+``ring_clk`` Latest, any sink   88.6 ps      93.7 ps
+============ ================== ============ ============ ========
+
+The register mean of ``clk`` is 1.9 ps earlier than that of 3.0, so a
+parent balanced to the 252.0 ps of 3.0 stays within 2 ps of it. The
+register mean of ``ring_clk`` is 3.8 ps later. The ten SRAM clock pins
+lead the register mean by 75.8 to 100.6 ps, against 76.9 to 101.3 ps in
+3.0, and their earliest drivers by 61.7 to 89.2 ps, against 63.7 to
+90.1 ps, all below the 150 ps of section 13.3.
+
+The other tables of this section were measured on the layout of 3.0
+(run 33) and were not drawn again for 3.1. Of section 13.4 only the view
+check is of the 3.1 views. The causes of the moved arcs were not traced,
+and TT views were not compared.

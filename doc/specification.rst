@@ -1109,7 +1109,7 @@ chains are listed in the next table.
 ======= ============ ============ ================================
 Chains  Clock        Flops        Ports
 ======= ============ ============ ================================
-0 to 7  ``clk``      850 or 851   ``scan_in[7:0]``, ``scan_out[7:0]``
+0 to 7  ``clk``      851 or 852   ``scan_in[7:0]``, ``scan_out[7:0]``
 8       ``ring_clk`` 342          ``scan_in[8]``, ``scan_out[8]``
 ======= ============ ============ ================================
 

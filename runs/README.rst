@@ -425,3 +425,14 @@ that decided something.
      - 46,897
      - 7,182
      - `36 Release run of 3.0 <36_release_3_0.rst>`_
+   * - 37
+     - b8f6dfe
+     - layouts of 2.1 and 3.1 from synthesis with the STATUS and synchronizer repair, own checks, SIGNOFF PASS on both; the derivative misses its hold-class budget in one class by one buffer
+     - +39.1 / +35.9
+     - 0
+     - +14.5 / +11.4 (FF)
+     - 0
+     - 0 (draw)
+     - 40,356 / 46,902
+     - 6,120 / 7,183
+     - `37 Layouts and sign-off of releases 2.1 and 3.1 <37_release_2_1_3_1.rst>`_

@@ -30,6 +30,23 @@ adwa_srch-2.0,setup_slack_ns,0.027652
 adwa_srch-2.0,synth_cells,37641
 adwa_srch-2.0,timed_endpoints,30418
 adwa_srch-2.0,wire_length_um,229345
+adwa_srch-2.1,bench_offset_cycles,256
+adwa_srch-2.1,bench_search_cycles,4097
+adwa_srch-2.1,bench_search_from_ns,93362.1
+adwa_srch-2.1,bench_search_to_ns,97527.8
+adwa_srch-2.1,cell_area_um2,6120.12
+adwa_srch-2.1,core_area_um2,25231.6
+adwa_srch-2.1,die_area_um2,27209.8
+adwa_srch-2.1,excepted_endpoints,728
+adwa_srch-2.1,exceptions,22
+adwa_srch-2.1,hold_slack_ns,0.014473
+adwa_srch-2.1,max_delays_ns,1.017
+adwa_srch-2.1,period_ns,1.017
+adwa_srch-2.1,power_mw,64.299
+adwa_srch-2.1,setup_slack_ns,0.039129
+adwa_srch-2.1,synth_cells,37521
+adwa_srch-2.1,timed_endpoints,30414
+adwa_srch-2.1,wire_length_um,228186
 adwa_srch-eco,bench_offset_cycles,256
 adwa_srch-eco,cell_area_um2,6469.58
 adwa_srch-eco,core_area_um2,25231.6
@@ -65,16 +82,16 @@ adwa_srch_h40,bench_offset_cycles,256
 adwa_srch_h40,bench_search_cycles,4097
 adwa_srch_h40,bench_search_from_ns,93422.1
 adwa_srch_h40,bench_search_to_ns,97587.8
-adwa_srch_h40,cell_area_um2,7182.02
+adwa_srch_h40,cell_area_um2,7182.62
 adwa_srch_h40,core_area_um2,31390.2
 adwa_srch_h40,die_area_um2,33592.3
 adwa_srch_h40,excepted_endpoints,792
 adwa_srch_h40,exceptions,22
-adwa_srch_h40,hold_slack_ns,0.011162
+adwa_srch_h40,hold_slack_ns,0.01136
 adwa_srch_h40,max_delays_ns,1.017
 adwa_srch_h40,period_ns,1.017
-adwa_srch_h40,power_mw,80.8007
-adwa_srch_h40,setup_slack_ns,0.035071
-adwa_srch_h40,synth_cells,44861
-adwa_srch_h40,timed_endpoints,35988
-adwa_srch_h40,wire_length_um,269600
+adwa_srch_h40,power_mw,81.0342
+adwa_srch_h40,setup_slack_ns,0.035884
+adwa_srch_h40,synth_cells,44800
+adwa_srch_h40,timed_endpoints,35984
+adwa_srch_h40,wire_length_um,282579

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
 # adwa_srch_2_0.toml
-# Sign-off configuration of release 2.0
+# Sign-off configuration of release 2.1
 # ----------------------------------------------------------------------
 
 include = ["signoff/adwa_srch.limits.toml", "signoff/adwa_srch_power.toml", "signoff/adwa_srch_2_0_layout.toml"]
-name    = "adwa_srch-2.0"
+name    = "adwa_srch-2.1"
 
 # The rtl check's second proof pass takes about two minutes of CPU, at
 # the edge of its time-out at the default patience, so the load of the

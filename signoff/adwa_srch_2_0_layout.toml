@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # adwa_srch_2_0_layout.toml
-# Release 2.0 design, layout and checks
+# Release 2.1 design, layout and checks
 # ----------------------------------------------------------------------
 
 design = "release_2_0/design.json"
@@ -84,12 +84,12 @@ gds   = "build/r20/views/adwa_srch.gds"
 # ----------------------------------------------------------------------
 
 # The start is the final database of release 1.2, rebuilt and held to its
-# checksum. A parent places 2.0 where 1.2 sits, so the outline and every
+# checksum. A parent places 2.1 where 1.2 or 2.0 sits, so the outline and every
 # port, its pin shape and the order of the pins stay as they are.
 [frozen]
 start  = "build/r20/start/6_release.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a new layout that a parent drops in where release 1.2 sits"
+reason = "release 2.1, like 2.0, is a new layout that a parent drops in where release 1.2 sits"
 
 # ----------------------------------------------------------------------
 # Scan
