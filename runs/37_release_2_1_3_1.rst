@@ -104,7 +104,31 @@ The views' clock-to-output arcs agree with the block's own timing under
 the parent's derate within 0.55 ps on 2.1 and 0.68 ps on 3.1
 (``make r20-view-arcs h40-view-arcs``).
 
+Whole-die DRC
+=============
+
+The sign-off drc check still reads 58 of 2.1's 288 windows and 68 of
+3.1's 338 a draw, so the row ``whole-die-drc`` stays open. The own
+stand-in ran on the GDS of each new layout. With the one draw of each
+sign-off run, it failed on 2.1::
+
+    drc_standin: FAIL, LIG.SDT.S.8 has 6 markers (windows 8,10 9,10 9,11) and no sign-off draw of this GDS reported it
+    drc_standin: FAIL, V1.S.4 has 18 markers (windows 8,10 8,11 9,10 9,11) and no sign-off draw of this GDS reported it
+
+Both are rules that stock blocks break too, and every draw of the 2.0 GDS
+reported them (run 25). A second sign-off draw of each GDS (``signoff run
+CONFIG --only drc --seed 2``, 0 violations on both) reported them, and the
+stand-in with both draws passed::
+
+    drc_standin: PASS, 197 unread windows ran the deck, and their 155047 markers lie in 16 rules that the 2 draws also reported; the 5 rules reaching past the margin ran over the whole die and gave 0 markers
+    drc_standin: PASS, 224 unread windows ran the deck, and their 184990 markers lie in 15 rules that the 2 draws also reported; the 5 rules reaching past the margin ran over the whole die and gave 0 markers
+
+The two draws read 91 of 2.1's windows and 114 of 3.1's. The stand-in for
+3.1 took ``--top adwa_srch_h40 --die 259.20 129.60 --grid 26 13``, as in
+run 34. It leaves the markers in the clips' 1 um margins unjudged, and it
+sees only the wiring and grid above the black-box SRAM macros.
+
 Not run or not checked: the sign-off runs were without the release bars
-(the release run follows on a fresh clone), thread counts other than four,
-and the causes of the moved port arcs (integration notes, sections 12.9 and
-13.11).
+(run 38 is the release run on a fresh clone), thread counts other than
+four, and the causes of the moved port arcs (integration notes, sections
+12.9 and 13.11).

@@ -436,3 +436,14 @@ that decided something.
      - 40,356 / 46,902
      - 6,120 / 7,183
      - `37 Layouts and sign-off of releases 2.1 and 3.1 <37_release_2_1_3_1.rst>`_
+   * - 38
+     - 05b675b
+     - release run of 2.1 and 3.1 on a fresh clone: 1.0 to 1.2 and both new final DEFs held to their checksums, SIGNOFF PASS with the release bars on both; ends on the listed hold-class miss of 3.1
+     - +39.1 / +35.9
+     - 0
+     - +14.5 / +11.4 (FF)
+     - 0
+     - 0 (draw)
+     - 40,356 / 46,902
+     - 6,120 / 7,183
+     - `38 Release run of 2.1 and 3.1 <38_release_2_1_3_1.rst>`_

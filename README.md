@@ -71,7 +71,8 @@ pass's 1,137 to 325 (run 33). It was released as 3.0 at commit 02dab05
 (run 36). Release 3.1 carries the STATUS and synchronizer repair of 2.1
 in a new layout with the same die, pins and scripts; it has 241 hold
 buffers, and one of them, in a class that had none in the first pass,
-misses the derivative's budget of hold buffers by class (run 37).
+misses the derivative's budget of hold buffers by class (run 37). It is
+released at commit 05b675b, beside 2.1 (run 38).
 The integration notes describe its hand-off views for
 a parent.
 
@@ -82,6 +83,8 @@ commit.
 
 | Release | Commit | Content | Release run |
 |---|---|---|---|
+| 3.1 | 05b675b | the derivative with the repair of 2.1, laid out anew in the same die and pins: 241 hold buffers, chain 8 of 374 flops; misses its own budget of hold buffers by class in one class by one buffer (signoff/pending) | run 38 |
+| 2.1 | 05b675b | the 2.0 function with two repairs, laid out anew in the 2.0 die and pins: STATUS bits 15:3 read 0 whenever CORE_IN_RESET reads 1, and the core-reset copy's two flops stand in a synchronizer wrapper, off the chains (chain 8 of 342 flops); 876 hold buffers; the views' clock-to-output arcs checked against the block's timing | run 38 |
 | 3.0 | 02dab05 | the 40-hypothesis derivative `adwa_srch_h40`, a level of its own with ten SRAM macros in a 259.20 x 129.60 um die and 2.0's ports; hold repaired once on extracted wires (325 hold buffers); hand-off views and integration notes; 2.0 stays the 32-hypothesis product | run 36 |
 | 2.0 | a12beb5 | the 1.2 function laid out anew in the 1.2 die and pins: SRAM clocks gated while idle, hold buffers cut from 5,480 to 1,039, power over the whole workload from 66.2 to 45.4 mW | run 26 |
 | 1.2 | 04a2fd1 | STATUS bit 7, ENERGY_SATURATED, and ID 0xAD5A0002 as a metal-only ECO on the 1.1 layout (20 spare cells taken); hand-off SPEF equal to sign-off's extraction; IR drop judged while searching | run 21 |
@@ -118,7 +121,10 @@ Every figure below is of release 2.1 and comes from run 37, the sign-off
 of the 2.1 layout in the work tree (`signoff run signoff/adwa_srch_2_0.toml
 --record -j 6`, SIGNOFF PASS, 29 checks), or from the own checks and the
 whole-workload configuration run on the same build
-(`runs/37_release_2_1_3_1.rst`). Release 2.0's figure
+(`runs/37_release_2_1_3_1.rst`). Run 38, the release run on a fresh
+clone of commit 05b675b (`make signoff THREADS=4 SIGNOFF_FLAGS="--release
+-j 6"`), rebuilt the same final DEF and ended SIGNOFF PASS with the same
+figures. Release 2.0's figure
 (run 24) stands beside each. Slack is in the func mode unless the row says
 otherwise.
 
@@ -141,7 +147,7 @@ otherwise.
 | Die area, the block's outline for the parent | at most 27,210 um2, 2:1 | 27,209.8 um2, 233.28 x 116.64 um | the same | `signoff` goals, `scripts/check_floorplan.py` |
 | Static IR drop per rail with 5 mW per SRAM macro, over the search window | at most 3 % | 1.09 % on VDD, 1.53 % (10.7 mV) on VSS | 1.10, 1.53 % | `signoff` ir |
 | Cell count | at most 85,000 synthesized | 37,521 synthesized, 40,356 placed (384 of them spares, all free) | 37,641, 40,229 | `signoff` size, placement |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations on one sign-off draw (58 of 288 windows); LVS pass | 0 on seven draws, stand-in on the rest (run 27) | `signoff` drc, lvs; `make drc-standin` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations on two sign-off draws (91 of 288 windows), the own stand-in found only the draws' stock rules on the other 197 and no marker of the five long-reach rules over the die; LVS pass | 0 on seven draws, stand-in on the rest (run 27) | `signoff` drc, lvs; `make drc-standin` |
 | Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, eight of 851 or 852 flops and one of 342, 7,151 flops, shifted through | one of 344, 7,153 flops | `make scan-shift`, `scripts/check_floorplan.py` |
 | STATUS while CORE_IN_RESET is 1 (interface, section 5.2) | bits 3 to 15 read 0 | 0 in every read of 35 core resets of 0.1 to 40 ns, two with a status load in their first cycle | not met (0x1001 and others on the first read) | bench `r5_core_reset` |
 | No unknown control output after reset | none | none, synthesized and final netlists | none | `make reset-x-synth reset-x-final` |
@@ -155,7 +161,9 @@ beside its measured figure of release 3.1, with 3.0's figure (run 33)
 beside it. Run 37 is the sign-off of the 3.1 layout in the work tree
 (`signoff run signoff/adwa_srch_h40.toml --record -j 6`, SIGNOFF PASS, 28
 checks), with its own checks and its whole-workload configuration on the
-same build (`runs/37_release_2_1_3_1.rst`). Slack
+same build (`runs/37_release_2_1_3_1.rst`). Run 38, the release run on a
+fresh clone of commit 05b675b, rebuilt the same final DEF and ended
+SIGNOFF PASS with the release bars and the same figures. Slack
 is in the func mode unless the row says otherwise.
 
 | Target | Specification | Measured (3.1) | 3.0 (run 33) | Source |
@@ -173,7 +181,7 @@ is in the func mode unless the row says otherwise.
 | Throughput: cycles between offset results in a burst | at most 256 | 256 | 256 | `signoff` goals (bench workload) |
 | Candidate-list loop in one cycle | slack >= 0 at SS and FF | +156.4 ps setup and +105.2 ps hold at SS, +523.1 ps and +42.4 ps at FF; setup path of 21 cells at SS, 9 of them SLVT | +151.8, +91.7 ps at SS, +531.1, +36.7 ps at FF | `make loop-path` |
 | Cell count | at most 100,000 | 44,800 synthesized, 46,902 placed | 44,861, 46,897 | `signoff` size, placement |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations on one sign-off draw (68 of 338 windows); LVS pass | 0 on two draws, stand-in on the rest (runs 33, 34) | `signoff` drc, lvs; `make drc-standin` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations on two sign-off draws (114 of 338 windows), the own stand-in found only the draws' stock rules on the other 224 and no marker of the five long-reach rules over the die; LVS pass | 0 on two draws, stand-in on the rest (runs 33, 34) | `signoff` drc, lvs; `make drc-standin` |
 | Full scan | every flop on a chain but the synchronizers and unused spares | 9 chains, eight of 1,010 or 1,011 flops and one of 374, shifted through | one of 376 | `make scan-shift`, `scripts/check_floorplan.py` |
 | STATUS while CORE_IN_RESET is 1 (interface, section 5.2) | bits 3 to 15 read 0 | 0 in every read of 35 core resets of 0.1 to 40 ns, two with a status load in their first cycle | not met | bench `r5_core_reset` |
 | No unknown control output after reset | none | none, synthesized and final netlists | none | `make reset-x-synth reset-x-final` |
@@ -188,11 +196,14 @@ RTL freeze was declared at commit cf782a1, with the core outline frozen at
 224.64 x 112.32 um. Releases 1.0 (runs 09 and 11), 1.1 (runs 12 and 16),
 1.2 (runs 17 and 21) and 2.0 (runs 24 and 26) are signed off and released.
 Release 2.1 is the 2.0 RTL with the STATUS and synchronizer repair, laid out
-anew with the scripts of `flow_2_0` and signed off in run 37.
+anew with the scripts of `flow_2_0` and signed off in run 37, and is
+released as commit 05b675b: its release run on a fresh clone rebuilt the
+final DEF to its checksum and ended SIGNOFF PASS with the release bars
+(run 38).
 
 Closed:
 - every check of the sign-off command on release 2.1 (run 37, SIGNOFF
-  PASS, 29 checks), including the frozen check of
+  PASS, 29 checks, and run 38 with the release bars), including the frozen check of
   pins, pin order, ports and outline against the rebuilt 1.2 database,
   equivalence and the rtl check of the final netlist, coverage and mutants
   of the 2.1 RTL under the locked bench, gate-level simulation, crossings,
@@ -233,7 +244,12 @@ Open or limited, each written down where it belongs:
   check runs over every window that no draw of the same GDS read, with a
   1 um margin, and runs the deck's five rules that reach past that margin,
   the latch-up rule among them, once over the whole die. It fails on any
-  rule there that the draws did not report. On the 2.0 GDS it passed on the 121 windows that seven draws left, with no marker of those five rules anywhere on the die (run 27). `make
+  rule there that the draws did not report. On the GDS
+  of 2.1 two sign-off draws read 91 of the 288 windows, and the stand-in
+  passed on the other 197 with only the draws' stock rules and no marker
+  of the five rules anywhere on the die (run 37). With the first draw
+  alone it failed on two stock rules that only the second draw reported
+  (LIG.SDT.S.8 and V1.S.4). `make
   drc-standin-case` and `make drc-standin-latchup-case` show it failing on
   a planted M3 spacing error and on a copy with no tap cells. It accepts
   any number of markers in the stock rules that the draws report, as
@@ -275,7 +291,7 @@ Open or limited, each written down where it belongs:
 
 Closed:
 - every check of the sign-off command on the layout of release 3.1 (run
-  37, SIGNOFF PASS, 28 checks) under the locked
+  37, SIGNOFF PASS, 28 checks, and run 38 with the release bars) under the locked
   limits of `adwa_srch_h40` with the outline goal, in both modes, the hold
   goal of +10 ps among them (+11.4 ps at FF)
 - the STATUS and synchronizer repair of 2.1, with the same test; chain 8
@@ -314,7 +330,10 @@ Open or limited:
   against 325 in 3.0) lie under the budget. The release is therefore not
   signed off in full by the project's own checks.
 - DRC of the derivative's whole die, as for 2.1: the row `whole-die-drc`
-  stays open. The stand-in passed on the GDS of 3.0 (run 34).
+  stays open. On the GDS of 3.1 two sign-off draws read 114 of the 338
+  windows with 0 violations, and the stand-in passed on the other 224 with
+  only the draws' stock rules and no marker of the five long-reach rules
+  over the die (run 37).
 - The tree stage's hold repair on placement estimates inserts 225 of the
   241 hold buffers, and the route stage's setup repair on global routes
   9; the route stage's run ends on every check but hold, which the ECO
@@ -350,8 +369,9 @@ placement, the equivalence proof of its placed netlist, its early
 sign-off, its floorplan check, its feed points, the proofs of its two
 surviving mutants with their bad case, and the answers to its set-aside
 mutants 20, 100 and 21 with their bad cases. On a fresh clone of commit
-f26924f with an empty HOME it ended "21 passed, 0 failed" in 12 min
-36 s, after which only the README changed.
+05b675b with an empty HOME it ended "21 passed, 0 failed" in 12 min
+1 s, after which only the README, the run records, the tool notes and the
+pending list's comments and reasons changed.
 
 `make signoff` rebuilds the 1.0 database from synthesis to GDS, runs the
 1.1 and 1.2 ECOs on it and holds each final DEF to its release's checksum,
@@ -377,7 +397,7 @@ own-checks-h40`), holds its final DEF to the checksum of release 3.1
 `H40_SIGNOFF_FLAGS` gives others) and its whole-workload power
 (`signoff/adwa_srch_h40_workload.toml`), and last the limits on its hold
 buffers by class (`make hold-classes-h40`), which the layout of 3.1 misses
-by one buffer (signoff/pending), so that `make signoff` ends with exit 1
+by one buffer (signoff/pending), so that `make signoff` ends with an error
 there. `make signoff-h40` does this part alone. Both sign-off
 configurations hold the specification's hold target of +10 ps as a goal
 on `hold_slack_ns`; `make hold-goal-case-h40` shows that goal failing on
